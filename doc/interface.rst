@@ -70,7 +70,7 @@ beats. Beat i of a packet holds two consecutive pairs of the x-major walk (speci
 =================  ===========================================
 
 ``vox_tuser`` marks beat 0 and ``vox_tlast`` beat 255. Packets of different lanes interleave beat by
-beat in an order that is free. A core reset drops ``vox_tvalid`` at once and ends any open packet
+beat in an order that is free. A core reset drops ``vox_tvalid`` within three ``clk_core`` cycles and ends any open packet
 without ``vox_tlast``, and the receiver recognizes the cut by the next ``vox_tuser`` of that lane.
 ``vox_tready`` may stay low for any time, and the first view of a pass then waits for it.
 
@@ -164,8 +164,9 @@ Reset                    Effect
                          flush in progress is abandoned, partial sums are discarded, HELD and
                          CROP_ERROR clear, and the core's copy of the configuration returns to zero.
                          ``proj_ready`` and ``vox_tvalid`` are low. The register block keeps its
-                         configuration. A command that was pending is abandoned: CMD_PENDING
-                         clears and CMD_ABORTED is set, so you issue it again. A command that the
+                         configuration. A command that was pending, or that the core had
+                         taken before its acknowledge reached the register block, is abandoned:
+                         CMD_PENDING clears and CMD_ABORTED is set, so you issue it again. A command that the
                          core had taken is lost with the pass. CMD_COUNT restarts at zero.
 ``rst_reg_n`` alone      Every register-domain register returns to its reset value and ``reg_ack``
                          is low. The core keeps running. A pending command that the core has not

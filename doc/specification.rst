@@ -3,15 +3,18 @@ tudela-wfbp
 =====================
 
 tudela-wfbp is a weighted filtered backprojector for helical CT. It takes filtered, rebinned
-parallel-beam projections of 16-bit samples and adds every view into a 128 x 128 block of voxels of
+parallel-beam projections of 16-bit samples and adds every view into a block of voxels of
 one slice. For each voxel and each half-turn view angle it gathers the one to four conjugate rays
 that the helix puts over the voxel, interpolates each bilinearly, weights it by the detector
 aperture, normalizes, and adds the result into the voxel's 32-bit sum.
 
 The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). It is a top level,
 ``wfbp_top``, that holds eight copies of one hardened partition, ``wfbp_part``. Each partition holds
-``LANES`` backprojection lanes (2 by default, 1 to 3 accepted), and each lane retires one ray per
-cycle, so the block retires 16 rays per cycle at the default.
+``LANES`` backprojection lanes (1 to 3), and each lane retires one ray per cycle. The lane count
+was set from the first synthesis to bring the partition nearest the planned 27,000 cells: two lanes
+gave 46,424 cells and one lane about 26,000 (see the run record *First synthesis and lane count*).
+This implementation therefore has ``LANES`` = 1, eight lanes, 48 SRAM macros, and retires 8 rays per
+cycle. Everything below holds for any lane count unless a number says otherwise.
 
 The ports and registers are specified in the interface document (*tudela-wfbp interface*). This
 document gives the function, the arithmetic, the structure, the floorplan, the clocking and the
@@ -28,9 +31,8 @@ of ``V`` views (register ``VIEWS``). Each view is one half-turn view angle θ_v,
 the four half-turns k = 0 to 3 at θ_v + kπ.
 
 Each lane owns a tile of 32 x 32 voxels. Lane n has tile column ``n mod 4`` and tile row
-``floor(n / 4)``, so the 16 lanes of the default block cover a 4 x 4 block of 128 x 128 voxels in
-one slice, and every lane has nearly the same work in every view. With 3 lanes per partition the
-24 tiles form a block of 4 x 6 tiles.
+``floor(n / 4)``, so the 8 lanes cover a block of 128 x 64 voxels in one slice (4 x 4 tiles with two
+lanes per partition, 4 x 6 with three), and every lane has nearly the same work in every view.
 
 When the last view of a pass has been added, every lane holds its result (the *result held* bit).
 The result leaves the block during the first view of the next pass: for each voxel pair, the lane
@@ -107,8 +109,8 @@ at -t on the detector and sees the voxel from the opposite side. Then:
 =====================  ==========================================================
 Quantity               Definition
 =====================  ==========================================================
-u_k (channel)          ``DETECTOR.CENTRE + σ_k * t`` (Q14.12; the centre is unsigned Q12.12)
-q_k (row)              ``Q_k + σ_k * s`` (Q14.12)
+u_k (channel)          ``DETECTOR.CENTRE + σ_k * t`` (exact, 28-bit Q16.12; the centre is unsigned Q12.12)
+q_k (row)              ``Q_k + σ_k * s`` (exact, 28-bit Q16.12)
 iu, fu                 ``u_k >>> 12`` and ``u_k[11:4]`` (8-bit fraction, truncated)
 iq, fq                 ``q_k >>> 12`` and ``q_k[11:4]``
 qq                     ``q_k >>> 4`` (row coordinate in Q.8)
@@ -136,8 +138,10 @@ Let ``x(c, r)`` be sample c (window channel 0 to 63) of window row r of half-tur
 
 The channel is interpolated first, then the row. p always lies in [-32768, 32767].
 
-Per voxel the lane sums ``N = sum(wp)`` and ``D = sum(W)`` over its rays in two 32-bit accumulators
-that clear on the voxel's first ray. The voxel's result R is:
+Per voxel the lane sums ``N = sum(wp)`` and ``D = sum(W)`` over its rays in two accumulators that
+clear on the voxel's first ray and add in one cycle, because the rays of a voxel arrive back to back.
+Four full-scale rays need 27 and 11 bits, and the accumulators have exactly those widths, so they
+can't overflow. The voxel's result R is:
 
 =====  ===========================================================================
 n      R
@@ -189,8 +193,9 @@ fixed number of cycles after its last ray.
 
 The issue stage holds a ray when:
 
-- a write queue's free entries have fallen to the number of reads already in flight to the banks,
-  so that writes go first and no beat is lost;
+- a write queue is full, or has one free entry while the ray at the bank pins reads that queue's
+  banks, so that writes go first and no beat is lost (the count already includes the beat that
+  arrives in the cycle);
 - in a draining view (below), no drain credit is left for the voxel's pair;
 - the next view's slot is loaded but its write queues are not yet empty.
 
@@ -218,8 +223,25 @@ Window loads
 
 A beat of channel group g, half-turn k and row pair p belongs to window group ``j = g - g0_k``
 (0 to 7) and writes exactly one word into each bank: bank 2 * rp + wp takes channels 8g + 4wp to
-8g + 4wp + 3 of row 2p + rp at address ``{slot, k, p, j}``. Each bank has a write queue of four
-entries. Writes use the bank cycles that the reads leave free. The stream chain has no back-pressure,
+8g + 4wp + 3 of row 2p + rp at address ``{slot, k, p, j}``. Banks 0 and 2, and banks 1 and 3, are always read together, so each word parity has one write
+queue of eight entries that holds both rows' words. Writes use the bank cycles that the reads leave free.
+
+The depth comes from the reference model's cycle model of the workload (r = 1.0, 28 channel
+groups, views from -3 to 96 degrees, mostly one ray per voxel). With the source sending the channel
+groups of each row pair interleaved with a stride of 8, the slowest lane of each view gives:
+
+=====  ==================
+Depth  Rays per cycle
+=====  ==================
+4      14.64
+6      15.44
+8      15.66
+=====  ==================
+
+With the groups in ascending order a lane's eight window beats arrive back to back and depth 8 gives
+15.13, so the source should interleave its groups.
+
+The stream chain has no back-pressure,
 so a queue never overflows: the issue stage holds reads as described above.
 
 View slots
@@ -254,7 +276,8 @@ the result is held, and a flush) the old word goes to the drain buffer instead o
 The drain buffer holds 16 pairs and sends 128-bit beats of two consecutive pairs, in walk order, onto
 the result chain. In a draining view the issue stage starts a pair only against a credit for a
 drain-buffer entry, which returns when the entry leaves. A draining view is bound by the output:
-16,384 sums take 4,096 output beats, so it is budgeted at 4,096 cycles.
+the 8,192 sums of eight lanes take 2,048 output beats, so it is budgeted at 2,048 cycles (4,096 with
+two lanes per partition).
 
 The last view of a pass sets the result held bit. A flush, a core reset, and the start of the first
 view of the next pass clear it.
@@ -383,11 +406,12 @@ Floorplan
 Partition
 ---------
 
-The partition is a 1:2 rectangle of about 110 x 220 um (W x H) at 52% utilization counting macros.
-Lane 0's four window banks stand in a column on the west edge with pins facing east, lane 1's on the
-east edge with pins facing west. The four voxel banks stand back to back in a centre column, lane
-0's facing west and lane 1's facing east, with the normalizer beside them. Lane logic fills the two
-bands between the columns. The stream enters on the west edge and leaves on the east edge over the
+The partition is a 1:2 rectangle (W x H) at 52% utilization counting macros. Its size follows the
+synthesized area and is recorded with each run. The lane's four window banks stand in a column on
+the west edge with pins facing east, and its two voxel banks in a column on the east edge with pins
+facing west, so samples enter and results leave on the side where they travel. Lane logic and the
+normalizer fill the band between the columns. With two lanes the second lane's window banks take the
+east edge and the four voxel banks stand back to back in a centre column. The stream enters on the west edge and leaves on the east edge over the
 banks on M6. The clock pin is at the centre of the north edge. Partitions route signals on M1 to M6
 and have their supply pins on M6.
 
@@ -396,7 +420,7 @@ Top
 
 The top is four columns by two rows of partitions, the north row mirrored about x so that every
 partition's clock pin faces the central horizontal channel. Every channel between partitions and
-between a partition and the die edge is at most 12 um wide, which makes the die about 500 x 470 um.
+between a partition and the die edge is at most 12 um wide.
 The distributor, the geometry sequencer and the register block stand in the west strip, the register
 block at its south end, and the collector in the east strip. The top adds M7 straps and an M8/M9
 mesh. Signals route on M1 to M7.

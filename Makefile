@@ -1,0 +1,43 @@
+# tudela-wfbp
+
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+PYTHON ?= python3
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+
+.PHONY: all test cases model-test four-state bench early test-lanes signoff
+
+all: wfbp_top-final
+
+# What CI runs
+test: model-test four-state bench ci-flow check-floorplan early
+	@echo "test: every step passed"
+
+# Reference model and its cases
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Four-state reset check and its planted fault
+four-state:
+	tests/four_state/run.sh
+	tests/four_state/fault.sh
+
+# Testbench, mutants and configuration at both levels
+bench:
+	$(SIGNOFF) run signoff/wfbp_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/bench_wfbp_part
+	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/bench_wfbp_top
+
+# Constraints and taps before routing
+early: build/wfbp_part/3_global_place.odb build/wfbp_top/synth.v
+	$(SIGNOFF) run signoff/wfbp_part.toml -j $(SIGNOFF_CORES) --early build/wfbp_part/3_global_place.odb --out build/signoff/early_wfbp_part
+	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES) --early build/wfbp_top/synth.v --out build/signoff/early_wfbp_top
+
+# Full sign-off of both levels from a clean checkout
+signoff: wfbp_part-final wfbp_top-final
+	$(SIGNOFF) run signoff/wfbp_part.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES)

@@ -1,0 +1,57 @@
+# wfbp_top scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Both clocks at the shift rate
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_reg}]
+set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_reg}]
+
+# Hold the chains in shift
+# Scan enable and scan mode are 1 throughout shift, so only the scan path of each scan flop is timed and every
+# clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has only a typical view, so it carries 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Every port at 40% of the shift period
+set core_clock [at_mean_arrival clk_core]
+set register_clock [at_mean_arrival clk_reg]
+set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* rst_reg_n}]
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set core_inputs [get_ports {proj_valid proj_data* proj_tag* vox_tready scan_in* rst_core_n}]
+set core_outputs [get_ports {proj_ready vox_tvalid vox_tlast vox_tdata* vox_tid* vox_tuser scan_out*}]
+set_input_delay {*}$core_clock -max 4000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 4000 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+set_input_delay {*}$register_clock -max 4000 $register_inputs
+set_input_delay {*}$register_clock -min 0 $register_inputs
+set_output_delay {*}$register_clock -max 4000 $register_outputs
+set_output_delay {*}$register_clock -min 0 $register_outputs
+
+# Resets
+# Both resets are asynchronous and enter through synchronizers, so their paths are bounded by one core period
+# and have no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# Clock-domain crossings
+# The handshakes between the two clocks are bounded by one core period and have no hold check, as in function.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]

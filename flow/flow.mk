@@ -1,0 +1,111 @@
+# Physical design flow
+
+FLOW_DIR ?= flow
+FLOW_BUILD ?= build
+DESIGNS ?= designs
+KIT ?= /opt/orfs/flow/platforms/asap7
+THREADS ?= 8
+OPENROAD ?= openroad
+YOSYS ?= yosys
+TCLSH ?= tclsh
+FLOW_PYTHON ?= python3
+KLAYOUT ?= klayout
+FLOW_UTIL ?= /opt/orfs/flow/util
+
+TECH_DIR := $(FLOW_BUILD)/tech
+STAMP := $(FLOW_DIR)/lib/stamp.sh
+LIB_SCRIPTS := $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/supply.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
+
+# Run one OpenROAD stage: level, script, log name
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@echo "flow: $(1) $(3)"
+	LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) TECH_DIR=$(TECH_DIR) FLOW_DIR=$(FLOW_DIR) KLAYOUT=$(KLAYOUT) FLOW_UTIL=$(FLOW_UTIL) \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(FLOW_BUILD)/$(1)/logs/$(3).log $(FLOW_DIR)/lib/$(2).tcl \
+	    > /dev/null || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+.PHONY: flow-force tech
+
+# Technology
+$(TECH_DIR)/inputs: flow-force
+	@$(STAMP) $@ $(FLOW_DIR)/tech/make_tech.tcl kit=$(KIT) $(KIT)/lef/fakeram_256x64.lef $(KIT)/lib/NLDM/fakeram_256x64.lib
+
+$(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl &: $(TECH_DIR)/inputs
+	$(TCLSH) $(FLOW_DIR)/tech/make_tech.tcl $(KIT) $(TECH_DIR)
+
+tech: $(TECH_DIR)/tech.tcl
+
+# Stages of one level
+define level_rules
+$(1)_DIR := $(FLOW_BUILD)/$(1)
+$(1)_SDC := $$(wildcard constraints/$(1)_*.sdc)
+$(1)_SCRIPTS := $$(wildcard $(FLOW_DIR)/$(1)/*.tcl)
+
+$$($(1)_DIR)/rtl_files: flow-force
+	@mkdir -p $$(@D)
+	@$(FLOW_PYTHON) $(FLOW_DIR)/lib/rtl_files.py $(DESIGNS)/$(1).json $$@
+	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
+
+$$($(1)_DIR)/synth.inputs: $$($(1)_DIR)/rtl_files flow-force
+	@$(STAMP) $$@ $(FLOW_DIR)/lib/synth.tcl $(FLOW_DIR)/$(1)/setup.tcl $(TECH_DIR)/tech.tcl $$$$(cat $$<) $(2)
+
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs $(TECH_DIR)/tech.tcl
+	@echo "flow: $(1) synth"
+	@mkdir -p $$(@D)/logs
+	LEVEL=$(1) LEVEL_DIR=$$(@D) TECH_DIR=$(TECH_DIR) FLOW_DIR=$(FLOW_DIR) \
+	    $(YOSYS) -q -l $$(@D)/logs/synth.log -c $(FLOW_DIR)/lib/synth.tcl > /dev/null || { tail -20 $$(@D)/logs/synth.log; exit 1; }
+
+$$($(1)_DIR)/2_floorplan.inputs: flow-force
+	@$(STAMP) $$@ $$($(1)_DIR)/synth.v $(FLOW_DIR)/lib/floorplan.tcl $(LIB_SCRIPTS) $$($(1)_SCRIPTS) $$($(1)_SDC) $(3)
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.inputs $$($(1)_DIR)/synth.v $(3)
+	$$(call run_stage,$(1),floorplan,2_floorplan)
+
+$(call stage_rule,$(1),2_pdn,pdn,2_floorplan)
+$(call stage_rule,$(1),3_global_place,global_place,2_pdn)
+$(call stage_rule,$(1),3_place,detail_place,3_global_place)
+$(call stage_rule,$(1),4_cts,cts,3_place)
+$(call stage_rule,$(1),5_global_route,global_route,4_cts)
+$(call stage_rule,$(1),5_route,detail_route,5_global_route)
+$(call stage_rule,$(1),6_final,finish,5_route)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-ci
+$(1)-synth: $$($(1)_DIR)/synth.v
+$(1)-floorplan: $$($(1)_DIR)/2_pdn.odb
+$(1)-place: $$($(1)_DIR)/3_place.odb
+$(1)-cts: $$($(1)_DIR)/4_cts.odb
+$(1)-route: $$($(1)_DIR)/5_route.odb
+$(1)-final: $$($(1)_DIR)/6_final.odb
+endef
+
+# One OpenROAD stage rule: level, output, script, input
+define stage_rule
+$$($(1)_DIR)/$(2).inputs: flow-force
+	@$(STAMP) $$@ $$($(1)_DIR)/$(4).odb $(FLOW_DIR)/lib/$(3).tcl $(LIB_SCRIPTS) $$($(1)_SCRIPTS) $$($(1)_SDC)
+$$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).inputs $$($(1)_DIR)/$(4).odb
+	$$(call run_stage,$(1),$(3),$(2))
+endef
+
+# The top reads the partition's abstract
+PART_ABSTRACT := $(FLOW_BUILD)/wfbp_part/abstract/wfbp_part.lef
+
+$(eval $(call level_rules,wfbp_part,,))
+$(eval $(call level_rules,wfbp_top,$(PART_ABSTRACT),$(PART_ABSTRACT)))
+
+# Partition abstract from its placed database
+$(FLOW_BUILD)/wfbp_part/abstract.inputs: flow-force
+	@$(STAMP) $@ $(FLOW_BUILD)/wfbp_part/3_place.odb $(FLOW_DIR)/lib/abstract.tcl $(LIB_SCRIPTS) $(wfbp_part_SDC)
+$(PART_ABSTRACT): $(FLOW_BUILD)/wfbp_part/abstract.inputs $(FLOW_BUILD)/wfbp_part/3_place.odb
+	$(call run_stage,wfbp_part,abstract,abstract)
+
+# Checks that CI runs after global placement
+$(FLOW_BUILD)/wfbp_part/reports/ci.txt: $(FLOW_BUILD)/wfbp_part/3_global_place.odb $(FLOW_DIR)/lib/ci_checks.tcl
+	$(call run_stage,wfbp_part,ci_checks,ci_checks)
+
+.PHONY: ci-flow check-floorplan
+ci-flow: $(FLOW_BUILD)/wfbp_part/reports/ci.txt
+	@cat $<
+
+check-floorplan: $(FLOW_BUILD)/wfbp_part/3_global_place.odb
+	LEVEL=wfbp_part FLOORPLAN_DB=$< TECH_DIR=$(TECH_DIR) FLOW_DIR=$(FLOW_DIR) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -1,0 +1,96 @@
+# Shared stage setup
+
+set level $::env(LEVEL)
+set out $::env(LEVEL_DIR)
+set flow_dir $::env(FLOW_DIR)
+source $::env(TECH_DIR)/tech.tcl
+source $flow_dir/$level/setup.tcl
+
+# Read technology, cells and macros
+# The kit's Liberty has output timing groups that OpenSTA ignores (STA-1212), and each corner reads the same SRAM
+# library name (STA-1140).
+proc read_views {} {
+    global tech setup
+    suppress_message STA 1212
+    suppress_message STA 1140
+    foreach lef [concat $tech(lef) $tech(macro_lef) $setup(block_lef)] {
+        read_lef $lef
+    }
+
+    # Time at the slow and fast corners; the SRAM has only its typical view
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach lib [concat $tech(lib,$corner) $tech(macro_lib,$corner) $setup(block_lib,$corner)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Load the previous stage's database
+proc load_stage {odb} {
+    global out
+    read_views
+    read_db $out/$odb
+    read_constraints
+}
+
+# Read the flow constraints
+# The flow reads the functional mode with scan_en free, so shift paths get their hold repair too.
+proc read_constraints {} {
+    global setup
+    read_sdc $setup(sdc)
+}
+
+# Set layers, estimation RC and cell choices
+proc set_flow_options {} {
+    global tech level
+    source $::env(TECH_DIR)/rc.tcl
+    set_routing_layers -signal [join $tech(signal_layers,$level) -] -clock [join $tech(clock_layers,$level) -]
+    set_dont_use $tech(dont_use)
+}
+
+# Write the stage's database and a timing summary
+proc write_stage {name} {
+    global out
+    write_db $out/$name.odb
+    report_stage $name
+}
+
+# Count instances of each threshold flavor
+proc slvt_share {} {
+    set total 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr total
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    }
+    return [list $slvt $total]
+}
+
+# Report slack, area and flavors
+proc report_stage {name} {
+    global out tech
+    file mkdir $out/reports
+    set report [open $out/reports/$name.txt w]
+    lassign [slvt_share] slvt total
+    set share [expr {$total ? double($slvt) / $total : 0.0}]
+    set lines [list \
+        "stage $name" \
+        "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]" \
+        "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]" \
+        "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]" \
+        "design_area_um2 [format %.1f [expr {[rsz::design_area] * 1e12}]]" \
+        "utilization_pct [format %.1f [expr {100.0 * [rsz::utilization]}]]" \
+        "instances $total" \
+        "slvt_share [format %.3f $share] cap $tech(slvt_cap)"]
+    foreach line $lines {
+        puts $report $line
+        puts "report: $line"
+    }
+    close $report
+    if {$share > $tech(slvt_cap)} {
+        puts "report: SLVT share [format %.3f $share] is over the cap $tech(slvt_cap)"
+    }
+}

@@ -1,0 +1,41 @@
+# wfbp_part setup
+
+# Clock and constraints
+set setup(period_ps) 1000
+set setup(sdc) constraints/wfbp_part_func.sdc
+set setup(threads) 8
+
+# Synthesis
+# ABC maps for 85% of the period because placement, the tree and the scan muxes add delay that it does not see.
+set synth(keep) {wfbp_lane wfbp_normalizer wfbp_voxel_acc}
+set synth(blocks) {}
+set synth(clock_gate_min) 4
+set synth(abc_period_ps) [expr {0.85 * $setup(period_ps)}]
+
+# No hardened blocks inside
+set setup(block_lef) {}
+set setup(block_gds) {}
+foreach corner {SS TT FF} { set setup(block_lib,$corner) {} }
+
+# Floorplan
+set setup(utilization) 0.52
+# Placement repair (buffers on long and high-fanout nets, upsizing) grows the synthesized cell area; the target
+# holds for the placed design, so the die is sized for the grown area. Measured again at each new netlist.
+set setup(cell_growth) 1.2
+set setup(aspect) 2.0
+set setup(core_margin_um) 1.08
+set setup(macro_halo_um) 1.08
+set setup(tap_distance_um) 25
+
+# Setup margins over sign-off
+# Placement: the clock is still ideal, and the tree's skew inside the partition (50 ps) and legalisation are not
+# yet seen, so placement repairs to 60 ps beyond sign-off.
+set setup(place_margin_ps) 60
+# Tree: global routing detours around the SRAM columns and adds wire that the Steiner estimate misses, 30 ps.
+set setup(cts_margin_ps) 30
+# Global route: estimated RC may lie 5% from extraction, which is about 15 ps on a full-period path.
+set setup(grt_margin_ps) 15
+set setup(hold_margin_ps) 10
+
+# Placement density
+set setup(place_density) 0.62

@@ -1,0 +1,94 @@
+# wfbp_top floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channel $setup(channel_um)
+
+# Find the partitions by master and name
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "wfbp_part"} continue
+    if {![regexp {u_part(\d+)$} [$inst getName] -> index]} {
+        error "floorplan: partition [$inst getName] has no index"
+    }
+    dict set partitions $index $inst
+}
+if {[dict size $partitions] != 8} {
+    error "floorplan: found [dict size $partitions] partitions, expected 8"
+}
+set master [[dict get $partitions 0] getMaster]
+set part_width [expr {[$master getWidth] / double($dbu)}]
+set part_height [expr {[$master getHeight] / double($dbu)}]
+
+# Size the die: four columns, two rows, channels and borders of one channel width
+set width [expr {4 * $part_width + 5 * $channel}]
+set height [expr {2 * $part_height + 3 * $channel}]
+puts "floorplan: die [format %.3f $width] x [format %.3f $height] um"
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0.54 0.54 [expr {$width - 0.54}] [expr {$height - 0.54}]" \
+    -site $tech(site)
+source $tech(kit)/openRoad/make_tracks.tcl
+
+# Place the partitions
+# Partitions 0 to 3 form the south row (chain A) and 4 to 7 the north row (chain B), west to east. The north row
+# is mirrored about x, so every partition's clock pin faces the central channel.
+dict for {index inst} $partitions {
+    set column [expr {$index % 4}]
+    set x [expr {$channel + $column * ($part_width + $channel)}]
+    if {$index < 4} {
+        set y $channel
+        set orientation R0
+    } else {
+        set y [expr {2 * $channel + $part_height}]
+        set orientation MX
+    }
+    place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Keep the top's logic in its strips
+# The distributor, geometry sequencer and register block go in the west strip, the register block at its south
+# end, and the collector in the east strip.
+proc fence {module lx ly ux uy} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $module]
+    odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
+    set group [odb::dbGroup_create $region $module]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match "$module/*" [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "floorplan: $count cells of $module fenced"
+}
+set strip_top [expr {$height - 0.54}]
+set register_top [expr {$height / 4}]
+fence u_regs 0.54 0.54 $channel $register_top
+fence u_distributor 0.54 $register_top $channel $strip_top
+fence u_collector [expr {$width - $channel}] 0.54 [expr {$width - 0.54}] $strip_top
+
+# Place the pins
+set west {}
+set east {}
+set south {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    switch -regexp -- $name {
+        {^clk_(core|reg)$} {}
+        {^proj_} { lappend west $name }
+        {^vox_} { lappend east $name }
+        {^(rst_|reg_|scan_)} { lappend south $name }
+        default { error "floorplan: port $name has no edge" }
+    }
+}
+
+# Bring both clocks in at the centre of the south edge
+set middle [expr {$width / 2}]
+place_pin -pin_name clk_core -layer M5 -location "$middle 0" -pin_size {0.048 0.48} -force_to_die_boundary
+place_pin -pin_name clk_reg -layer M5 -location "[expr {$middle + 2.4}] 0" -pin_size {0.048 0.48} -force_to_die_boundary
+set_io_pin_constraint -pin_names $west -region "left:*"
+set_io_pin_constraint -pin_names $east -region "right:*"
+set_io_pin_constraint -pin_names $south -region "bottom:*"
+place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,239 @@
+# Floorplan and scan check
+
+# Read settings and the database
+set level $::env(LEVEL)
+set database $::env(FLOORPLAN_DB)
+source $::env(TECH_DIR)/tech.tcl
+source $::env(FLOW_DIR)/$level/setup.tcl
+puts "check_floorplan: $level from $database"
+foreach lef [concat $tech(lef) $tech(macro_lef) $setup(block_lef)] { read_lef $lef }
+read_db $database
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failed 0
+
+# Print one item
+proc item {name ok text} {
+    if {$ok} {
+        puts "check_floorplan: PASS $name: $text"
+    } else {
+        puts "check_floorplan: FAIL $name: $text"
+        incr ::failed
+    }
+}
+proc um {value} { return [format %.3f [expr {$value / double($::dbu)}]] }
+
+# Check utilization, macros counted
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} { lappend macros $inst }
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {100.0 * $used / $core_area}]
+if {$level eq "wfbp_part"} {
+    set target [expr {100.0 * $setup(utilization)}]
+    item utilization [expr {abs($utilization - $target) <= 1.0}] "[format %.1f $utilization]% against [format %.0f $target] +-1%"
+}
+
+# Check the outline
+set ratio [expr {double([$die dy]) / [$die dx]}]
+if {$level eq "wfbp_part"} {
+    item outline [expr {abs($ratio - 2.0) < 0.005}] "[um [$die dx]] x [um [$die dy]] um, H/W [format %.4f $ratio] against 2"
+} else {
+    item outline [expr {[$die dx] <= 510 * $dbu && [$die dy] <= 480 * $dbu}] "[um [$die dx]] x [um [$die dy]] um"
+}
+
+# Check keep-outs: no row and no cell within the halo of a macro
+set halo [expr {round($setup(macro_halo_um) * $dbu) - 1}]
+set intruders 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    set lx [expr {[$box xMin] - $halo}]
+    set ly [expr {[$box yMin] - $halo}]
+    set ux [expr {[$box xMax] + $halo}]
+    set uy [expr {[$box yMax] + $halo}]
+    set rows 0
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMin] < $ux && $lx < [$rbox xMax] && [$rbox yMin] < $uy && $ly < [$rbox yMax]} { incr rows }
+    }
+    if {$rows} {
+        puts "check_floorplan: $rows rows inside the halo of [$macro getName]"
+        incr intruders $rows
+    }
+}
+item keepouts [expr {[llength $macros] > 0 && $intruders == 0}] "[llength $macros] macros, $intruders rows inside a [um [expr {$halo + 1}]] um halo"
+
+# Check pin sides by prefix
+proc edge_of {bterm} {
+    global die
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    return none
+}
+if {$level eq "wfbp_part"} {
+    set sides {
+        {^clk_core$} north {^rst_core_n$} north {^scan_} north
+        {^(chain_in_|res_in_|stat_out_)} west {^(chain_out_|res_out_|stat_in_)} east
+    }
+} else {
+    set sides {{^proj_} west {^vox_} east {^(clk_|rst_|reg_|scan_)} south}
+}
+set wrong 0
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_pins
+    set name [$bterm getName]
+    set want none
+    foreach {pattern side} $sides {
+        if {[regexp $pattern $name]} { set want $side; break }
+    }
+    set have [edge_of $bterm]
+    if {$have ne $want || $want eq "none"} {
+        puts "check_floorplan: pin $name on $have, expected $want"
+        incr wrong
+    }
+}
+item pin_sides [expr {$signal_pins > 0 && $wrong == 0}] "$signal_pins pins, $wrong on a wrong side"
+
+# Check the clock pin at the centre of its edge
+set clock_bterm [$block findBTerm clk_core]
+set centre_off -1
+if {$clock_bterm ne "NULL"} {
+    set box [$clock_bterm getBBox]
+    set centre_off [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]
+}
+item clock_pin [expr {$centre_off >= 0 && $centre_off <= 2 * $dbu}] "clk_core [um $centre_off] um from the edge centre"
+
+# Check macro orientation and column
+if {$level eq "wfbp_part"} {
+    set bad 0
+    foreach macro $macros {
+        set name [string map {\\ ""} [$macro getName]]
+        regsub {lane\[(\d)\]} $name {u_lane\1} name
+        set box [$macro getBBox]
+        set orient [$macro getOrient]
+        set want ""
+        if {[regexp {u_lane0\W.*u_window_bank} $name]} {
+            set want MY
+            set column [expr {[$box xMin] == [$core xMin]}]
+        } elseif {[regexp {u_lane1\W.*u_window_bank} $name]} {
+            set want R0
+            set column [expr {[$core xMax] - [$box xMax] < 0.054 * $dbu}]
+        } elseif {[regexp {u_lane0\W.*u_sum_bank} $name]} {
+            set want R0
+            set column [expr {abs([$box xMax] - ([$core xMin] + [$core xMax]) / 2) < 0.2 * $dbu}]
+        } elseif {[regexp {u_lane1\W.*u_sum_bank} $name]} {
+            set want MY
+            set column [expr {abs([$box xMin] - ([$core xMin] + [$core xMax]) / 2) < 0.2 * $dbu}]
+        } else {
+            set column 0
+        }
+        if {$orient ne $want || !$column} {
+            puts "check_floorplan: macro $name is $orient at x [um [$box xMin]], expected $want in its column"
+            incr bad
+        }
+    }
+    item macros [expr {[llength $macros] == 12 && $bad == 0}] "[llength $macros] SRAMs, $bad misplaced or misturned"
+} else {
+    set bad 0
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set north [expr {([$box yMin] + [$box yMax]) / 2 > ([$die yMin] + [$die yMax]) / 2}]
+        set want [expr {$north ? "MX" : "R0"}]
+        if {[$macro getOrient] ne $want} {
+            puts "check_floorplan: partition [$macro getName] is [$macro getOrient], expected $want"
+            incr bad
+        }
+    }
+    item partitions [expr {[llength $macros] == 8 && $bad == 0}] "[llength $macros] partitions, $bad misturned"
+}
+
+# Check routing layers: the flow's setting, pins and any wires
+set top_layer [lindex $tech(signal_layers,$level) 1]
+set limit [expr {$level eq "wfbp_part" ? "M6" : "M7"}]
+set tech_db [ord::get_db_tech]
+set limit_number [[$tech_db findLayer $limit] getRoutingLevel]
+set high 0
+if {[[$tech_db findLayer $top_layer] getRoutingLevel] > $limit_number} { incr high }
+if {[[$tech_db findLayer [lindex $tech(clock_layers,$level) 1]] getRoutingLevel] > $limit_number} { incr high }
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $limit_number} { incr high }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {[$shape isVia]} continue
+        if {[[$shape getTechLayer] getRoutingLevel] > $limit_number} { incr high; break }
+    }
+}
+item layers [expr {$high == 0}] "signals up to $top_layer, clock up to [lindex $tech(clock_layers,$level) 1], limit $limit, $high above it"
+
+# Check scan chains
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} { incr scan_flops }
+    if {[string match DFF* $master]} { incr plain_flops }
+}
+if {$scan_flops == 0} {
+    item scan_chains 0 "did not run: no scan flops in the database ($plain_flops plain flops)"
+} else {
+    # Follow each chain from its scan_in port through SI pins to a scan_out port
+    set chains 0
+    set lengths {}
+    set broken 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in(\[\d+\])?$} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        set length 0
+        set seen {}
+        while {$net ne "NULL"} {
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI" && [$inst getName] ni $seen} {
+                    lappend seen [$inst getName]
+                    incr length
+                    set next [[$inst findITerm QN] getNet]
+                    break
+                }
+            }
+            if {$next eq "NULL"} break
+            set net $next
+        }
+        set ends [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0 && [string match scan_out* [[lindex [$net getBTerms] 0] getName]]}]
+        if {!$ends || $length == 0} { incr broken }
+        incr chains
+        lappend lengths $length
+    }
+    set covered [tcl::mathop::+ 0 {*}$lengths]
+    item scan_chains [expr {$chains > 0 && $broken == 0 && $covered == $scan_flops && $plain_flops == 0 && [tcl::mathfunc::max 0 {*}$lengths] <= 1500}] \
+        "$chains chains, lengths $lengths, $covered of $scan_flops scan flops, $plain_flops plain flops, $broken broken"
+}
+
+# Report the verdict
+if {$failed} {
+    puts "check_floorplan: FAIL ($failed items)"
+    exit 1
+}
+puts "check_floorplan: PASS"
