@@ -41,3 +41,7 @@ early: build/wfbp_part/3_global_place.odb build/wfbp_top/synth.v
 signoff: wfbp_part-final wfbp_top-final
 	$(SIGNOFF) run signoff/wfbp_part.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES)
+
+# Throughput against lane count (outside the sign-off bench, which can't override parameters)
+test-lanes:
+	tests/lanes/run.sh

@@ -48,7 +48,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=edges",
+      "+test=burst",
+      "+test=angles",
+      "+test=crop_error",
+      "+test=two_pass",
+      "+test=stalls",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=flush"
     ],
     "instance": "dut.u_part0"
   },

@@ -14,15 +14,16 @@ FLOW_UTIL ?= /opt/orfs/flow/util
 
 TECH_DIR := $(FLOW_BUILD)/tech
 STAMP := $(FLOW_DIR)/lib/stamp.sh
-LIB_SCRIPTS := $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/supply.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
+LIB_SCRIPTS := $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/supply.tcl $(FLOW_DIR)/lib/scan_swap.tcl \
+    $(FLOW_DIR)/lib/scan_stitch.tcl $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl
 
 # Run one OpenROAD stage: level, script, log name
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "flow: $(1) $(3)"
 	LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) TECH_DIR=$(TECH_DIR) FLOW_DIR=$(FLOW_DIR) KLAYOUT=$(KLAYOUT) FLOW_UTIL=$(FLOW_UTIL) \
-	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -log $(FLOW_BUILD)/$(1)/logs/$(3).log $(FLOW_DIR)/lib/$(2).tcl \
-	    > /dev/null || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(3).log; exit 1; }
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/lib/$(2).tcl \
+	    > $(FLOW_BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
 .PHONY: flow-force tech

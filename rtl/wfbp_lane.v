@@ -133,8 +133,12 @@ module wfbp_lane #(
 
             // record the walk's flags under its tag
             if (walk_start) begin
-                walk_tag                  <= new_tag;
-                view_flags[4*new_tag +: 4] <= {start_last, start_drain, start_add, start_xmajor};
+                walk_tag <= new_tag;
+                if (new_tag) begin
+                    view_flags[7:4] <= {start_last, start_drain, start_add, start_xmajor};
+                end else begin
+                    view_flags[3:0] <= {start_last, start_drain, start_add, start_xmajor};
+                end
             end
         end
     end

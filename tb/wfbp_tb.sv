@@ -1079,7 +1079,7 @@ module wfbp_tb;
         string  spacing;
 
         load_case("workload");
-        watchdog_cycles = pass_limit(0) + 30000;
+        watchdog_cycles = 40000;
 
         phase("sustained pass with proj_valid always high, FLUSH queued behind it");
         configure(0);
@@ -1129,28 +1129,28 @@ module wfbp_tb;
     // Ray counts, row-end weights and off-detector voxels
     task automatic test_edges();
         load_case("edges");
-        watchdog_cycles = pass_limit(0) + pass_limit(1) + 30000;
+        watchdog_cycles = 45000;
         run_case(1'b0);
     endtask
 
     // Back-to-back window beats to lanes that read straddling neighborhoods
     task automatic test_burst();
         load_case("burst");
-        watchdog_cycles = pass_limit(0) + 30000;
+        watchdog_cycles = 50000;
         run_case(1'b0);
     endtask
 
     // Exact 0, 45, 90, 135, 180 and 270 degree views with four rays per voxel
     task automatic test_angles();
         load_case("angles");
-        watchdog_cycles = pass_limit(0) + pass_limit(1) + 30000;
+        watchdog_cycles = 60000;
         run_case(1'b0);
     endtask
 
     // A crop that does not fit: sticky error, sums still exact
     task automatic test_crop_error();
         load_case("crop_error");
-        watchdog_cycles = 2 * pass_limit(0) + 100000;
+        watchdog_cycles = 20000;
         run_pass(0, RECEIVE_NONE, 0, 1'b0);
         expect_status(CROP_ERROR, CROP_ERROR, -1, "after a pass with a crop that does not fit");
         if (case_passes > 1) begin
@@ -1177,7 +1177,7 @@ module wfbp_tb;
             fail("case two_pass has fewer than two passes");
             finish_bench();
         end
-        watchdog_cycles = pass_limit(0) + pass_limit(1) + 100000;
+        watchdog_cycles = 45000;
 
         phase("pass 0, then pass 1 configured while pass 0 runs");
         configure(0);
@@ -1215,7 +1215,7 @@ module wfbp_tb;
     // Source gaps, dropped beats and random back-pressure
     task automatic test_stalls();
         load_case("two_pass");
-        watchdog_cycles = 2 * (pass_limit(0) + pass_limit(1)) + 100000;
+        watchdog_cycles = 50000;
         source_gap_percent = 30;
         ready_mode = READY_RANDOM;
         ready_percent = 45;
@@ -1233,7 +1233,7 @@ module wfbp_tb;
         reg [11:0] unlisted [0:7];
 
         load_case("edges");
-        watchdog_cycles = 2 * pass_limit(0) + 150000;
+        watchdog_cycles = 80000;
 
         phase("reset values");
         expect_register(ID_ADDRESS, ID_VALUE, "ID");
@@ -1324,6 +1324,12 @@ module wfbp_tb;
         expect_status(PENDING | BUSY | HELD | OVERRUN, HELD, 2, "after the second pass");
 
         run_flush(RECEIVE_CHECK, 0);
+
+        // Count on to 9 so that every bit of the Gray-coded CMD_COUNT rises
+        phase("CMD_COUNT through 9 with flushes of zeros");
+        for (slot = 0; slot < 6; slot = slot + 1) begin
+            run_flush(RECEIVE_ZERO, 0);
+        end
     endtask
 
     // Core reset alone in mid-view and in mid-drain
@@ -1331,7 +1337,7 @@ module wfbp_tb;
         integer first_beat;
 
         load_case("edges");
-        watchdog_cycles = 5 * pass_limit(0) + 150000;
+        watchdog_cycles = 50000;
         configure(0);
 
         phase("core reset in mid-view with a FLUSH pending");
@@ -1417,7 +1423,7 @@ module wfbp_tb;
         real       delay;
 
         load_case("edges");
-        watchdog_cycles = 6 * pass_limit(0) + 150000;
+        watchdog_cycles = 35000;
 
         phase("register reset during a pass, a pending START and a register read");
         configure(0);
@@ -1540,7 +1546,7 @@ module wfbp_tb;
         integer    aborted;
 
         load_case("edges");
-        watchdog_cycles = 3 * pass_limit(0) + 200000;
+        watchdog_cycles = 45000;
 
         phase("both resets at minimum length from a busy state");
         configure(0);
@@ -1599,31 +1605,31 @@ module wfbp_tb;
     // Flush after a pass, a pass after a flush, a flush during a pass
     task automatic test_flush();
         load_case("edges");
-        watchdog_cycles = 3 * pass_limit(0) + 100000;
+        watchdog_cycles = 50000;
 
-        run_pass(0, RECEIVE_NONE, 0, 1'b0);
-        run_flush(RECEIVE_CHECK, 0);
+        // Start with the three-view pass, so that the flush does not follow a first view's slot
+        run_pass(1, RECEIVE_NONE, 0, 1'b0);
+        run_flush(RECEIVE_CHECK, 1);
 
         phase("pass after a flush with a FLUSH written during it");
         configure(0);
         stream_clear();
         stream_add_pass(0, 0, case_beat_count[0], 1'b1);
         source_restart();
+        expect_drain(RECEIVE_NONE, 0);
         command(START);
         commands_taken = commands_taken + 1;
         wait_taken(commands_taken, 2000);
         command(FLUSH);
         expect_status(PENDING | BUSY, PENDING | BUSY, commands_taken, "FLUSH during a pass");
+        wait_source_done(pass_limit(0));
+
+        // Nothing may leave before the last view, which takes at least one cycle per voxel.
+        repeat (1000) @(posedge clk_core);
         expect_drain(RECEIVE_CHECK, 0);
         commands_taken = commands_taken + 1;
-        wait_source_done(pass_limit(0));
-        wait_drain(drains_done + 1, pass_limit(0) + 60000);
+        wait_drain(drains_done + 1, pass_limit(0));
         wait_idle(commands_taken, 20000);
-
-        // The last view needs at least one cycle per voxel after its last beat.
-        if (drain_first_cycle < last_beat_cycle + 1024) begin
-            fail($sformatf("flush drained at cycle %0d, before the pass ended (last beat at %0d)", drain_first_cycle, last_beat_cycle));
-        end
         expect_status(PENDING | BUSY | HELD, 32'b0, commands_taken, "after the flush");
 
         phase("flush with nothing held sends zeros");

@@ -43,10 +43,11 @@ proc read_constraints {} {
 
 # Set layers, estimation RC and cell choices
 proc set_flow_options {} {
-    global tech level
+    global tech level setup
     source $::env(TECH_DIR)/rc.tcl
     set_routing_layers -signal [join $tech(signal_layers,$level) -] -clock [join $tech(clock_layers,$level) -]
     set_dont_use $tech(dont_use)
+    set_max_fanout $setup(max_fanout) [current_design]
 }
 
 # Write the stage's database and a timing summary

@@ -22,8 +22,9 @@ foreach inst [$block getInsts] {
 puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2 ([llength $macros])"
 
 # Size the die as a 1:2 rectangle at the target utilization, macros counted
-# Taps add about 1.5% of the cell area, and placement repair the growth that setup states.
-set core_area [expr {(1.015 * $setup(cell_growth) * $cell_area + $macro_area) / $setup(utilization)}]
+# Taps add about 1.5% of the cell area, and the flow the growth that setup states.
+set grown_area [expr {1.015 * $setup(place_growth) * $setup(final_growth) * $cell_area}]
+set core_area [expr {($grown_area + $macro_area) / $setup(utilization)}]
 set margin $setup(core_margin_um)
 set aspect $setup(aspect)
 set width [expr {((1 + $aspect) * $margin + sqrt(pow((1 + $aspect) * $margin, 2) - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
@@ -40,11 +41,12 @@ initialize_floorplan -die_area "0 0 $width $height" -core_area "$core_lx $core_l
 source $tech(kit)/openRoad/make_tracks.tcl
 
 # Find the SRAMs of one lane by their instance names
-# Lane N is the generate block lane[N]; the window banks are u_window_bank0 to 3 and the voxel banks u_sum_bank0 and 1.
+# Lane N is the generate block lane[N]; its window banks are u_window_bank0 to 3 and its voxel banks u_sum_bank0
+# and 1, below a hierarchy separator that is a dot or a slash.
 proc find_banks {lane kind count} {
     set found {}
     for {set bank 0} {$bank < $count} {incr bank} {
-        set pattern "^lane\\\[$lane\\\]\\..*\\.${kind}$bank\\.u_ram$"
+        set pattern "^lane\\\[$lane\\\]\\W.*\\W${kind}$bank\\.u_ram$"
         set match {}
         foreach inst $::macros {
             if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} { lappend match $inst }

@@ -17,15 +17,28 @@ set setup(block_lef) {}
 set setup(block_gds) {}
 foreach corner {SS TT FF} { set setup(block_lib,$corner) {} }
 
+# Scan
+# Chains stay under 1,500 flops, as the specification asks; eight give about 900 each.
+set setup(scan_chains) 8
+set setup(scan_max_length) 1500
+set setup(scan_keep) {}
+
 # Floorplan
 set setup(utilization) 0.52
-# Placement repair (buffers on long and high-fanout nets, upsizing) grows the synthesized cell area; the target
-# holds for the placed design, so the die is sized for the grown area. Measured again at each new netlist.
-set setup(cell_growth) 1.2
+# The target holds for the finished design, so the die is sized for the cell area that the flow grows from the
+# scan netlist: placement repair (buffers on long and high-fanout nets, upsizing), then the tree, hold buffers and
+# later repair. Both factors are measured again at each new netlist.
+set setup(place_growth) 1.04
+set setup(final_growth) 1.10
 set setup(aspect) 2.0
 set setup(core_margin_um) 1.08
 set setup(macro_halo_um) 1.08
 set setup(tap_distance_um) 25
+
+# Fanout limit for repair
+# Scan enable and the reset reach thousands of flops; with this limit repair builds them a buffer tree instead of
+# the chain that slew repair strings along a long net.
+set setup(max_fanout) 24
 
 # Setup margins over sign-off
 # Placement: the clock is still ideal, and the tree's skew inside the partition (50 ps) and legalisation are not

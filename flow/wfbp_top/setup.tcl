@@ -24,6 +24,11 @@ set setup(channel_um) 10.8
 set setup(macro_halo_um) 1.08
 set setup(tap_distance_um) 25
 
+# Fanout limit for repair
+# Scan enable and the reset reach thousands of flops; with this limit repair builds them a buffer tree instead of
+# the chain that slew repair strings along a long net.
+set setup(max_fanout) 24
+
 # Setup margins over sign-off
 # Placement: the clock is still ideal, and the spread between partition pins (30 ps) is not yet seen.
 set setup(place_margin_ps) 40

@@ -1,0 +1,110 @@
+# Per-layer RC correlation
+
+# Compares, per routing layer, the flow's estimation RC applied to the routed lengths with extraction by the kit's
+# rules, summed over signal and clock nets whose routed length exceeds 20 um.
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set rc_file [expr {[info exists ::env(RC_FILE)] ? $::env(RC_FILE) : "build/tech/rc.tcl"}]
+set rules /opt/orfs/flow/platforms/asap7/rcx_patterns.rules
+set name rc_correlation
+set min_length_um 20.0
+set limit_pct 5.0
+
+# Stop with a failing verdict
+proc fail {text} {
+    puts "CHECK FAIL $::name $::level $text"
+    exit 1
+}
+
+# Read the estimation RC
+# Only the set_layer_rc lines are taken, in kilohms and femtofarads per micron.
+if {![file exists $rc_file]} { fail "no estimation RC file $rc_file" }
+set handle [open $rc_file]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
+        dict set estimate $layer [list $r $c]
+    }
+}
+close $handle
+if {![info exists estimate]} { fail "$rc_file has no set_layer_rc line for a layer" }
+
+# Read the routed database
+set database $build/$level/$stage.odb
+if {![file exists $database]} { fail "no database $database" }
+puts "$name: reading $database"
+read_db $database
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Give the vias the kit's cut resistance
+# The rules hold none for cuts, and set_layer_rc in the flow has written its own values into the database.
+foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [$tech findLayer $via] setResistance $ohms
+}
+
+# Extract without merging, so each wire shape has one resistor
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules -max_res 0 -no_merge_via_res
+
+# Sum each long net's shapes by layer
+set nets 0
+set skipped 0
+set sums {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes {}
+    set total 0.0
+    foreach rseg [$net getRSegs] {
+        set shape [$wire getShape [$rseg getShapeId]]
+        if {![$shape isSegment]} continue
+        set length [expr {max([$shape getDX], [$shape getDY]) / double([$block getDbUnitsPerMicron])}]
+        set total [expr {$total + $length}]
+        lappend shapes [list [[$shape getTechLayer] getName] $length [$rseg getResistance 0] [$rseg getTotalCapacitance 0]]
+    }
+    if {$total <= $min_length_um} {
+        incr skipped
+        continue
+    }
+    incr nets
+    foreach shape $shapes {
+        lassign $shape layer length ohms farads
+        foreach {key value} [list length $length ohms $ohms femtofarads $farads] {
+            dict set sums $layer $key [expr {[dict exists $sums $layer $key] ? [dict get $sums $layer $key] + $value : $value}]
+        }
+    }
+}
+puts "$name: $nets nets over $min_length_um um, $skipped shorter ones left out"
+if {$nets == 0} { fail "no routed net is longer than $min_length_um um in $database" }
+
+# Compare each layer
+set failed {}
+set summary {}
+puts [format "%-6s %12s %12s %12s %8s %12s %12s %8s" layer length_um est_ohm rcx_ohm R_% est_fF rcx_fF C_%]
+foreach layer [lsort [dict keys $sums]] {
+    set length [dict get $sums $layer length]
+    if {![dict exists $estimate $layer]} { fail "no estimation RC for $layer" }
+    lassign [dict get $estimate $layer] r c
+    set estimated_ohms [expr {1000.0 * $r * $length}]
+    set estimated_ff [expr {$c * $length}]
+    set extracted_ohms [dict get $sums $layer ohms]
+    set extracted_ff [dict get $sums $layer femtofarads]
+    if {$extracted_ohms <= 0 || $extracted_ff <= 0} { fail "extraction gives no R or C on $layer" }
+    set r_error [expr {100.0 * ($estimated_ohms - $extracted_ohms) / $extracted_ohms}]
+    set c_error [expr {100.0 * ($estimated_ff - $extracted_ff) / $extracted_ff}]
+    puts [format "%-6s %12.1f %12.1f %12.1f %+8.2f %12.1f %12.1f %+8.2f" $layer $length $estimated_ohms $extracted_ohms \
+        $r_error $estimated_ff $extracted_ff $c_error]
+    lappend summary "$layer R [format %+.1f $r_error]% C [format %+.1f $c_error]%"
+    if {abs($r_error) > $limit_pct} { lappend failed "$layer R" }
+    if {abs($c_error) > $limit_pct} { lappend failed "$layer C" }
+}
+
+# Give the verdict
+set text "at $stage: [join $summary {, }] against $limit_pct%"
+if {[llength $failed]} {
+    puts "CHECK FAIL $name $level $text (missed: [join $failed {, }])"
+    exit 1
+}
+puts "CHECK PASS $name $level $text"
