@@ -29,8 +29,8 @@ four-state:
 
 # Testbench, mutants and configuration at both levels
 bench:
-	$(SIGNOFF) run signoff/wfbp_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/bench_wfbp_part
-	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/bench_wfbp_top
+	$(SIGNOFF) run signoff/wfbp_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench_wfbp_part
+	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench_wfbp_top
 
 # Constraints and taps before routing
 early: build/wfbp_part/3_global_place.odb build/wfbp_top/synth.v

@@ -61,7 +61,8 @@
       "+test=reset_both",
       "+test=flush"
     ],
-    "instance": "dut.u_part0"
+    "instance": "dut.u_part0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/wfbp_model.py",

@@ -72,7 +72,8 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=flush"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/wfbp_model.py",

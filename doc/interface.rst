@@ -181,3 +181,5 @@ reset pipeline to the partitions, the clock gates, which open while the reset is
 two-stage synchronizer through which the other domain sees the reset. After a reset ends, the first
 cycle of its clock in which the port may be used is the first cycle after the release:
 a register access then starts at once, and ``proj_ready`` rises once a START has been taken.
+A request raised in the first cycle after ``rst_reg_n`` rises is acknowledged one cycle later than
+usual, two cycles after ``reg_req``, because the reset synchronizer releases the block in that cycle.

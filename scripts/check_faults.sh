@@ -1,5 +1,6 @@
 #!/bin/bash
 # Checks on bad inputs
+
 # Each check runs on a damaged copy of its input under build/checks/faults and must end with CHECK FAIL. A check
 # whose real input does not exist yet can't be damaged, and is reported as not run.
 set -uo pipefail
@@ -104,9 +105,10 @@ else
     not_run clock_tree "no views of a stage with a clock tree at $stage (make checks-views)"
 fi
 
-# Scan shift: one flop left out of the first chain
+# Scan shift: two neighbours of chain 0 listed in each other's place
+# Length and inversion stay right, so only the flop snapshots can catch it.
 if [ -f build/wfbp_part/reports/scan_chains.txt ] && [ -f $views/wfbp_part/$stage.v ]; then
-    awk 'NR == 1 { first = $1 } !dropped && $1 == first && NR > 2 { dropped = 1; next } { print }' \
+    awk '$1 == "0" && $2 == "100" { held = $3; getline; print "0 100", $3; print "0 101", held; next } { print }' \
         build/wfbp_part/reports/scan_chains.txt > $faults/scan_chains.txt
     expect_fail scan_shift 'chains failing' $python scripts/scan_shift.py wfbp_part --netlist $views/wfbp_part/$stage.v \
         --chains $faults/scan_chains.txt --out $faults/scan_shift

@@ -27,19 +27,38 @@ proc item {name ok text} {
 proc um {value} { return [format %.3f [expr {$value / double($::dbu)}]] }
 
 # Check utilization, macros counted
-set used 0.0
+# The die is sized for the finished design. Before routing, the cell area is grown by the flow's stated factor for
+# the tree, hold buffers and later repair, so a placement whose cells outgrow the sizing fails here.
+set cells 0.0
+set macro_used 0.0
 set macros {}
+set routed 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-    if {[$master isBlock]} { lappend macros $inst }
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        set macro_used [expr {$macro_used + $area}]
+        lappend macros $inst
+    } else {
+        set cells [expr {$cells + $area}]
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {100.0 * $used / $core_area}]
+set utilization [expr {100.0 * ($cells + $macro_used) / $core_area}]
 if {$level eq "wfbp_part"} {
     set target [expr {100.0 * $setup(utilization)}]
-    item utilization [expr {abs($utilization - $target) <= 1.0}] "[format %.1f $utilization]% against [format %.0f $target] +-1%"
+    if {$routed} {
+        item utilization [expr {abs($utilization - $target) <= 1.0}] \
+            "[format %.1f $utilization]% routed against [format %.0f $target] +-1%"
+    } else {
+        set projected [expr {100.0 * ($cells * $setup(final_growth) + $macro_used) / $core_area}]
+        item utilization [expr {abs($projected - $target) <= 1.0}] \
+            "[format %.1f $utilization]% now, [format %.1f $projected]% with the stated growth of $setup(final_growth), against [format %.0f $target] +-1%"
+    }
 }
 
 # Check the outline
@@ -117,35 +136,48 @@ if {$clock_bterm ne "NULL"} {
 item clock_pin [expr {$centre_off >= 0 && $centre_off <= 2 * $dbu}] "clk_core [um $centre_off] um from the edge centre"
 
 # Check macro orientation and column
+# The kit's SRAM has its pins on its west edge, so R0 faces west and MY faces east. One lane: window banks on the west
+# edge facing east, voxel banks on the east edge facing west. Two lanes: the second lane's window banks on the east
+# edge, and the voxel banks back to back in the centre, each pair facing its lane.
 if {$level eq "wfbp_part"} {
+    set lanes 0
+    foreach macro $macros {
+        if {[regexp {u_window_bank0\W} [$macro getName]]} { incr lanes }
+    }
+    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    set site [expr {0.054 * $dbu}]
     set bad 0
     foreach macro $macros {
         set name [string map {\\ ""} [$macro getName]]
-        regsub {lane\[(\d)\]} $name {u_lane\1} name
         set box [$macro getBBox]
         set orient [$macro getOrient]
+        set west [expr {[$box xMin] == [$core xMin]}]
+        set east [expr {[$core xMax] - [$box xMax] < $site}]
         set want ""
-        if {[regexp {u_lane0\W.*u_window_bank} $name]} {
+        set column 0
+        if {[regexp {^lane\[0\]\W.*u_window_bank} $name]} {
             set want MY
-            set column [expr {[$box xMin] == [$core xMin]}]
-        } elseif {[regexp {u_lane1\W.*u_window_bank} $name]} {
+            set column $west
+        } elseif {[regexp {^lane\[1\]\W.*u_window_bank} $name] && $lanes == 2} {
             set want R0
-            set column [expr {[$core xMax] - [$box xMax] < 0.054 * $dbu}]
-        } elseif {[regexp {u_lane0\W.*u_sum_bank} $name]} {
+            set column $east
+        } elseif {[regexp {^lane\[0\]\W.*u_sum_bank} $name] && $lanes == 1} {
             set want R0
-            set column [expr {abs([$box xMax] - ([$core xMin] + [$core xMax]) / 2) < 0.2 * $dbu}]
-        } elseif {[regexp {u_lane1\W.*u_sum_bank} $name]} {
+            set column $east
+        } elseif {[regexp {^lane\[0\]\W.*u_sum_bank} $name] && $lanes == 2} {
+            set want R0
+            set column [expr {abs([$box xMax] - $middle) < 0.2 * $dbu}]
+        } elseif {[regexp {^lane\[1\]\W.*u_sum_bank} $name] && $lanes == 2} {
             set want MY
-            set column [expr {abs([$box xMin] - ([$core xMin] + [$core xMax]) / 2) < 0.2 * $dbu}]
-        } else {
-            set column 0
+            set column [expr {abs([$box xMin] - $middle) < 0.2 * $dbu}]
         }
         if {$orient ne $want || !$column} {
             puts "check_floorplan: macro $name is $orient at x [um [$box xMin]], expected $want in its column"
             incr bad
         }
     }
-    item macros [expr {[llength $macros] == 12 && $bad == 0}] "[llength $macros] SRAMs, $bad misplaced or misturned"
+    item macros [expr {$lanes >= 1 && $lanes <= 2 && [llength $macros] == 6 * $lanes && $bad == 0}] \
+        "[llength $macros] SRAMs for $lanes lanes, $bad misplaced or misturned"
 } else {
     set bad 0
     foreach macro $macros {
@@ -188,47 +220,102 @@ foreach net [$block getNets] {
 item layers [expr {$high == 0}] "signals up to $top_layer, clock up to [lindex $tech(clock_layers,$level) 1], limit $limit, $high above it"
 
 # Check scan chains
+# Each chain is followed from its scan_in port through SI pins to its scan_out port, across the buffers and inverters
+# that repair puts on the way, and compared with the order that the flow wrote for the shift simulation.
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    set visited {}
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {$net eq "NULL" || [dict exists $visited [$net getId]]} continue
+        dict set visited [$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+    }
+    return $found
+}
+
 set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} { incr scan_flops }
-    if {[string match DFF* $master]} { incr plain_flops }
+    if {[regexp {^DFF} $master]} {
+        set keep 0
+        foreach pattern $setup(scan_keep) {
+            if {[string match $pattern [string map {\\ ""} [$inst getName]]]} { set keep 1 }
+        }
+        if {!$keep} { incr plain_flops }
+    }
 }
 if {$scan_flops == 0} {
     item scan_chains 0 "did not run: no scan flops in the database ($plain_flops plain flops)"
 } else {
-    # Follow each chain from its scan_in port through SI pins to a scan_out port
     set chains 0
     set lengths {}
     set broken 0
-    foreach bterm [$block getBTerms] {
-        if {![regexp {^scan_in(\[\d+\])?$} [$bterm getName]]} continue
-        set net [$bterm getNet]
+    set traced {}
+    for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
+        set end ""
         set seen {}
-        while {$net ne "NULL"} {
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[[$iterm getMTerm] getName] eq "SI" && [$inst getName] ni $seen} {
-                    lappend seen [$inst getName]
-                    incr length
-                    set next [[$inst findITerm QN] getNet]
-                    break
-                }
+        while {1} {
+            set loads [scan_loads $net]
+            set flops [lsearch -all -inline -index 0 $loads flop]
+            set ports [lsearch -all -inline -index 0 $loads port]
+            if {[llength $flops] == 1 && [llength $ports] == 0} {
+                set inst [lindex $flops 0 1]
+                if {[dict exists $seen [$inst getId]]} break
+                dict set seen [$inst getId] 1
+                lappend traced "$chain $length [$inst getName]"
+                incr length
+                set net [[$inst findITerm QN] getNet]
+                continue
             }
-            if {$next eq "NULL"} break
-            set net $next
+            if {[llength $flops] == 0 && [llength $ports] == 1} { set end [lindex $ports 0 1] }
+            break
         }
-        set ends [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0 && [string match scan_out* [[lindex [$net getBTerms] 0] getName]]}]
-        if {!$ends || $length == 0} { incr broken }
+        if {$end ne "scan_out\[$chain\]" || $length == 0} {
+            puts "check_floorplan: chain $chain ends after $length flops at '$end'"
+            incr broken
+        }
         incr chains
         lappend lengths $length
     }
     set covered [tcl::mathop::+ 0 {*}$lengths]
-    item scan_chains [expr {$chains > 0 && $broken == 0 && $covered == $scan_flops && $plain_flops == 0 && [tcl::mathfunc::max 0 {*}$lengths] <= 1500}] \
-        "$chains chains, lengths $lengths, $covered of $scan_flops scan flops, $plain_flops plain flops, $broken broken"
+    set longest [tcl::mathfunc::max 0 {*}$lengths]
+
+    # Compare with the written order
+    set order_file [file dirname $database]/reports/scan_chains.txt
+    set written {}
+    if {[file exists $order_file]} {
+        set handle [open $order_file]
+        foreach line [split [string trim [read $handle]] "\n"] {
+            if {![string match #* $line]} { lappend written $line }
+        }
+        close $handle
+    }
+    set same [expr {$written eq $traced}]
+    if {!$same} { puts "check_floorplan: $order_file does not match the traced chains" }
+    item scan_chains [expr {$chains == $setup(scan_chains) && $broken == 0 && $covered == $scan_flops && $plain_flops == 0 \
+        && $longest <= $setup(scan_max_length) && $same}] \
+        "$chains chains, lengths $lengths, $covered of $scan_flops scan flops, $plain_flops plain flops, $broken broken, order file [expr {$same ? "matches" : "differs"}]"
 }
 
 # Report the verdict

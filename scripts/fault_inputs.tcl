@@ -6,7 +6,7 @@ set level $::env(LEVEL)
 set stage $::env(STAGE)
 set out $::env(FAULTS)/$level
 file mkdir $out
-read_db build/$level/$stage.odb
+read_db [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]/$level/$stage.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

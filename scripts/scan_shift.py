@@ -14,6 +14,7 @@ PROJECT_MODELS = [Path("tests/models/asap7_icg.v"), Path("tests/models/fakeram_2
 FLAVORS = ["L", "SL"]
 PERIOD_NS = 10
 MARKER = "1110010110001101"
+SNAPSHOTS = 16
 
 
 def fail(level, text):
@@ -62,20 +63,26 @@ def read_cells(netlists):
     return modules
 
 
-# Resolve a hierarchical flop name to its cell
+# Resolve a hierarchical flop name to its cell and its path below the testbench
 def cell_of(modules, top, name):
     scope = top
+    path = "dut"
     parts = name.split("/")
     for index in range(len(parts)):
         instances = modules.get(scope, {})
         rest = "/".join(parts[index:])
         if rest in instances:
-            return instances[rest]
+            return instances[rest], f"{path}.{identifier(rest)}"
         if parts[index] in instances and instances[parts[index]] in modules:
             scope = instances[parts[index]]
+            path = f"{path}.{identifier(parts[index])}"
             continue
-        return None
-    return None
+        return None, None
+    return None, None
+
+
+def identifier(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
 
 
 # Read the top module's ports
@@ -149,14 +156,19 @@ def sequential_model(base, cell):
 
 
 # Write the testbench: shift every chain at once
-def write_bench(path, top, ports, chains, patterns, cycles):
+def write_bench(path, top, ports, paths, patterns, cycles):
     width = ports["scan_in"][1]
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
+    for chain, flops in paths.items():
+        lines.append(f"  wire [{len(flops) - 1}:0] chain{chain}_state = {{")
+        lines.append(",\n".join(f"    {flop}.QN" for flop in reversed(flops)))
+        lines.append("  };")
     lines.append("  reg clock = 1'b0;")
     lines.append(f"  reg [{max(width, 1) - 1}:0] scan_in = 0;")
     lines.append(f"  wire [{max(width, 1) - 1}:0] scan_out;")
     lines.append("  integer cycle;")
     lines.append("  integer log;")
+    lines.append("  integer snapshots;")
     lines.append("")
     connections = []
     for port, (direction, high) in sorted(ports.items()):
@@ -176,9 +188,14 @@ def write_bench(path, top, ports, chains, patterns, cycles):
     lines.append("")
     lines.append("  initial begin")
     lines.append('    log = $fopen("scan_out.txt", "w");')
+    lines.append('    snapshots = $fopen("snapshots.txt", "w");')
     lines.append(f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin")
     lines.append("      @(negedge clock);")
     lines.append('      $fwrite(log, "%b\\n", scan_out);')
+    for chain, flops in paths.items():
+        length = len(flops)
+        lines.append(f"      if (cycle >= {length} && cycle < {length + SNAPSHOTS}) "
+                     f'$fwrite(snapshots, "{chain} %0d %b\\n", cycle, chain{chain}_state);')
     lines.append("      case (cycle)")
     for cycle in range(cycles):
         bits = ["0"] * max(width, 1)
@@ -190,6 +207,7 @@ def write_bench(path, top, ports, chains, patterns, cycles):
     lines.append("      endcase")
     lines.append("    end")
     lines.append("    $fclose(log);")
+    lines.append("    $fclose(snapshots);")
     lines.append("    $finish;")
     lines.append("  end")
     lines.append("")
@@ -223,12 +241,15 @@ def main():
         fail(level, "the netlist has no scan_in or scan_out port")
     width = max(ports["scan_in"][1], 1)
     inversions = {}
+    paths = {}
     for chain, flops in chains.items():
         if chain >= width:
             fail(level, f"chain {chain} has no scan_in bit (width {width})")
         count = 0
+        paths[chain] = []
         for flop in flops:
-            cell = cell_of(modules, level, flop)
+            cell, path = cell_of(modules, level, flop)
+            paths[chain].append(path)
             if cell is None:
                 fail(level, f"chain {chain} flop {flop} is not in the netlist")
             if not re.match(r"SDF[HL]x", cell):
@@ -236,10 +257,20 @@ def main():
             count += 1
         inversions[chain] = count % 2
 
-    # Make the patterns: 0011 over the chain's length, then a marker
+    # Count the level's own flops that are on no chain
+    listed = {flop for flops in chains.values() for flop in flops}
+    own = [instance for instance, cell in modules.get(level, {}).items() if re.match(r"(SDF|DFF)", cell)]
+    unlisted = [instance for instance in own if instance not in listed]
+    print(f"{NAME}: {len(own)} flops of {level}'s own, {len(unlisted)} on no chain"
+          + (f" (first: {unlisted[0]})" if unlisted else ""))
+
+    # Make the patterns: 0011 over the chain's length with every seventh bit flipped, then a marker
+    # The flips break the period of four, so a flop out of its listed place shows in the snapshots.
     patterns = {}
     for chain, flops in chains.items():
-        patterns[chain] = ("0011" * math.ceil(len(flops) / 4))[:len(flops)] + MARKER
+        fill = ("0011" * math.ceil(len(flops) / 4))[:len(flops)]
+        fill = "".join(str(int(bit) ^ (index % 7 == 6)) for index, bit in enumerate(fill))
+        patterns[chain] = fill + MARKER
     cycles = max(len(flops) + len(patterns[chain]) for chain, flops in chains.items()) + 2
 
     # Build and run the simulation
@@ -250,7 +281,7 @@ def main():
         project_modules |= set(re.findall(r"^module\s+(\w+)", path.read_text(), re.M))
     models = write_models(out, project_modules)
     bench = out / "scan_shift_tb.v"
-    write_bench(bench, level, ports, chains, patterns, cycles)
+    write_bench(bench, level, ports, paths, patterns, cycles)
     print(f"{NAME}: compiling with Icarus, {cycles} shift cycles", flush=True)
     compile_log = out / "compile.log"
     command = ["iverilog", "-g2005", "-o", str(out / "sim"), "-s", "scan_shift_tb"] + \
@@ -289,6 +320,33 @@ def main():
         print(f"{NAME}: chain {chain} {length} flops, {polarity}, {text}: FAIL")
         failed.append(str(chain))
 
+    # Check each flop's place: after the cycle-th shift, position p holds bit cycle - 1 - p, inverted p + 1 times
+    snapshots = (out / "snapshots.txt").read_text().split("\n")
+    checked = set()
+    misplaced = set()
+    for line in filter(None, snapshots):
+        chain, cycle, state = line.split()
+        chain = int(chain)
+        cycle = int(cycle)
+        checked.add(chain)
+        if chain in misplaced:
+            continue
+        length = len(chains[chain])
+        for index, bit in enumerate(state):
+            position = length - 1 - index
+            expected = int(patterns[chain][cycle - 1 - position]) ^ ((position + 1) & 1)
+            if bit != str(expected):
+                print(f"{NAME}: chain {chain} position {position} ({chains[chain][position]}) holds {bit} after "
+                      f"{cycle} shifts, expected {expected}: FAIL")
+                misplaced.add(chain)
+                if str(chain) not in failed:
+                    failed.append(str(chain))
+                break
+    if checked != set(chains):
+        fail(level, f"the simulation wrote no snapshot of chains {sorted(set(chains) - checked)}")
+    if not misplaced:
+        print(f"{NAME}: every flop seen in its listed place over {SNAPSHOTS} shifts")
+
     # Give the verdict
     total = sum(len(flops) for flops in chains.values())
     longest = max(len(flops) for flops in chains.values())
@@ -296,7 +354,7 @@ def main():
     if failed:
         print(f"CHECK FAIL {NAME} {text}; chains failing: {', '.join(failed)}")
         sys.exit(1)
-    print(f"CHECK PASS {NAME} {text}, every pattern out after exactly its chain length")
+    print(f"CHECK PASS {NAME} {text}, every pattern out after exactly its chain length, every flop in its place")
 
 
 if __name__ == "__main__":

@@ -60,8 +60,7 @@ module wfbp_tb;
     // receiver expectations
     localparam integer RECEIVE_NONE  = 0;
     localparam integer RECEIVE_CHECK = 1;
-    localparam integer RECEIVE_ANY   = 2;
-    localparam integer RECEIVE_ZERO  = 3;
+    localparam integer RECEIVE_ZERO  = 2;
 
     // vox_tready patterns
     localparam integer READY_ALWAYS  = 0;
@@ -351,19 +350,20 @@ module wfbp_tb;
                     fail("reg_ack without reg_req");
                 end
 
-                // A request that starts just after a register reset may wait for the synchronizer.
+                // A request raised in the first cycles after a register reset may wait one more cycle,
+                // while the reset synchronizer releases the block.
                 if (reg_req) begin
                     request_age = request_age + 1;
                     if (request_age == 1) begin
                         request_late_allowed = (register_release_edges <= 4);
                     end
                     if (reg_ack) begin
-                        if (request_age != 2 && !(request_late_allowed && request_age <= 8)) begin
+                        if (request_age != 2 && !(request_late_allowed && request_age == 3)) begin
                             fail($sformatf("reg_ack %0d cycles after reg_req, expected 1", request_age - 1));
                         end
                         request_age = 0;
-                    end else if (request_age == 2 && !request_late_allowed) begin
-                        fail($sformatf("no reg_ack one cycle after reg_req (address %h)", reg_addr));
+                    end else if (request_age == (request_late_allowed ? 3 : 2)) begin
+                        fail($sformatf("no reg_ack %0d cycles after reg_req (address %h)", request_age - 1, reg_addr));
                     end
                 end else begin
                     request_age = 0;
@@ -470,10 +470,10 @@ module wfbp_tb;
             3: config_address = ORIGIN_ADDRESS;
             4: config_address = DETECTOR_ADDRESS;
             5: config_address = ROW_STEP_ADDRESS;
-            6: config_address = 12'h030;
-            7: config_address = 12'h034;
-            8: config_address = 12'h038;
-            default: config_address = 12'h03C;
+            6: config_address = ROW0_ADDRESS + 12'd0;
+            7: config_address = ROW0_ADDRESS + 12'd4;
+            8: config_address = ROW0_ADDRESS + 12'd8;
+            default: config_address = ROW3_ADDRESS;
         endcase
     endfunction
 
@@ -698,7 +698,15 @@ module wfbp_tb;
         reg [271:0] beat;
         reg [1:0]   mark;
         view = 0;
-        stream_add_junk(3);
+
+        // Lead with a stray one-beat view, which must not open the pass
+        stream_add_junk(2);
+        beat = case_beats[pass * MAX_BEATS + 1];
+        beat[256 + START_OF_VIEW] = 1'b1;
+        beat[256 + START_OF_PASS] = 1'b0;
+        beat[256 + END_OF_VIEW] = 1'b1;
+        stream_push(beat, 2'b00);
+        stream_add_junk(1);
         for (index = 0; index < case_beat_count[pass]; index = index + 1) begin
             beat = case_beats[pass * MAX_BEATS + index];
             if (beat[256 + START_OF_VIEW]) begin
@@ -824,7 +832,7 @@ module wfbp_tb;
     reg         stalled_user = 1'b0;
     reg         stalled_last = 1'b0;
 
-    // Expect the next drain: its sums from a pass, any sums, or zeros
+    // Expect the next drain: the sums of a pass, or zeros
     task automatic expect_drain(input integer mode, input integer pass);
         integer lane;
         receive_mode = mode;
@@ -1126,14 +1134,16 @@ module wfbp_tb;
         end
     endtask
 
-    // Ray counts, row-end weights and off-detector voxels
+    // Ray counts, row-end weights and off-detector voxels. Mixed one- and two-ray voxels would show
+    // two accumulator writes in one cycle as a wrong sum.
     task automatic test_edges();
         load_case("edges");
         watchdog_cycles = 45000;
         run_case(1'b0);
     endtask
 
-    // Back-to-back window beats to lanes that read straddling neighborhoods
+    // Back-to-back window beats to lanes that read straddling neighborhoods. A write queue overflow
+    // is internal, so the bench sees it as a wrong sum.
     task automatic test_burst();
         load_case("burst");
         watchdog_cycles = 50000;
@@ -1565,9 +1575,6 @@ module wfbp_tb;
         expect_status(32'hFFFFFFFF, 32'b0, 0, "after both resets");
         for (index = 0; index < CONFIG_REGISTERS; index = index + 1) begin
             expect_register(config_address(index), 32'b0, "after both resets");
-        end
-        if (beats_received > 0 && cut_packets == 0 && drains_done == 0) begin
-            phase("the resets came before any drain");
         end
         source_enable = 1'b0;
         ready_mode = READY_ALWAYS;

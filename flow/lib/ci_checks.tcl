@@ -18,7 +18,7 @@ set unmatched 0
 proc count_warning {args} {}
 set log $out/logs/ci_sdc.log
 sta::redirect_file_begin $log
-read_constraints
+read_constraints 1
 sta::redirect_file_end
 set handle [open $log]
 while {[gets $handle line] >= 0} {

@@ -35,10 +35,15 @@ proc load_stage {odb} {
 }
 
 # Read the flow constraints
-# The flow reads the functional mode with scan_en free, so shift paths get their hold repair too.
-proc read_constraints {} {
+# The flow reads the functional mode with scan_en free, so shift paths get their hold repair too. Its own paths into
+# the scan flops' and clock gates' test enables are false in the flow alone: sign-off holds scan_en by case analysis
+# in both modes, and the paths would otherwise rule timing-driven placement and repair. The checks read the SDC bare.
+proc read_constraints {{bare 0}} {
     global setup
     read_sdc $setup(sdc)
+    if {!$bare} {
+        set_false_path -from [get_ports scan_en]
+    }
 }
 
 # Set layers, estimation RC and cell choices
@@ -48,6 +53,9 @@ proc set_flow_options {} {
     set_routing_layers -signal [join $tech(signal_layers,$level) -] -clock [join $tech(clock_layers,$level) -]
     set_dont_use $tech(dont_use)
     set_max_fanout $setup(max_fanout) [current_design]
+
+    # Keep the delay cells for hold repair, which frees them; repair would take them for buffers
+    set_dont_use [get_lib_cells HB*]
 }
 
 # Write the stage's database and a timing summary

@@ -3,15 +3,12 @@ source $::env(FLOW_DIR)/lib/common.tcl
 load_stage 2_pdn.odb
 set_flow_options
 
-# Place once without timing to find where the flops lie
-global_placement -density $setup(place_density) -pad_left 1 -pad_right 1
+# Place with timing and routability
+global_placement -density $setup(place_density) -timing_driven -routability_driven -pad_left 1 -pad_right 1 \
+    -keep_resize_below_overflow 0.3
 
 # Stitch the scan chains by location
 source $flow_dir/lib/scan_stitch.tcl
-
-# Place again with timing and routability, the chains included
-global_placement -density $setup(place_density) -timing_driven -routability_driven -pad_left 1 -pad_right 1 \
-    -keep_resize_below_overflow 0.3
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -28,7 +28,7 @@ set setup(utilization) 0.52
 # The target holds for the finished design, so the die is sized for the cell area that the flow grows from the
 # scan netlist: placement repair (buffers on long and high-fanout nets, upsizing), then the tree, hold buffers and
 # later repair. Both factors are measured again at each new netlist.
-set setup(place_growth) 1.04
+set setup(place_growth) 1.05
 set setup(final_growth) 1.10
 set setup(aspect) 2.0
 set setup(core_margin_um) 1.08
