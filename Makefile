@@ -35,7 +35,7 @@ bench:
 # Constraints and taps before routing
 early: build/wfbp_part/3_global_place.odb build/wfbp_top/synth.v
 	$(SIGNOFF) run signoff/wfbp_part.toml -j $(SIGNOFF_CORES) --early build/wfbp_part/3_global_place.odb --out build/signoff/early_wfbp_part
-	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES) --early build/wfbp_top/synth.v --out build/signoff/early_wfbp_top
+	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES) --early build/wfbp_top/synth.v -D part_views=build/wfbp_part/abstract --out build/signoff/early_wfbp_top
 
 # Full sign-off of both levels from a clean checkout
 signoff: wfbp_part-final wfbp_top-final

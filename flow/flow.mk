@@ -70,7 +70,15 @@ $(call stage_rule,$(1),5_global_route,global_route,4_cts)
 $(call stage_rule,$(1),5_route,detail_route,5_global_route)
 $(call stage_rule,$(1),6_final,finish,5_route)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-ci
+# Worst paths of a stage, STAGE=3_place by default
+$(1)-paths:
+	@mkdir -p $$($(1)_DIR)/logs
+	LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) TECH_DIR=$(TECH_DIR) FLOW_DIR=$(FLOW_DIR) STAGE=$$(or $$(STAGE),3_place) \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/lib/paths.tcl \
+	    > $$($(1)_DIR)/logs/paths.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/paths.log; exit 1; }
+	@tail -2 $$($(1)_DIR)/logs/paths.log
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-ci $(1)-paths
 $(1)-synth: $$($(1)_DIR)/synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_pdn.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb

@@ -33,7 +33,7 @@ proc arrival_ps {pin} {
 set sinks {}
 foreach pin [all_registers -clock_pins] {
     set cell [get_property [$pin instance] ref_name]
-    if {[string match ICG* $cell]} continue
+    if {[string match ICG* $cell] || $cell eq "fakeram_256x64"} continue
     lappend sinks $pin
 }
 set macros 0

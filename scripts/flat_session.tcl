@@ -76,16 +76,37 @@ if {$design eq "wfbp_top"} {
     link_design wfbp_part
 }
 
-# Read the parasitics of every copy at both corners
-# ASAP7 has one set of extraction rules, so SS and FF read the same files.
+# Read the parasitics of every copy
+# ASAP7 has one set of extraction rules, so SS and FF share them. Each read names no corner: OpenSTA then adds it to
+# the parasitics that every corner uses, where a read with -corner would replace the ones read before.
 puts "$name: reading parasitics"
-foreach corner {SS FF} {
-    if {$design eq "wfbp_top"} { read_spef -corner $corner $top_spef }
-    foreach partition $partitions {
-        read_spef -corner $corner -path [get_full_name $partition] $part_spef
-    }
-    if {$design ne "wfbp_top"} { read_spef -corner $corner $part_spef }
+if {$design eq "wfbp_top"} { read_spef $top_spef }
+foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $part_spef
 }
+if {$design ne "wfbp_top"} { read_spef $part_spef }
+
+# Stop on a loaded net without parasitics
+# Outputs that drive nothing, such as the tree's load cells, have no wire and are left out.
+file mkdir build/checks
+set report build/checks/annotation_[pid].txt
+report_parasitic_annotation -report_unannotated > $report
+set handle [open $report]
+set lines [split [read $handle] "\n"]
+close $handle
+file delete $report
+set missing {}
+foreach line $lines {
+    if {![regexp {^\s+(\S+)$} $line -> driver]} continue
+    set pin [get_pins -quiet $driver]
+    if {$pin eq ""} { set pin [get_ports -quiet $driver] }
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$net ne "" && [llength [get_pins -quiet -leaf -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        lappend missing $driver
+    }
+}
+puts "$name: [llength $missing] loaded nets without parasitics"
+if {[llength $missing]} { fail "[llength $missing] loaded nets have no parasitics, first [lindex $missing 0]" }
 
 # Read the constraints with the tree built
 set ::clock_tree_built 1
@@ -94,4 +115,4 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Read the top's parasitics again, because a load set after them is timed wrongly until then
-foreach corner {SS FF} { read_spef -corner $corner $top_spef }
+read_spef $top_spef

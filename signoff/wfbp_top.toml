@@ -2,6 +2,10 @@ include = "signoff/wfbp_top.limits.toml"
 design = "designs/wfbp_top.json"
 patience = 4
 
+# the partition's views: the final ones by default, the placed abstract for an early run
+[vars]
+part_views = "build/wfbp_part/views"
+
 [files]
 synth = "build/wfbp_top/synth.v"
 odb = "build/wfbp_top/6_final.odb"
@@ -12,9 +16,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "wfbp_part"
-lef = "build/wfbp_part/views/wfbp_part.lef"
+lef = "$part_views/wfbp_part.lef"
 gds = "build/wfbp_part/6_final.gds"
-lib = { slow = "build/wfbp_part/views/wfbp_part_ss.lib", typical = "build/wfbp_part/views/wfbp_part_tt.lib", fast = "build/wfbp_part/views/wfbp_part_ff.lib" }
+lib = { slow = "$part_views/wfbp_part_SS.lib", typical = "$part_views/wfbp_part_TT.lib", fast = "$part_views/wfbp_part_FF.lib" }
 report = "build/signoff/wfbp_part/report.json"
 
 [[mode]]

@@ -3,6 +3,10 @@ source $::env(FLOW_DIR)/lib/common.tcl
 load_stage 3_global_place.odb
 set_flow_options
 
+# Repair slew, capacitance and fanout, the scan chains included
+estimate_parasitics -placement
+repair_design
+
 # Legalize
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -8,10 +8,9 @@ global_placement -density $setup(place_density) -timing_driven -routability_driv
     -keep_resize_below_overflow 0.3
 
 # Stitch the scan chains by location
+# Electrical repair follows in the next stage: in this session the resizer keeps state from the timing-driven
+# placement that the stitching edits leave stale, and repair_design crashed on it.
 source $flow_dir/lib/scan_stitch.tcl
 
-# Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
-
 write_stage 3_global_place
