@@ -6,6 +6,7 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include flow/checks.mk
 
 .PHONY: all test cases model-test four-state bench early test-lanes signoff
 
@@ -38,9 +39,14 @@ early: build/wfbp_part/3_global_place.odb build/wfbp_top/synth.v
 	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES) --early build/wfbp_top/synth.v -D part_views=build/wfbp_part/abstract --out build/signoff/early_wfbp_top
 
 # Full sign-off of both levels from a clean checkout
+# Every check runs; the target fails if any of them does
 signoff: wfbp_part-final wfbp_top-final
-	$(SIGNOFF) run signoff/wfbp_part.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES)
+	status=0; \
+	$(SIGNOFF) run signoff/wfbp_part.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	tests/lanes/run.sh || status=1; \
+	exit $$status
 
 # Throughput against lane count (outside the sign-off bench, which can't override parameters)
 test-lanes:

@@ -101,7 +101,7 @@ foreach line $lines {
     set pin [get_pins -quiet $driver]
     if {$pin eq ""} { set pin [get_ports -quiet $driver] }
     set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-    if {$net ne "" && [llength [get_pins -quiet -leaf -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
         lappend missing $driver
     }
 }

@@ -30,19 +30,15 @@ proc leaf_buffers {net} {
         set net [lindex $pending end]
         set pending [lrange $pending 0 end-1]
         set buffers {}
-        set sinks 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]} {
-                lappend buffers $inst
-            } else {
-                incr sinks
-            }
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { lappend buffers $inst }
         }
         foreach inst $buffers {
-            set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-            set loads [$output getNet]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { set loads [$iterm getNet] }
+            }
             set deeper 0
             foreach iterm [$loads getITerms] {
                 if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set deeper 1 }

@@ -35,6 +35,11 @@ set setup(core_margin_um) 1.08
 set setup(macro_halo_um) 1.08
 set setup(tap_distance_um) 25
 
+# Clock tree
+# Leaf clusters of 20 flops within 40 um keep each leaf net to about 15 fF on M5 and M6.
+set setup(cts_cluster_size) 20
+set setup(cts_cluster_diameter_um) 40
+
 # Fanout limit for repair
 # Scan enable and the reset reach thousands of flops; with this limit repair builds them a buffer tree instead of
 # the chain that slew repair strings along a long net.

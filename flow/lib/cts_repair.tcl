@@ -1,0 +1,39 @@
+# Clock tree repair stage
+source $::env(FLOW_DIR)/lib/common.tcl
+load_stage 4_1_tree.odb
+set_flow_options
+
+# Read the constraints again with the tree built, so port budgets count from the mean arrival
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Legalize the tree buffers
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Repair with the tree margin
+repair_design
+repair_timing -setup -setup_margin $setup(cts_margin_ps)
+
+# Repair hold with the hold buffers alone, at both corners
+set other_buffers {}
+foreach cell [get_lib_cells *] {
+    set name [get_name $cell]
+    if {[regexp {^(BUF|HB)} $name] && $name ni $tech(hold_buffers)} { lappend other_buffers $cell }
+}
+set_dont_use $other_buffers
+unset_dont_use [get_lib_cells $tech(hold_buffers)]
+repair_timing -hold -hold_margin $setup(hold_margin_ps)
+set_dont_use [get_lib_cells HB*]
+unset_dont_use $other_buffers
+set_dont_use $tech(dont_use)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+write_stage 4_cts
