@@ -61,6 +61,7 @@ module wfbp_tb;
     localparam integer RECEIVE_NONE  = 0;
     localparam integer RECEIVE_CHECK = 1;
     localparam integer RECEIVE_ZERO  = 2;
+    localparam integer RECEIVE_SAME  = 3;
 
     // vox_tready patterns
     localparam integer READY_ALWAYS  = 0;
@@ -817,6 +818,7 @@ module wfbp_tb;
 
     integer     receive_mode = RECEIVE_NONE;
     integer     receive_pass = 0;
+    reg [31:0]  receive_sum = 32'b0;
     integer     lane_count [0:MAX_LANES-1];
     reg         lane_open [0:MAX_LANES-1];
     reg         lane_done [0:MAX_LANES-1];
@@ -898,8 +900,10 @@ module wfbp_tb;
             expected = 128'b0;
             if (receive_mode == RECEIVE_CHECK) begin
                 expected = case_drain[receive_pass * DRAIN_BEATS + lane * PACKET_BEATS + beat];
+            end else if (receive_mode == RECEIVE_SAME) begin
+                expected = {4{receive_sum}};
             end
-            if ((receive_mode == RECEIVE_CHECK || receive_mode == RECEIVE_ZERO) && vox_tdata !== expected) begin
+            if (receive_mode != RECEIVE_NONE && vox_tdata !== expected) begin
                 fail($sformatf("lane %0d beat %0d: expected %h got %h", lane, beat, expected, vox_tdata));
             end
 
@@ -1142,12 +1146,73 @@ module wfbp_tb;
         run_case(1'b0);
     endtask
 
-    // Back-to-back window beats to lanes that read straddling neighborhoods. A write queue overflow
-    // is internal, so the bench sees it as a wrong sum.
+    // Back-to-back window beats to lanes that read straddling neighborhoods, then to lanes that read
+    // one word parity. A write queue overflow is internal, so the bench sees it as a wrong sum.
     task automatic test_burst();
         load_case("burst");
-        watchdog_cycles = 50000;
+        watchdog_cycles = 90000;
         run_case(1'b0);
+        run_one_parity();
+    endtask
+
+    // Move the burst case's detector centre up by two channels, so that the lanes of tile column 0
+    // read window channel 5 for every ray. They then read only the odd word parity, whose write
+    // queue fills from back-to-back beats while the even one empties. Every sample of a view holds
+    // the same value, which interpolates and normalizes exactly to itself, and every voxel has four
+    // rays in every view (reference model), so every sum is the sum of the view values. A window
+    // word that is lost leaves an older view's value, or the power-up contents, in its slot.
+    task automatic run_one_parity();
+        integer    index;
+        integer    view;
+        integer    beat;
+        reg [43:0] write;
+        reg [15:0] tag;
+        reg [15:0] value;
+        reg [31:0] total;
+        reg [1:0]  mark;
+
+        phase("lanes reading one word parity under back-to-back beats, constant samples per view");
+        for (index = 0; index < case_write_count[0]; index = index + 1) begin
+            write = case_writes[index];
+            if (write[43:32] == DETECTOR_ADDRESS) begin
+                write[23:0] = write[23:0] + 24'h002000;
+            end
+            register_write(write[43:32], write[31:0]);
+        end
+
+        // Send window groups 0 to 7, where every lane's crop starts, each group's 16 beats together
+        stream_clear();
+        total = 32'b0;
+        for (view = 0; view < case_views[0]; view = view + 1) begin
+            value = 16'd1201 + 16'd1103 * view[15:0];
+            if (view % 2 == 1) begin
+                value = -value;
+            end
+            total = total + {{16{value[15]}}, value};
+            for (beat = 0; beat < 128; beat = beat + 1) begin
+                tag = 16'b0;
+                tag[2:0]   = beat[6:4];
+                tag[10:9]  = beat[1:0];
+                tag[12:11] = beat[3:2];
+                tag[START_OF_VIEW] = (beat == 0);
+                tag[START_OF_PASS] = (beat == 0 && view == 0);
+                tag[END_OF_VIEW]   = (beat == 127);
+                mark[0] = (beat == 127 && view == case_views[0] - 1);
+                mark[1] = (beat == 0);
+                stream_push({tag, {16{value}}}, mark);
+            end
+        end
+
+        source_restart();
+        expect_drain(RECEIVE_NONE, 0);
+        command(START);
+        commands_taken = commands_taken + 1;
+        wait_source_done(pass_limit(0));
+        wait_idle(commands_taken, pass_limit(0));
+        expect_status(PENDING | BUSY | HELD, HELD, commands_taken, "after the one-parity pass");
+
+        receive_sum = total;
+        run_flush(RECEIVE_SAME, 0);
     endtask
 
     // Exact 0, 45, 90, 135, 180 and 270 degree views with four rays per voxel
@@ -1241,6 +1306,7 @@ module wfbp_tb;
         reg [31:0] value2;
         reg [31:0] pattern;
         reg [11:0] unlisted [0:7];
+        reg        done;
 
         load_case("edges");
         watchdog_cycles = 80000;
@@ -1287,6 +1353,18 @@ module wfbp_tb;
         for (index = 0; index < CONFIG_REGISTERS; index = index + 1) begin
             pattern = 32'h9E3779B9 * (index + 1);
             expect_register(config_address(index), pattern & config_mask(index), "pattern");
+        end
+
+        // Drive the complement on reg_wdata, which a read must ignore, and read each register again
+        phase("reads change no register, whatever reg_wdata holds");
+        for (index = 0; index < CONFIG_REGISTERS; index = index + 1) begin
+            pattern = 32'h9E3779B9 * (index + 1);
+            register_access(1'b0, config_address(index), ~pattern, 1'b1, value, done);
+            if (!done || value !== (pattern & config_mask(index))) begin
+                fail($sformatf("read of %h with reg_wdata %h: %h, expected %h", config_address(index), ~pattern,
+                               value, pattern & config_mask(index)));
+            end
+            expect_register(config_address(index), pattern & config_mask(index), "second read");
         end
 
         phase("byte address bits ignored, reg_req held over three reads");
@@ -1612,7 +1690,7 @@ module wfbp_tb;
     // Flush after a pass, a pass after a flush, a flush during a pass
     task automatic test_flush();
         load_case("edges");
-        watchdog_cycles = 50000;
+        watchdog_cycles = 90000;
 
         // Start with the three-view pass, so that the flush does not follow a first view's slot
         run_pass(1, RECEIVE_NONE, 0, 1'b0);
@@ -1641,6 +1719,13 @@ module wfbp_tb;
 
         phase("flush with nothing held sends zeros");
         run_flush(RECEIVE_ZERO, 0);
+
+        // Five views have gone before, so with the slots taken in turn this pass's views load
+        // them in the opposite order to a two-view pass after a reset.
+        phase("two-view pass after an odd number of views, drained by the next pass");
+        run_pass(0, RECEIVE_NONE, 0, 1'b0);
+        run_pass(1, RECEIVE_CHECK, 0, 1'b0);
+        run_flush(RECEIVE_CHECK, 1);
     endtask
 
     // ------------------------------------------------------------------
