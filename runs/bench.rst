@@ -57,8 +57,35 @@ figures above.
 Survivors
 =========
 
-Top: the write-queue hold margin (``odd_queue_count == QUEUE_DEPTH - 1``), the flush-pending clear,
-the lane's busy term ``walk_active``, the register write decode of ``ANGLE.START``, and the clock
-gate's hold after a beat. Partition: the lane clock gate's reset term, the last-view flag of slot 0,
-``norm_valid``'s done term, and the voxel accumulator's busy term. Better tests for them are being
-written; the ones that remain are listed in ``signoff/pending``.
+The first draw left five survivors at the top and four at the partition. Three got better tests:
+the write-queue hold margin (a second ``burst`` pass that reads one word parity only while its
+window beats arrive back to back, with every sample of a view equal), the register write decode of
+``ANGLE.START`` (``regs`` reads every register with the complement on ``reg_wdata``) and the last-view
+flag of slot 0 (``flush`` runs a pass whose views take the slots in the other order). The final
+draw catches 29 of 30 and 18 of 20 at the top, 28 of 30 and 19 of 20 at the partition.
+
+The six that remain change nothing that the ports show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no port shows it
+   * - ``flush_pending`` clear inverted (top 30)
+     - The core takes a flush only when every lane is idle, so the walk is free and the flush starts
+       in the next cycle either way.
+   * - ``walk_active`` left out of the lane's busy term (top 102)
+     - The lane reads idle one cycle early, three cycles after a flush command, while the clock gate
+       is held open by the beat-hold counter and the status chain is masked by busy lanes.
+   * - Beat-hold counter stuck (top 107), lane gate's reset term stuck at 1 (partition 11)
+     - The lane's clock gate stays open. Only power changes.
+   * - ``norm_valid`` on every ray (partition 23)
+     - With one lane the extra divides of partial sums return in cycles with no result due. It would
+       show with two or three lanes, which the sign-off bench can't set.
+   * - Voxel accumulator's busy term (partition 101)
+     - A pass ends a few core cycles earlier. The last pair is written before any drain reads it, and
+       the interface fixes no cycle for BUSY.
+
+For these six, copies of the RTL with the mutant in every lane were simulated over all twelve runs
+and every top output hashed in every cycle: five were identical to the plain RTL, and 101 moved only
+the end of a pass and the command timing by a few cycles. That is evidence, not a proof.
