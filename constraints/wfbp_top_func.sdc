@@ -43,22 +43,44 @@ set_output_delay {*}$register_clock -max 4000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_clock -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan ports
-# In this mode the scan ports are ordinary inputs and outputs of the core clock at 40% of its period.
+# In this mode the scan ports are ordinary inputs and outputs at 40% of their clock's period. Chains 0 to 63 run
+# through the partitions and 64 to 66 through the top's own core flops, all on clk_core; chain 67 holds the
+# register block's flops and is timed on clk_reg.
 set core_clock [at_mean_arrival clk_core]
-set_input_delay {*}$core_clock -max 400 [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_mode scan_in*}]
-set_output_delay {*}$core_clock -max 400 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+set core_scan_inputs {scan_en}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 67} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_clock -max 400 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_clock -max 400 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$register_clock -max 4000 [get_ports {scan_in[67]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[67]}]
+set_output_delay {*}$register_clock -max 4000 [get_ports {scan_out[67]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[67]}]
 
 # Resets
-set_input_delay {*}$core_clock -max 400 [get_ports rst_core_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_core_n]
-set_input_delay {*}$register_clock -max 4000 [get_ports rst_reg_n]
-set_input_delay {*}$register_clock -min 0 [get_ports rst_reg_n]
-# Both resets are asynchronous and enter through synchronizers, so their paths are bounded by one core period
-# and have no hold check.
+# Both resets are asynchronous and enter through synchronizers, so they carry no input delay, their paths are
+# bounded by one core period, and they have no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# Test mode
+# In normal operation scan_mode is low, which keeps the reset synchronizers in the reset path.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Idle lane bits between partitions
+# Each partition shifts the lane vector down past its own lanes and fills the top bits with zeros, so those outputs
+# are constant and have no arc in its timing view. The case value states the constant; without it the next
+# partition's inputs would be endpoints with no startpoint.
+set lane_bits [llength [get_pins u_part0/chain_out_lanes*]]
+set lanes [expr {$lane_bits / 8}]
+for {set bit [expr {$lane_bits - $lanes}]} {$bit < $lane_bits} {incr bit} {
+    set_case_analysis 0 [get_pins "u_part*/chain_out_lanes\[$bit\]"]
+}
 
 # Clock-domain crossings
 # Configuration and status cross between clk_core and clk_reg through request/acknowledge handshakes with

@@ -28,12 +28,19 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Every port at 40% of the shift period
+# Scan chain 67 holds the register block's flops, so its ports go with the register clock.
 set core_clock [at_mean_arrival clk_core]
 set register_clock [at_mean_arrival clk_reg]
-set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* rst_reg_n}]
-set register_outputs [get_ports {reg_ack reg_rdata*}]
-set core_inputs [get_ports {proj_valid proj_data* proj_tag* vox_tready scan_in* rst_core_n}]
-set core_outputs [get_ports {proj_ready vox_tvalid vox_tlast vox_tdata* vox_tid* vox_tuser scan_out*}]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 67} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* rst_reg_n scan_in[67]}]
+set register_outputs [get_ports {reg_ack reg_rdata* scan_out[67]}]
+set core_inputs [get_ports [concat {proj_valid proj_data* proj_tag* vox_tready rst_core_n} $core_scan_inputs]]
+set core_outputs [get_ports [concat {proj_ready vox_tvalid vox_tlast vox_tdata* vox_tid* vox_tuser} $core_scan_outputs]]
 set_input_delay {*}$core_clock -max 4000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 4000 $core_outputs
@@ -43,11 +50,18 @@ set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max 4000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
+# Idle lane bits between partitions
+# Each partition fills the top bits of the lane vector with zeros, so those outputs are constant and have no arc
+# in its timing view; the case value states the constant.
+set lane_bits [llength [get_pins u_part0/chain_out_lanes*]]
+set lanes [expr {$lane_bits / 8}]
+for {set bit [expr {$lane_bits - $lanes}]} {$bit < $lane_bits} {incr bit} {
+    set_case_analysis 0 [get_pins "u_part*/chain_out_lanes\[$bit\]"]
+}
+
 # Resets
-# Both resets are asynchronous and enter through synchronizers, so their paths are bounded by one core period
-# and have no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+# scan_mode takes the reset synchronizers out of the path, so in this mode both resets are ordinary inputs of
+# their clocks, timed with the other inputs above.
 
 # Clock-domain crossings
 # The handshakes between the two clocks are bounded by one core period and have no hold check, as in function.

@@ -450,6 +450,21 @@ Reserve                                      20 ps
 The macro lead helps the SRAMs' input hold (50 ps) and the SRAM read path. The clock routes on M5
 and M6 inside a partition and up to M7 at the top, with double width and spacing.
 
+Scan
+====
+
+Every register is a scan flop except the two stages of each reset synchronizer. The flow swaps the
+flops and stitches the chains by location after placement. A partition has eight chains on
+``scan_in[7:0]`` and ``scan_out[7:0]`` (7,362 flops, at most 921 to a chain), and the top passes
+them to ``scan_in[8p + 7:8p]`` of partition p. The top's own registers form four chains on
+``scan_in[67:64]``: three of ``clk_core`` and one of ``clk_reg``, so that no chain crosses a clock
+domain. No chain ends on a synchronizer's first stage. ASAP7's scan flop has only an inverted
+output, so every stage of a chain inverts.
+
+In ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` opens
+every clock gate, and ``scan_mode`` takes the reset synchronizers out of the path so that the reset
+pins control the synchronous resets directly.
+
 Timing budgets
 ==============
 

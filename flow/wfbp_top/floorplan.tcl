@@ -63,23 +63,31 @@ proc fence {module lx ly ux uy} {
     }
     puts "floorplan: $count cells of $module fenced"
 }
+# Stack the west strip from the south: register block, distributor, geometry sequencer
+# The distributor takes the middle, level with the chain inputs of the two west partitions, and the register block
+# sits at the south end near its pins.
 set strip_top [expr {$height - 0.54}]
-set register_top [expr {$height / 4}]
+set register_top [expr {0.22 * $height}]
+set distributor_top [expr {0.78 * $height}]
 fence u_regs 0.54 0.54 $channel $register_top
-fence u_distributor 0.54 $register_top $channel $strip_top
+fence u_distributor 0.54 $register_top $channel $distributor_top
+fence u_geometry 0.54 $distributor_top $channel $strip_top
 fence u_collector [expr {$width - $channel}] 0.54 [expr {$width - 0.54}] $strip_top
 
-# Place the pins
+# Sort the pins by edge
+# The register port and the clk_reg scan chain enter at the west end of the south edge, below the register block.
 set west {}
 set east {}
 set south {}
+set register {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     switch -regexp -- $name {
         {^clk_(core|reg)$} {}
         {^proj_} { lappend west $name }
         {^vox_} { lappend east $name }
-        {^(rst_|reg_|scan_)} { lappend south $name }
+        {^(reg_|rst_reg_n$|scan_(in|out)\[67\]$)} { lappend register $name }
+        {^(rst_|scan_)} { lappend south $name }
         default { error "floorplan: port $name has no edge" }
     }
 }
@@ -88,7 +96,10 @@ foreach bterm [$block getBTerms] {
 set middle [expr {$width / 2}]
 place_pin -pin_name clk_core -layer M5 -location "$middle 0" -pin_size {0.048 0.48} -force_to_die_boundary
 place_pin -pin_name clk_reg -layer M5 -location "[expr {$middle + 2.4}] 0" -pin_size {0.048 0.48} -force_to_die_boundary
+
+# Place the other pins on their edges
 set_io_pin_constraint -pin_names $west -region "left:*"
 set_io_pin_constraint -pin_names $east -region "right:*"
+set_io_pin_constraint -pin_names $register -region "bottom:0-[expr {$channel + 40}]"
 set_io_pin_constraint -pin_names $south -region "bottom:*"
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
