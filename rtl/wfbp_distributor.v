@@ -96,7 +96,6 @@ module wfbp_distributor #(
     wire signed [15:0] channel_x      = header[15:0];
     wire signed [15:0] channel_y      = header[31:16];
     wire signed [25:0] channel_origin = header[89:64];
-    wire        [23:0] centre         = header[215:192];
 
     reg        [2:0]  crop_phase;
     reg        [4:0]  crop_lane;
@@ -135,6 +134,14 @@ module wfbp_distributor #(
     localparam [2:0] CROP_OFFSET = 3'd2;
     localparam [2:0] CROP_LANES  = 3'd3;
     localparam [2:0] CROP_DRAIN  = 3'd4;
+
+    // Hold a copy of the detector centre beside the crop adders. It comes from the configuration, which is fixed
+    // from the start of a pass, and the copy keeps the wire from the register block out of the adders' cycle.
+    reg         [23:0] centre;
+
+    always @(posedge clk) begin
+        centre <= header[215:192];
+    end
 
     wire signed [29:0] centre_wide = {6'd0, centre};
     wire signed [29:0] zero_wide   = 30'sd0;

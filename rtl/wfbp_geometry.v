@@ -58,6 +58,8 @@ module wfbp_geometry (
     reg signed [31:0] accumulator;
     reg signed [31:0] multiplicand;
     reg        [13:0] multiplier;
+    reg               high_phase;
+    reg               carry_low;
 
     // header fields
     reg signed [15:0] channel_x;
@@ -180,7 +182,10 @@ module wfbp_geometry (
     wire               subtract    = negate_product ^ (subtract_last & bit_last);
     wire signed [31:0] addend      = multiplier[0] ? (subtract ? ~multiplicand : multiplicand) : 32'sd0;
     wire               carry       = multiplier[0] & subtract;
-    wire signed [31:0] sum         = accumulator + addend + {31'd0, carry};
+    // Each partial product is added in two cycles, low half first, to keep the carry chain short.
+    wire        [16:0] low_sum     = {1'b0, accumulator[15:0]} + {1'b0, addend[15:0]} + {16'd0, carry};
+    wire        [15:0] high_sum    = accumulator[31:16] + addend[31:16] + {15'd0, carry_low};
+    wire signed [31:0] sum         = {high_sum, accumulator[15:0]};
     wire signed [15:0] scaled      = sum[29:14];
     wire               product_end = bit_last;
 
@@ -216,6 +221,8 @@ module wfbp_geometry (
             accumulator           <= 32'sd0;
             multiplicand          <= 32'sd0;
             multiplier            <= 14'd0;
+            high_phase            <= 1'b0;
+            carry_low             <= 1'b0;
             subtract_last         <= 1'b0;
             negate_product        <= 1'b0;
             channel_x             <= 16'sd0;
@@ -275,11 +282,17 @@ module wfbp_geometry (
                         subtract_last  <= operand_signed;
                         negate_product <= operand_negate;
                         bit_index      <= 4'd0;
+                        high_phase     <= 1'b0;
                         if (!operand_keep) begin
                             accumulator <= 32'sd0;
                         end
+                    end else if (!high_phase) begin
+                        accumulator[15:0] <= low_sum[15:0];
+                        carry_low         <= low_sum[16];
+                        high_phase        <= 1'b1;
                     end else begin
                         accumulator  <= sum;
+                        high_phase   <= 1'b0;
                         multiplicand <= multiplicand <<< 1;
                         multiplier   <= multiplier >> 1;
                         bit_index    <= bit_index + 4'd1;

@@ -23,7 +23,6 @@ set tech(dont_use) [lsearch -all -inline -not -exact $tech(dont_use) DFFASRHQNx1
 set partition_dir [file dirname $::env(LEVEL_DIR)]/wfbp_part
 if {[file exists $partition_dir/views/wfbp_part.lef]} {
     set synth(blocks) [list $partition_dir/views/wfbp_part_ss.lib]
-set synth(blackboxed) {wfbp_part}
     set setup(block_lef) [list $partition_dir/views/wfbp_part.lef]
     set setup(block_gds) [list $partition_dir/6_final.gds]
     foreach corner {SS TT FF} { set setup(block_lib,$corner) [list $partition_dir/views/wfbp_part_[string tolower $corner].lib] }
