@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include flow/checks.mk
 
-.PHONY: all test cases model-test four-state bench early test-lanes signoff
+.PHONY: all test cases model-test four-state bench early test-lanes signoff pictures
 
 all: wfbp_top-final
 
@@ -51,3 +51,14 @@ signoff: wfbp_part-final wfbp_top-final
 # Throughput against lane count (outside the sign-off bench, which can't override parameters)
 test-lanes:
 	tests/lanes/run.sh
+
+# Layout pictures of the placed levels, from their databases
+PICTURE_STAGE ?= 3_place
+pictures:
+	@mkdir -p $(FLOW_BUILD)/pictures
+	for level in wfbp_part wfbp_top; do \
+	    LEVEL=$$level LEVEL_DIR=$(FLOW_BUILD)/$$level DATABASE=$(FLOW_BUILD)/$$level/$(PICTURE_STAGE).odb \
+	        BOXES=$(FLOW_BUILD)/pictures/$$level.boxes TECH_DIR=$(TECH_DIR) FLOW_DIR=$(FLOW_DIR) \
+	        $(OPENROAD) -no_init -no_splash -exit scripts/layout_boxes.tcl > $(FLOW_BUILD)/pictures/$$level.log 2>&1 || exit 1; \
+	    $${PYTHON_EXE:-python3} scripts/layout_picture.py $(FLOW_BUILD)/pictures/$$level.boxes runs/$${level}_$(PICTURE_STAGE).png 800 || exit 1; \
+	done

@@ -76,7 +76,10 @@ fence u_collector [expr {$width - $channel}] 0.54 [expr {$width - 0.54}] $strip_
 
 # Sort the pins by edge
 # The register port and the clk_reg scan chain enter at the west end of the south edge, below the register block.
+# The top's own core chains start and end in the strips, so their pins sit at the south end of their strip: chains
+# 64 and 65 run through the west strip, and chain 66, the easternmost, starts there and ends in the collector's.
 set west {}
+set east_scan {}
 set east {}
 set south {}
 set register {}
@@ -86,7 +89,8 @@ foreach bterm [$block getBTerms] {
         {^clk_(core|reg)$} {}
         {^proj_} { lappend west $name }
         {^vox_} { lappend east $name }
-        {^(reg_|rst_reg_n$|scan_(in|out)\[67\]$)} { lappend register $name }
+        {^(reg_|rst_reg_n$|scan_(in|out)\[6[457]\]$|scan_in\[66\]$)} { lappend register $name }
+        {^scan_out\[66\]$} { lappend east_scan $name }
         {^(rst_|scan_)} { lappend south $name }
         default { error "floorplan: port $name has no edge" }
     }
@@ -101,5 +105,6 @@ place_pin -pin_name clk_reg -layer M5 -location "[expr {$middle + 2.4}] 0" -pin_
 set_io_pin_constraint -pin_names $west -region "left:*"
 set_io_pin_constraint -pin_names $east -region "right:*"
 set_io_pin_constraint -pin_names $register -region "bottom:0-[expr {$channel + 40}]"
+set_io_pin_constraint -pin_names $east_scan -region "bottom:[expr {$width - $channel - 40}]-[expr {$width - 5}]"
 set_io_pin_constraint -pin_names $south -region "bottom:*"
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
