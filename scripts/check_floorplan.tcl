@@ -283,7 +283,7 @@ if {$scan_flops == 0} {
                 set inst [lindex $flops 0 1]
                 if {[dict exists $seen [$inst getId]]} break
                 dict set seen [$inst getId] 1
-                lappend traced "$chain $length [$inst getName]"
+                lappend traced "$chain $length [string map {\\ ""} [$inst getName]]"
                 incr length
                 set net [[$inst findITerm QN] getNet]
                 continue
@@ -301,21 +301,21 @@ if {$scan_flops == 0} {
     set covered [tcl::mathop::+ 0 {*}$lengths]
     set longest [tcl::mathfunc::max 0 {*}$lengths]
 
-    # Compare with the written order
-    set order_file [file dirname $database]/reports/scan_chains.txt
-    set written {}
-    if {[file exists $order_file]} {
+    # Compare with the order written at the stitching that the database comes from
+    set same ""
+    foreach order_file [glob -nocomplain [file dirname $database]/reports/scan_chains_*.txt] {
         set handle [open $order_file]
+        set written {}
         foreach line [split [string trim [read $handle]] "\n"] {
             if {![string match #* $line]} { lappend written $line }
         }
         close $handle
+        if {$written eq $traced} { set same [file tail $order_file] }
     }
-    set same [expr {$written eq $traced}]
-    if {!$same} { puts "check_floorplan: $order_file does not match the traced chains" }
+    if {$same eq ""} { puts "check_floorplan: no scan_chains_*.txt beside the database matches the traced chains" }
     item scan_chains [expr {$chains == $setup(scan_chains) && $broken == 0 && $covered == $scan_flops && $plain_flops == 0 \
-        && $longest <= $setup(scan_max_length) && $same}] \
-        "$chains chains, lengths $lengths, $covered of $scan_flops scan flops, $plain_flops plain flops, $broken broken, order file [expr {$same ? "matches" : "differs"}]"
+        && $longest <= $setup(scan_max_length) && $same ne ""}] \
+        "$chains chains, lengths $lengths, $covered of $scan_flops scan flops, $plain_flops plain flops, $broken broken, order [expr {$same eq "" ? "written nowhere" : "as in $same"}]"
 }
 
 # Report the verdict

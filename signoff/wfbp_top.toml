@@ -18,7 +18,7 @@ name = "fakeram_256x64"
 name = "wfbp_part"
 lef = "$part_views/wfbp_part.lef"
 gds = "build/wfbp_part/6_final.gds"
-lib = { slow = "$part_views/wfbp_part_SS.lib", typical = "$part_views/wfbp_part_TT.lib", fast = "$part_views/wfbp_part_FF.lib" }
+lib = { slow = "$part_views/wfbp_part_ss.lib", typical = "$part_views/wfbp_part_tt.lib", fast = "$part_views/wfbp_part_ff.lib" }
 report = "build/signoff/wfbp_part/report.json"
 
 [[mode]]

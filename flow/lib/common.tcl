@@ -58,6 +58,22 @@ proc set_flow_options {} {
     set_dont_use [get_lib_cells HB*]
 }
 
+# Repair hold at both corners with the hold buffers alone
+proc repair_hold {} {
+    global tech setup
+    set other_buffers {}
+    foreach cell [get_lib_cells *] {
+        set name [get_name $cell]
+        if {[regexp {^(BUF|HB)} $name] && $name ni $tech(hold_buffers)} { lappend other_buffers $cell }
+    }
+    set_dont_use $other_buffers
+    unset_dont_use [get_lib_cells $tech(hold_buffers)]
+    repair_timing -hold -hold_margin $setup(hold_margin_ps)
+    set_dont_use [get_lib_cells HB*]
+    unset_dont_use $other_buffers
+    set_dont_use $tech(dont_use)
+}
+
 # Write the stage's database and a timing summary
 proc write_stage {name} {
     global out

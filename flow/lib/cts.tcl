@@ -5,7 +5,11 @@ set_flow_options
 estimate_parasitics -placement
 
 # Build the tree
-# Repair follows in the next stage, in a fresh session, since the tree script edits the netlist in odb.
 source $flow_dir/$level/clock.tcl
 
+# Stitch the scan chains again by clock leaf
+set scan_by_clock 1
+source $flow_dir/lib/scan_stitch.tcl
+
+# Repair follows in the next stage, in a fresh session, since the tree and the chains were edited in odb
 write_db $out/4_1_tree.odb

@@ -20,17 +20,7 @@ repair_design
 repair_timing -setup -setup_margin $setup(cts_margin_ps)
 
 # Repair hold with the hold buffers alone, at both corners
-set other_buffers {}
-foreach cell [get_lib_cells *] {
-    set name [get_name $cell]
-    if {[regexp {^(BUF|HB)} $name] && $name ni $tech(hold_buffers)} { lappend other_buffers $cell }
-}
-set_dont_use $other_buffers
-unset_dont_use [get_lib_cells $tech(hold_buffers)]
-repair_timing -hold -hold_margin $setup(hold_margin_ps)
-set_dont_use [get_lib_cells HB*]
-unset_dont_use $other_buffers
-set_dont_use $tech(dont_use)
+repair_hold
 detailed_placement
 check_placement -verbose
 

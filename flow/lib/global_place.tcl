@@ -10,6 +10,7 @@ global_placement -density $setup(place_density) -timing_driven -routability_driv
 # Stitch the scan chains by location
 # Electrical repair follows in the next stage: in this session the resizer keeps state from the timing-driven
 # placement that the stitching edits leave stale, and repair_design crashed on it.
+set scan_by_clock 0
 source $flow_dir/lib/scan_stitch.tcl
 
 estimate_parasitics -placement

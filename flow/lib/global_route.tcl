@@ -16,7 +16,7 @@ global_route -congestion_report_file $out/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup(grt_margin_ps)
-repair_timing -hold -hold_margin $setup(hold_margin_ps)
+repair_hold
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -86,11 +86,24 @@ foreach name $cells {
 }
 
 # Pick clock, hold, tie, tap and fill cells
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root BUFx24_ASAP7_75t_L
+# The tree is SLVT, which took about 50 ps off the insertion delay at SS against LVT. Clock gates are sized up for
+# the tree: those on the clock root drive a subtree each, the inner ones only their own cluster.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root BUFx16f_ASAP7_75t_SL
+set clock_tree BUFx12f_ASAP7_75t_SL
+set clock_leaf BUFx8_ASAP7_75t_SL
 set clock_gate ICGx1_ASAP7_75t_L
+set clock_gate_root ICGx4_ASAP7_75t_SL
+set clock_gate_inner ICGx2_ASAP7_75t_SL
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-foreach name [concat $clock_buffers $clock_root $clock_gate $hold_buffers] {
+set slvt_cells [cell_names [lsearch -all -inline $libs(SS) *_SLVT_*]]
+foreach name [concat $clock_buffers $clock_root $clock_tree $clock_leaf $clock_gate_root $clock_gate_inner] {
+    if {$name ni $slvt_cells} {
+        puts stderr "make_tech: $name is not in the SS views"
+        exit 1
+    }
+}
+foreach name [concat $clock_gate $hold_buffers] {
     if {$name ni $cells} {
         puts stderr "make_tech: $name is not in the SS views"
         exit 1
@@ -116,14 +129,24 @@ puts $handle "set tech(lyt) [list $lyt]"
 puts $handle "set tech(dont_use) [list $dont_use]"
 puts $handle "set tech(clock_buffers) [list $clock_buffers]"
 puts $handle "set tech(clock_root) $clock_root"
+puts $handle "set tech(clock_tree) $clock_tree"
+puts $handle "set tech(clock_leaf) $clock_leaf"
 puts $handle "set tech(clock_gate) $clock_gate"
+puts $handle "set tech(clock_gate_root) $clock_gate_root"
+puts $handle "set tech(clock_gate_inner) $clock_gate_inner"
 puts $handle "set tech(hold_buffers) [list $hold_buffers]"
+puts $handle "set tech(port_buffer) BUFx4_ASAP7_75t_L"
 puts $handle "set tech(slvt_cap) 0.32"
 puts $handle "set tech(site) asap7sc7p5t"
 puts $handle "set tech(tap) TAPCELL_ASAP7_75t_L"
 puts $handle "set tech(tie_hi) {TIEHIx1_ASAP7_75t_L H}"
 puts $handle "set tech(tie_lo) {TIELOx1_ASAP7_75t_L L}"
-puts $handle "set tech(fill) {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}"
+# Fill each row with the fill of its cells' flavor, since LVT and SLVT rows differ in implant
+set fill {}
+foreach flavor {L SL} {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill ${name}_ASAP7_75t_$flavor }
+}
+puts $handle "set tech(fill) [list $fill]"
 puts $handle "set tech(signal_layers,wfbp_part) {M2 M6}"
 puts $handle "set tech(signal_layers,wfbp_top) {M2 M7}"
 puts $handle "set tech(clock_layers,wfbp_part) {M5 M6}"

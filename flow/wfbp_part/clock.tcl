@@ -16,13 +16,28 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
-# Build the tree
-clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf $tech(clock_root) -sink_clustering_enable \
-    -sink_clustering_size $setup(cts_cluster_size) -sink_clustering_max_diameter $setup(cts_cluster_diameter_um) \
-    -balance_levels -apply_ndr none
+# Size up the clock gates
+# The wrapper and synthesis use the smallest gate. Each gate on the clock root drives a whole lane's tree, and the
+# smallest took 68 ps there.
+set db [ord::get_db]
+set clock_root [[$block findBTerm clk_core] getNet]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] eq $clock_root} {
+        $inst swapMaster [$db findMaster $tech(clock_gate_root)]
+    } else {
+        $inst swapMaster [$db findMaster $tech(clock_gate_inner)]
+    }
+}
 
-# Find the leaf buffers below a gated clock net
-# Only buffers and inverters are followed, so a leaf never lies behind another clock gate.
+# Build the tree
+clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf $tech(clock_root) -tree_buf $tech(clock_tree) \
+    -sink_clustering_enable -sink_clustering_buffer $tech(clock_leaf) -sink_clustering_size $setup(cts_cluster_size) \
+    -sink_clustering_max_diameter $setup(cts_cluster_diameter_um) -apply_ndr none
+
+# Find the leaf buffers below a gated clock net, with the nets that drive them
+# Only buffers and inverters are followed, so a leaf never lies behind another clock gate. A leaf drives registers;
+# the delay buffers that balance the tree are passed over.
 proc leaf_buffers {net} {
     set leaves {}
     set pending [list $net]
@@ -36,16 +51,24 @@ proc leaf_buffers {net} {
             if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { lappend buffers $inst }
         }
         foreach inst $buffers {
+            set loads NULL
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal]} { set loads [$iterm getNet] }
             }
+
+            # Skip the tree builder's dummy loads, whose outputs drive nothing
+            if {$loads eq "NULL"} continue
             set deeper 0
+            set registers 0
             foreach iterm [$loads getITerms] {
-                if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set deeper 1 }
+                if {![$iterm isInputSignal]} continue
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[regexp {^(BUF|INV)} $master]} { set deeper 1 }
+                if {[regexp {^(SDF|DFF)} $master]} { set registers 1 }
             }
             if {$deeper} {
                 lappend pending $loads
-            } else {
+            } elseif {$registers} {
                 lappend leaves [list $inst $net]
             }
         }
@@ -53,9 +76,10 @@ proc leaf_buffers {net} {
     return $leaves
 }
 
-# Give each SRAM a buffer beside the nearest leaf buffer of its own clock, driven from that leaf's input
-# The SRAM clock pin carries 25 fF, as much as a whole cluster of flops, so it gets a buffer of its own at the
-# leaves' level and arrives with the registers.
+# Give each SRAM a buffer of its own, driven one level above the nearest leaf of its own clock
+# The SRAM clock pin carries 25 fF, as much as a cluster of flops, and the nearest leaf stands 20 to 60 um away, so
+# a buffer at the pin driven from the leaf's level arrived 20 to 45 ps after the registers. Driven from one level
+# higher, it arrives slightly before them, which is the macro lead that the budget allows.
 set sram_buffers 0
 foreach pair $sram_clocks {
     lassign $pair iterm root
@@ -75,19 +99,30 @@ foreach pair $sram_clocks {
         error "clock: no leaf buffer below [$root getName] for [[$iterm getInst] getName]"
     }
     lassign $best leaf parent
+
+    # Step up past the buffer that drives the leaf's net, unless a clock gate drives it
+    set source $parent
+    foreach driver [$parent getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set source [$input getNet] }
+        }
+    }
+
     set name "clock_sram_[incr sram_buffers]"
     set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-    lassign [$leaf getLocation] lx ly
-    $buffer setLocation $lx $ly
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]} { $pin connect $parent }
+        if {[$pin isInputSignal]} { $pin connect $source }
         if {[$pin isOutputSignal]} { $pin connect $net }
     }
     $iterm connect $net
-    puts "clock: [[$iterm getInst] getName] hung below [$parent getName], [format %.1f [expr {$best_distance / 1000.0}]] um from leaf [$leaf getName]"
+    puts "clock: [[$iterm getInst] getName] hung below [$source getName], next to leaf [$leaf getName] [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
 # Assign the double rule to every clock net

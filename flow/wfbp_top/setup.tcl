@@ -27,10 +27,10 @@ if {[file exists $partition_dir/views/wfbp_part.lef]} {
     set setup(block_gds) [list $partition_dir/6_final.gds]
     foreach corner {SS TT FF} { set setup(block_lib,$corner) [list $partition_dir/views/wfbp_part_[string tolower $corner].lib] }
 } else {
-    set synth(blocks) [list $partition_dir/abstract/wfbp_part_SS.lib]
+    set synth(blocks) [list $partition_dir/abstract/wfbp_part_ss.lib]
     set setup(block_lef) [list $partition_dir/abstract/wfbp_part.lef]
     set setup(block_gds) {}
-    foreach corner {SS TT FF} { set setup(block_lib,$corner) [list $partition_dir/abstract/wfbp_part_$corner.lib] }
+    foreach corner {SS TT FF} { set setup(block_lib,$corner) [list $partition_dir/abstract/wfbp_part_[string tolower $corner].lib] }
 }
 
 # Scan
