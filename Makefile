@@ -13,7 +13,7 @@ include flow/checks.mk
 all: wfbp_top-final
 
 # What CI runs
-test: model-test four-state bench ci-flow check-floorplan early
+test: model-test four-state bench ci-flow check-floorplan check-floorplan-fault early
 	@echo "test: every step passed"
 
 # Reference model and its cases
