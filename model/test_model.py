@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import numpy
 
-from wfbp_model import (Block, accumulate, cordic, encode_registers, pair_address, pair_bank, walk_pairs,
-                        TAG_END_OF_VIEW, TAG_START_OF_PASS, TAG_START_OF_VIEW)
+from wfbp_model import (Block, LaneView, Registers, ViewGeometry, accumulate, cordic, encode_registers,
+                        pair_address, pair_bank, walk_pairs, TAG_END_OF_VIEW, TAG_START_OF_PASS, TAG_START_OF_VIEW)
 
 CORDIC_TOLERANCE = 12
 ROW_OUTSIDE = -32768
@@ -118,6 +118,22 @@ def test_output_beat_order():
     assert beats[3 * 256 + 8] == [130, 131, 128, 129]
     assert beats[3 * 256 + 0] == [0, 1, 2, 3]
     assert len(beats) == 16 * 256
+
+
+def test_conjugate_rays_follow_geometry():
+    # An odd half-turn's ray is the even one of the view half a turn later, computed from that view's own angle.
+    for degrees in (0, 30, 45, 100, 200, 300):
+        angle = round(degrees * 65536 / 360)
+        rows = [3 * 4096, 3 * 4096, 3 * 4096, 3 * 4096]
+        base = dict(views=1, angle_step=0, ratio=5000, depth=300, origin_x=-64, origin_y=-64,
+                    centre=112 * 4096, groups=28, row_step=0, rows=rows)
+        view = ViewGeometry(Registers(encode_registers(angle_start=angle, **base)), 0)
+        opposite = ViewGeometry(Registers(encode_registers(angle_start=(angle + 32768) & 0xFFFF, **base)), 0)
+        rays = LaneView(view, 5, (-128, -128))
+        mirrored = LaneView(opposite, 5, (-128, -128))
+        assert numpy.abs(rays.iu[1] - mirrored.iu[0]).max() <= 1, f"channel of half-turn 1 at {degrees} degrees"
+        assert numpy.abs(rays.iq[1] - mirrored.iq[0]).max() <= 1, f"row of half-turn 1 at {degrees} degrees"
+        assert numpy.abs(rays.iu[0] - rays.iu[1]).max() > 4, f"half-turns 0 and 1 coincide at {degrees} degrees"
 
 
 def main():
