@@ -3,9 +3,12 @@ Runs
 ====
 
 Each row is one run of the flow or of sign-off that decided something. Slacks are at SS with 5% OCV,
-10% on the SRAMs and 30 ps setup uncertainty; placement slack is against the period, with the clock
-still ideal. Area is the cell and macro area of the level. The records beside this table give the
-cause and the fix of each decision.
+10% on the SRAMs and 30 ps setup uncertainty, from the flow's stage reports (``make wfbp_part-table``
+prints them); placement slack is against the period with the clock still ideal, and hold before the
+clock tree is not repaired yet. Area is the cell and macro area of the level in um2. The records
+named in the last column give the cause and the fix of each decision.
+
+The partition's utilization was 50.1% after placement and 52.9% at global route, against 52%.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +31,8 @@ cause and the fix of each decision.
      -
      -
      -
-     - 6,662 cells
-     - ``synth_lanes.rst``
+     - 6,662 (46,424 cells)
+     - synth_lanes.rst
    * - Synthesis, one lane
      - wfbp_part
      - synthesis
@@ -38,8 +41,8 @@ cause and the fix of each decision.
      -
      -
      -
-     - 4,128 cells
-     - ``synth_lanes.rst``
+     - 4,128 (28,071 cells)
+     - synth_lanes.rst
    * - First mutant run
      - wfbp_top
      - bench
@@ -49,7 +52,7 @@ cause and the fix of each decision.
      -
      -
      -
-     - ``bench.rst``
+     - bench.rst
    * - Placement with scan
      - wfbp_part
      - detailed placement
@@ -59,4 +62,54 @@ cause and the fix of each decision.
      -
      -
      - 9,053
-     - ``part_place.rst``
+     - this table
+   * - Clock tree and repair
+     - wfbp_part
+     - clock tree
+     - +24.3
+     - 0
+     - +4.7
+     -
+     -
+     - 9,525
+     - this table
+   * - Global route
+     - wfbp_part
+     - global route
+     - +14.6
+     - 0
+     - +4.3
+     - 0
+     -
+     - 9,548
+     - this table
+   * - First top placement
+     - wfbp_top
+     - detailed placement
+     - -3,374
+     - -1,610,000
+     -
+     -
+     -
+     -
+     - top_place.rst
+   * - Top placement, constraints fixed
+     - wfbp_top
+     - detailed placement
+     - -250
+     - -3,630
+     - -11.9
+     -
+     -
+     -
+     - top_place.rst
+   * - Top placement, RTL and pins fixed
+     - wfbp_top
+     - detailed placement
+     - +12.0
+     - 0
+     - -11.9
+     -
+     -
+     - 152,603 die
+     - top_place.rst

@@ -8,26 +8,35 @@ the result into 32-bit voxel sums, which leave on a 128-bit AXI4-Stream. A top l
 holds eight identical hardened partitions (`wfbp_part`), each with one backprojection lane and
 six SRAM macros.
 
-![wfbp_part placement](runs/wfbp_part_place.png)
+![Placed partition: window banks west, voxel banks east, lane logic between](runs/wfbp_part_3_place.png)
 
-**Status: not signed off.** The partition is placed; routing, the top level's layout and the full
-sign-off are open (see *Open items*).
+The placed partition (`runs/wfbp_part_3_place.png`, from `make pictures`): the lane's four window
+banks on the west edge, its two voxel banks on the east edge, the lane (orange), the voxel
+accumulator (green) and the normalizer (red). The top (`runs/wfbp_top_3_place.png`) holds eight
+partitions with its own logic in the west and east strips.
+
+**Status: not signed off.** Both levels are placed within timing, and the partition is through
+global routing. Detailed routing, the top's clock tree and routing, GDS and the full sign-off of
+both levels are open (see *Open items*).
 
 ## Targets and results
 
-Each figure names the run that produced it; the runs are recorded in `runs/`.
+Figures come from the runs recorded in `runs/` (`runs/index.rst` has the table); slacks are at SS
+with 5% OCV, 10% on the SRAMs and 30 ps setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | bit-exact against the reference model | 12 of 12 bench runs pass, every sum checked | bench, `runs/bench.rst` |
-| Throughput | 16 rays per cycle at two lanes per partition; 95% sustained | 7.816 at one lane (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload, lane-count test |
-| Partition size | about 27,000 cells | 28,071 cells at synthesis | `runs/synth_lanes.rst` |
-| clk_core | 1.0 GHz at SS, 0.63 V, 100 C | placed WNS see `runs/index.rst` | partition placement |
-| Insertion delay, skew | at most 600 ps, 100 ps | not yet measured | open |
-| SLVT share | at most 32% of instances | see `runs/index.rst` | partition placement |
-| Partition outline | 1:2 at 52% utilization | see `runs/index.rst` | partition floorplan |
-| Top channels | at most 12 um | not yet built | open |
-| Layers | partition M1 to M6, top M1 to M7, M8/M9 power | set in the flow; not yet routed | open |
+| Function | bit-exact against the reference model | 12 of 12 bench runs pass, every sum checked; coverage 99.0% of lines, 97.6% of branches; mutants 29 of 30 and 18 of 20 | bench, `runs/bench.rst` |
+| Throughput | 16 rays per cycle at two lanes per partition, at least 15.2 sustained | 7.816 at one lane per partition (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload, `make test-lanes` |
+| Partition size | about 27,000 cells | 28,071 cells, 7,362 flops at synthesis (one lane) | `runs/synth_lanes.rst` |
+| Top size | about 12,000 cells of its own | 16,260 cells at synthesis, 14,472 after buffer removal | top synthesis |
+| clk_core, partition | 1.0 GHz at SS, 0.63 V, 100 C | WNS +60.3 ps placed, +24.3 ps after the tree, +14.6 ps at global route; hold +4.3 ps | partition flow |
+| clk_core, top | 1.0 GHz at SS | WNS +12.0 ps placed, TNS 0 | `runs/top_place.rst` |
+| Insertion delay, skew | at most 600 ps, 100 ps | not yet measured on a full clock tree | open |
+| SLVT share | at most 32% of instances | 6.6% (partition at global route), 1.6% (top placed) | flow reports |
+| Partition outline | 1:2 at 52% utilization | 96.66 x 193.32 um; 52.9% at global route | partition flow |
+| Top channels | at most 12 um | 10.8 um everywhere; die 440.64 x 419.04 um | `make check-outline` on the placed top |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check; not yet routed | floorplan check |
 | IR drop | 3% in total (1.0% partition, 2.0% top) | not yet measured | open |
 | RC correlation | within 5% per layer | not yet measured | open |
 | Global-route WNS | within 15 ps of sign-off | not yet measured | open |
@@ -65,4 +74,12 @@ Results go to `build/`, which is not part of the repository.
 
 ## Open items
 
-Items that are not met stand in `signoff/pending` with their figures.
+Items that are not met stand in `signoff/pending` with their figures. At this commit:
+
+- The locked throughput goal (`bench_rays_per_cycle` at least 15.2) is written for two lanes per
+  partition; the lane count was set to one from the first synthesis, so it stands in the pending list
+  with 7.816.
+- Detailed routing, GDS and views of the partition, and the top's clock tree, routing and GDS have not
+  finished, so the full `signoff run` has not been made at either level, nor the project's scan-shift,
+  flat-timing, clock-tree, correlation and IR scripts on final databases.
+- Gate-level simulation (sign-off `gatesim`) has not been run.
