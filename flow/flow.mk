@@ -53,7 +53,7 @@ $$($(1)_DIR)/rtl_files: flow-force
 $$($(1)_DIR)/synth.inputs: $$($(1)_DIR)/rtl_files flow-force
 	@$(STAMP) $$@ $(FLOW_DIR)/lib/synth.tcl $(FLOW_DIR)/$(1)/setup.tcl $(TECH_DIR)/tech.tcl $$$$(cat $$<) $(2)
 
-$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs $(TECH_DIR)/tech.tcl
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs $(TECH_DIR)/tech.tcl $(2)
 	@echo "flow: $(1) synth"
 	@mkdir -p $$(@D)/logs
 	LEVEL=$(1) LEVEL_DIR=$$(@D) TECH_DIR=$(TECH_DIR) FLOW_DIR=$(FLOW_DIR) \
