@@ -2,8 +2,10 @@
 
 set block [ord::get_db_block]
 
-# Route the tree on M5 and M6 at double width and spacing
-create_ndr -name clock_double -spacing {M5 0.048 M6 0.064} -width {M5 0.048 M6 0.064}
+# Route the tree on M5 and M6 at double spacing
+# Double width is no legal width there: the kit's width tables allow 0.024 or 0.120 um on M5 and 0.032 or 0.160 um
+# on M6, and wires of 0.048 and 0.064 um left over 5,000 markers (RECTONLY) after two passes of the router.
+create_ndr -name clock_double -spacing {M5 0.048 M6 0.064} -width {M5 0.024 M6 0.032}
 
 # Take the SRAM clock pins off their gated clock nets
 # The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the registers; hung on
