@@ -113,3 +113,23 @@ The partition's utilization was 50.1% after placement and 52.9% at global route,
      -
      - 152,603 die
      - top_place.rst
+   * - First detailed route
+     - wfbp_part
+     - detailed route, stopped
+     - +14.6
+     - 0
+     - +4.3
+     - 0
+     - 7,398 markers
+     - 9,548
+     - part_route.rst
+   * - Route with legal clock widths
+     - wfbp_part
+     - detailed route, running
+     - +15.1
+     - 0
+     - -23.5
+     - 0
+     - 11,535 markers (first pass)
+     - 9,558
+     - part_route.rst
