@@ -21,25 +21,25 @@ both levels are open (see *Open items*).
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` (`runs/index.rst` has the table); slacks are at SS
+Figures come from the runs recorded in `runs/`, made on the commit named in the last column (`runs/index.rst` has the table); slacks are at SS
 with 5% OCV, 10% on the SRAMs and 30 ps setup uncertainty.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Function | bit-exact against the reference model | 12 of 12 bench runs pass, every sum checked; coverage 99.0% of lines, 97.6% of branches; mutants 29 of 30 and 18 of 20 | bench, `runs/bench.rst` |
-| Throughput | 16 rays per cycle at two lanes per partition, at least 15.2 sustained | 7.816 at one lane per partition (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload, `make test-lanes` |
-| Partition size | about 27,000 cells | 28,071 cells, 7,362 flops at synthesis (one lane) | `runs/synth_lanes.rst` |
-| Top size | about 12,000 cells of its own | 16,260 cells at synthesis, 14,472 after buffer removal | top synthesis |
-| clk_core, partition | 1.0 GHz at SS, 0.63 V, 100 C | WNS +60.3 ps placed, +24.3 ps after the tree, +14.6 ps at global route; hold +4.3 ps | partition flow |
-| clk_core, top | 1.0 GHz at SS | WNS +12.0 ps placed, TNS 0 | `runs/top_place.rst` |
-| Insertion delay, skew | at most 600 ps, 100 ps | not yet measured on a full clock tree | open |
-| SLVT share | at most 32% of instances | 6.6% (partition at global route), 1.6% (top placed) | flow reports |
-| Partition outline | 1:2 at 52% utilization | 96.66 x 193.32 um; 52.9% at global route | partition flow |
-| Top channels | at most 12 um | 10.8 um everywhere; die 440.64 x 419.04 um | `make check-outline` on the placed top |
-| Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check; not yet routed | floorplan check |
-| IR drop | 3% in total (1.0% partition, 2.0% top) | not yet measured | open |
-| RC correlation | within 5% per layer | not yet measured | open |
-| Global-route WNS | within 15 ps of sign-off | not yet measured | open |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Function | bit-exact against the reference model | 12 of 12 bench runs pass, every sum checked; coverage 99.0% of lines, 97.6% of branches; mutants 29 of 30 and 18 of 20 | bench, `runs/bench.rst` | 91e80d6 |
+| Throughput | 16 rays per cycle at two lanes per partition, at least 15.2 sustained | 7.816 at one lane per partition (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload, `make test-lanes` | d94a0cb |
+| Partition size | about 27,000 cells | 28,071 cells, 7,362 flops at synthesis (one lane) | `runs/synth_lanes.rst` | d94a0cb |
+| Top size | about 12,000 cells of its own | 16,260 cells at synthesis, 14,472 after buffer removal | top synthesis | 4d3cfc6 |
+| clk_core, partition | 1.0 GHz at SS, 0.63 V, 100 C | WNS +60.3 ps placed, +24.3 ps after the tree, +14.6 ps at global route; hold +4.3 ps (tree and route with the earlier clock rule, see `runs/part_route.rst`) | partition flow | 7d6d332 |
+| clk_core, top | 1.0 GHz at SS | WNS +12.0 ps placed, TNS 0 | `runs/top_place.rst` | 7d3b8ef |
+| Insertion delay, skew | at most 600 ps, 100 ps | not yet measured on a full clock tree | open | - |
+| SLVT share | at most 32% of instances | 6.6% (partition at global route), 1.6% (top placed) | flow reports | 7d6d332, 7d3b8ef |
+| Partition outline | 1:2 at 52% utilization | 96.66 x 193.32 um; 52.9% at global route | partition flow | 7d6d332 |
+| Top channels | at most 12 um | 10.8 um everywhere; die 440.64 x 419.04 um | `make check-outline` on the placed top | 7d3b8ef |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check; not yet routed | floorplan check | 91e80d6 |
+| IR drop | 3% in total (1.0% partition, 2.0% top) | not yet measured | open | - |
+| RC correlation | within 5% per layer | not yet measured | open | - |
+| Global-route WNS | within 15 ps of sign-off | not yet measured | open | - |
 
 ## Using the repository
 
