@@ -130,6 +130,6 @@ The partition's utilization was 50.1% after placement and 52.9% at global route,
      - 0
      - -23.5
      - 0
-     - 11,535 markers (first pass)
+     - 11,535, then 1,393 markers
      - 9,558
      - part_route.rst

@@ -22,6 +22,11 @@ Fix and second route
 
 The clock rule keeps double spacing and the minimum width (``flow/wfbp_part/clock.tcl``). The partition
 was run again from the clock tree: global routing gave WNS +15.1 ps, TNS 0 and no overflow, with hold at
--23.5 ps before the router's own repair, and detailed routing started at 11,535 markers in its first
-pass. That run had not finished when this record was written, so no routed figure, DRC count, GDS or
+-23.5 ps before the router's own repair, and detailed routing now converges::
+
+    [INFO DRT-0199]   Number of violations = 11535.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 1393.
+
+That run had not finished when this record was written, so no routed figure, DRC count, GDS or
 sign-off result exists yet.
