@@ -7,9 +7,9 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
-# Hold the chains in shift
-# The scan enable is 1 throughout shift, so only the scan path of each scan flop is timed.
-set_case_analysis 1 [get_ports scan_en]
+# Leave the scan enable free
+# It switches between shift and capture at the shift rate, so its own paths to the scan flops and the clock gates
+# are timed in this mode, against the shift period, together with the scan and the functional paths of each flop.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

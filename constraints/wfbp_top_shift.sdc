@@ -8,10 +8,10 @@ create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_reg}]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_reg}]
 
-# Hold the chains in shift
-# Scan enable and scan mode are 1 throughout shift, so only the scan path of each scan flop is timed and every
-# clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Hold scan mode, and leave the scan enable free
+# Scan mode is 1 throughout test. The scan enable switches between shift and capture at the shift rate, so its own
+# paths to the scan flops and the clock gates are timed in this mode, against the shift period, together with the
+# scan and the functional paths of each flop.
 set_case_analysis 1 [get_ports scan_mode]
 
 # On-chip variation

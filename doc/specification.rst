@@ -410,7 +410,9 @@ The partition is a 1:2 rectangle (W x H) at 52% utilization counting macros. Its
 synthesized area and is recorded with each run. The lane's four window banks stand in a column on
 the west edge with pins facing east, and its two voxel banks in a column on the east edge with pins
 facing west, so samples enter and results leave on the side where they travel. Lane logic and the
-normalizer fill the band between the columns. With two lanes the second lane's window banks take the
+normalizer fill the band between the columns. Each SRAM's origin lies on a multiple of 48 nm, which
+puts its pins on the M4 tracks, so that the router reaches them on M4 rather than by a via next to
+the SRAM's own supply strap. With two lanes the second lane's window banks take the
 east edge and the four voxel banks stand back to back in a centre column. The stream enters on the west edge and leaves on the east edge over the
 banks on M6. The clock pin is at the centre of the north edge. Partitions route signals on M1 to M6
 and have their supply pins on M6.
@@ -461,9 +463,11 @@ them to ``scan_in[8p + 7:8p]`` of partition p. The top's own registers form four
 domain. No chain ends on a synchronizer's first stage. ASAP7's scan flop has only an inverted
 output, so every stage of a chain inverts.
 
-In ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` opens
-every clock gate, and ``scan_mode`` takes the reset synchronizers out of the path so that the reset
-pins control the synchronous resets directly.
+In the ``shift`` mode, ``scan_mode`` is 1 and both clocks run at 100 MHz. ``scan_en`` switches
+between shift (1) and capture (0) at that rate, so its own paths to the scan flops and the clock gates
+are timed in this mode, against the 10 ns period. ``scan_en`` opens every clock gate, and
+``scan_mode`` takes the reset synchronizers out of the path so that the reset pins control the
+synchronous resets directly. In the ``func`` mode both are held at 0.
 
 Timing budgets
 ==============

@@ -42,7 +42,8 @@ tech: $(TECH_DIR)/tech.tcl
 # Stages of one level
 define level_rules
 $(1)_DIR := $(FLOW_BUILD)/$(1)
-$(1)_SDC := $$(wildcard constraints/$(1)_*.sdc)
+# The stages read the functional constraints alone; the modes' other files are sign-off's
+$(1)_SDC := constraints/$(1)_func.sdc
 $(1)_SETUP := $(FLOW_DIR)/$(1)/setup.tcl
 
 $$($(1)_DIR)/rtl_files: flow-force
@@ -72,7 +73,8 @@ $(call stage_rule,$(1),4_1_tree,cts,3_place,$(FLOW_DIR)/$(1)/clock.tcl)
 $(call stage_rule,$(1),4_cts,cts_repair,4_1_tree)
 $(call stage_rule,$(1),5_global_route,global_route,4_cts)
 $(call stage_rule,$(1),5_route,detail_route,5_global_route)
-$(call stage_rule,$(1),6_final,finish,5_route)
+$(call stage_rule,$(1),5_eco,eco,5_route)
+$(call stage_rule,$(1),6_final,finish,5_eco)
 
 # Worst paths of a stage, STAGE=3_place by default
 $(1)-paths:
@@ -86,12 +88,13 @@ $(1)-paths:
 $(1)-table:
 	@$(FLOW_PYTHON) $(FLOW_DIR)/lib/run_table.py $$($(1)_DIR)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-ci $(1)-paths $(1)-table
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-ci $(1)-paths $(1)-table
 $(1)-synth: $$($(1)_DIR)/synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_pdn.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-route: $$($(1)_DIR)/5_route.odb
+$(1)-eco: $$($(1)_DIR)/5_eco.odb
 $(1)-final: $$($(1)_DIR)/6_final.odb
 endef
 

@@ -11,7 +11,7 @@ name = "fakeram_256x64"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/wfbp_part_func.sdc"]
+sdc = ["constraints/wfbp_part_func.sdc", "constraints/wfbp_part_func_static.sdc"]
 
 [[mode]]
 name = "shift"
@@ -66,3 +66,9 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# The lane enables shift down by LANES at each partition, so the top bit leaves as the zero shifted in
+[[allow]]
+what = "constant_output"
+names = ["chain_out_lanes[7]"]
+reason = "each partition takes its low LANES enable bits and shifts the vector down, so the top bit out is the zero shifted in (Specification, Chains)"

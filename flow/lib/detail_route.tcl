@@ -11,7 +11,10 @@ source $flow_dir/lib/supply.tcl
 connect_supplies
 
 # Route on the layers that set_routing_layers gave
-detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/maze.log -verbose 1
+# The router came down to about 115 markers on M4 by its fifteenth pass and went no lower in five more, so it stops
+# after twenty and leaves the rest in the marker report.
+detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/maze.log -verbose 1 \
+    -droute_end_iter 20
 
 # Check the supplies
 check_supplies

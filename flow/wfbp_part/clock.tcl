@@ -127,6 +127,31 @@ foreach pair $sram_clocks {
     puts "clock: [[$iterm getInst] getName] hung below [$source getName], next to leaf [$leaf getName] [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
+# Size up the leaf buffers whose flops see a slow edge
+# Sign-off holds the clock-pin slew to 60 ps at the typical corner. In the trial route one leaf, a BUFx8 with 24
+# flops, gave 68 ps there and 77 ps at SS once extracted. A leaf whose slowest sink passes 50 ps at SS on placement
+# estimates takes the next size.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_sizes [list $tech(clock_leaf) BUFx12f_ASAP7_75t_SL]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [lindex $leaf_sizes 0]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst <= 50.0} continue
+    $inst swapMaster [$db findMaster [lindex $leaf_sizes 1]]
+    incr upsized
+    puts "clock: [$inst getName] to [lindex $leaf_sizes 1], slowest sink [format %.1f $worst] ps"
+}
+puts "clock: $upsized leaf buffers sized up"
+
 # Assign the double rule to every clock net
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} { assign_ndr -ndr clock_double -net [$net getName] }

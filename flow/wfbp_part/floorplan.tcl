@@ -65,13 +65,18 @@ proc grid_x {x} {
     set origin [expr {round($::core_lx * $::dbu)}]
     return [expr {($origin + round(($x * $::dbu - $origin) / $step) * $step) / double($::dbu)}]
 }
-proc grid_y {y} {
-    set step [expr {round($::row_height * $::dbu)}]
-    set origin [expr {round($::core_ly * $::dbu)}]
-    return [expr {($origin + round(($y * $::dbu - $origin) / $step) * $step) / double($::dbu)}]
+
+# Put the SRAM pins on the M4 tracks
+# The pins' centres lie 12 nm above a multiple of 48 nm from the macro's origin, and the kit's M4 tracks run at 12 nm
+# plus a multiple of 48 nm, so an origin on a multiple of 48 nm puts every pin on a track. Off the tracks, the
+# router reached each pin only by a via, whose M4 patch came within the spacing of the macro's own M4 supply strap
+# 24 nm away (the trial route's shorts and spacing markers at the pin edges).
+proc grid_track_y {y} {
+    set step [expr {round(0.048 * $::dbu)}]
+    return [expr {int(ceil($y * $::dbu / $step)) * $step / double($::dbu)}]
 }
 
-# Stack banks in a column centred on the core's height, one row apart
+# Stack banks in a column centred on the core's height, at least one row apart
 set sram_width 16.72
 set sram_height 42.0
 proc place_column {banks x orientation} {
@@ -80,10 +85,10 @@ proc place_column {banks x orientation} {
     if {$column_height > $::core_uy - $::core_ly} {
         error "floorplan: a column of [llength $banks] SRAMs is taller than the core"
     }
-    set ly [grid_y [expr {($::core_ly + $::core_uy - $column_height) / 2}]]
+    set ly [grid_track_y [expr {($::core_ly + $::core_uy - $column_height) / 2}]]
     foreach inst $banks {
         place_macro -macro_name [$inst getName] -location "$x $ly" -orientation $orientation -exact
-        set ly [grid_y [expr {$ly + $pitch}]]
+        set ly [grid_track_y [expr {$ly + $pitch}]]
     }
 }
 
