@@ -51,7 +51,7 @@ $$($(1)_DIR)/rtl_files: flow-force
 	@$(FLOW_PYTHON) $(FLOW_DIR)/lib/rtl_files.py $(DESIGNS)/$(1).json $$@ $$($(1)_BLOCKS)
 	@cmp -s $$@.new $$@ || mv $$@.new $$@; rm -f $$@.new
 
-$$($(1)_DIR)/synth.inputs: $$($(1)_DIR)/rtl_files flow-force
+$$($(1)_DIR)/synth.inputs: $$($(1)_DIR)/rtl_files flow-force $(TECH_DIR)/tech.tcl $(2)
 	@$(STAMP) $$@ $(FLOW_DIR)/lib/synth.tcl $(FLOW_DIR)/$(1)/setup.tcl $(TECH_DIR)/tech.tcl $$$$(cat $$<) $(2)
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs $(TECH_DIR)/tech.tcl $(2)
@@ -60,7 +60,7 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs $(TECH_DIR)/tech.tcl $(2)
 	LEVEL=$(1) LEVEL_DIR=$$(@D) TECH_DIR=$(TECH_DIR) FLOW_DIR=$(FLOW_DIR) \
 	    $(YOSYS) -q -l $$(@D)/logs/synth.log -c $(FLOW_DIR)/lib/synth.tcl > /dev/null || { tail -20 $$(@D)/logs/synth.log; exit 1; }
 
-$$($(1)_DIR)/2_floorplan.inputs: flow-force
+$$($(1)_DIR)/2_floorplan.inputs: flow-force $$($(1)_DIR)/synth.v $(3)
 	@$(STAMP) $$@ $$($(1)_DIR)/synth.v $(FLOW_DIR)/lib/floorplan.tcl $(LIB_SCRIPTS) $$($(1)_SETUP) \
 	    $(FLOW_DIR)/$(1)/floorplan.tcl $$($(1)_SDC) $(3)
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.inputs $$($(1)_DIR)/synth.v $(3)
@@ -99,8 +99,9 @@ $(1)-final: $$($(1)_DIR)/6_final.odb
 endef
 
 # One OpenROAD stage rule: level, output, script, input, the level's own script for the stage
+# The stamp waits for the stage before it, so that it hashes that stage's output rather than its absence.
 define stage_rule
-$$($(1)_DIR)/$(2).inputs: flow-force
+$$($(1)_DIR)/$(2).inputs: flow-force $$($(1)_DIR)/$(4).odb
 	@$(STAMP) $$@ $$($(1)_DIR)/$(4).odb $(FLOW_DIR)/lib/$(3).tcl $(LIB_SCRIPTS) $$($(1)_SETUP) $(5) $$($(1)_SDC) \
 	    $$(wildcard $(FLOW_DIR)/$(1)/$(3)_stage.tcl)
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).inputs $$($(1)_DIR)/$(4).odb
@@ -118,13 +119,13 @@ $(eval $(call level_rules,wfbp_part,,))
 $(eval $(call level_rules,wfbp_top,$(PART_PLACED),$(PART_ABSTRACT)))
 
 # Partition abstract from its placed database
-$(FLOW_BUILD)/wfbp_part/abstract.inputs: flow-force
+$(FLOW_BUILD)/wfbp_part/abstract.inputs: flow-force $(FLOW_BUILD)/wfbp_part/3_place.odb
 	@$(STAMP) $@ $(FLOW_BUILD)/wfbp_part/3_place.odb $(FLOW_DIR)/lib/abstract_placed.tcl $(LIB_SCRIPTS) $(wfbp_part_SETUP) $(wfbp_part_SDC)
 $(PART_PLACED): $(FLOW_BUILD)/wfbp_part/abstract.inputs $(FLOW_BUILD)/wfbp_part/3_place.odb
 	$(call run_stage,wfbp_part,abstract_placed,abstract)
 
 # Partition views from its finished database
-$(FLOW_BUILD)/wfbp_part/views.inputs: flow-force
+$(FLOW_BUILD)/wfbp_part/views.inputs: flow-force $(FLOW_BUILD)/wfbp_part/6_final.odb
 	@$(STAMP) $@ $(FLOW_BUILD)/wfbp_part/6_final.odb $(FLOW_DIR)/lib/abstract.tcl $(LIB_SCRIPTS) $(wfbp_part_SETUP) $(wfbp_part_SDC)
 $(PART_ABSTRACT): $(FLOW_BUILD)/wfbp_part/views.inputs $(FLOW_BUILD)/wfbp_part/6_final.odb
 	$(call run_stage,wfbp_part,abstract,views)

@@ -54,7 +54,7 @@ module wfbp_lane_rays (
     reg [25:0] depth_base      [0:1];
     reg [63:0] row_origins     [0:1];
     reg [23:0] detector_centre [0:1];
-    reg [11:0] channel_limit   [0:1];
+    reg [8:0]  limit_group     [0:1];
 
     // tile base setup
     reg        setup_multiply;
@@ -62,7 +62,9 @@ module wfbp_lane_rays (
     reg [19:0] tile_depth_offset;
 
     // last channel pair start 8G - 2, negative when G is 0
-    wire [11:0] header_channel_limit = {1'b0, header_data[223:216], 3'b000} - 12'd2;
+    // Its low three bits are always 6, so each slot keeps only G - 1. Stored whole, those bits were registers that
+    // synthesis folded to constants and the netlist had no match for.
+    wire [8:0] header_limit_group = {1'b0, header_data[223:216]} - 9'd1;
 
     // capture header, then turn the origin terms into the tile's corner
     always @(posedge clk) begin
@@ -75,7 +77,7 @@ module wfbp_lane_rays (
             depth_base[header_slot]      <= header_data[121:96];
             row_origins[header_slot]     <= header_data[191:128];
             detector_centre[header_slot] <= header_data[215:192];
-            channel_limit[header_slot]   <= header_channel_limit;
+            limit_group[header_slot]     <= header_limit_group;
         end
 
         if (setup_done) begin
@@ -276,7 +278,7 @@ module wfbp_lane_rays (
 
     // channel pair on the detector and in the window, per parity of the half-turn
     wire [15:0] p1_crops = p1_slot ? crops[31:16] : crops[15:0];
-    wire [11:0] p1_limit = channel_limit[p1_slot];
+    wire [11:0] p1_limit = {limit_group[p1_slot], 3'b110};
     wire [1:0]  pair_inside;
 
     genvar parity;
