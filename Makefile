@@ -54,9 +54,10 @@ test-lanes:
 
 # Layout pictures of the placed levels, from their databases
 PICTURE_STAGE ?= 3_place
+PICTURE_LEVELS ?= wfbp_part wfbp_top
 pictures:
 	@mkdir -p $(FLOW_BUILD)/pictures
-	for level in wfbp_part wfbp_top; do \
+	for level in $(PICTURE_LEVELS); do \
 	    LEVEL=$$level LEVEL_DIR=$(FLOW_BUILD)/$$level DATABASE=$(FLOW_BUILD)/$$level/$(PICTURE_STAGE).odb \
 	        BOXES=$(FLOW_BUILD)/pictures/$$level.boxes TECH_DIR=$(TECH_DIR) FLOW_DIR=$(FLOW_DIR) \
 	        $(OPENROAD) -no_init -no_splash -exit scripts/layout_boxes.tcl > $(FLOW_BUILD)/pictures/$$level.log 2>&1 || exit 1; \

@@ -10,57 +10,75 @@ CHECK_VIEWS := $(CHECKS_DIR)/views
 CHECK_OPENROAD := $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_ENV := STAGE=$(CHECK_STAGE) TECH_DIR=$(TECH_DIR) BUILD=$(FLOW_BUILD) VIEWS=$(CHECK_VIEWS)
 CHECK_DESIGN := $(if $(filter wfbp_top,$(CHECK_LEVELS)),wfbp_top,wfbp_part)
-PARTITION_LIBS := $(wildcard $(FLOW_BUILD)/wfbp_part/abstract/wfbp_part_SS.lib)
+CHECK_SIGNOFF ?= $(FLOW_BUILD)/signoff
+CHECK_REPORTS ?=
+
+# Partition Liberty for the top's placement estimate: the final view once written, else the placed abstract
+PARTITION_LIBS := $(firstword $(wildcard $(FLOW_BUILD)/wfbp_part/views/wfbp_part_ss.lib) \
+    $(wildcard $(FLOW_BUILD)/wfbp_part/abstract/wfbp_part_SS.lib))
 
 .PHONY: checks checks-views check-scan-shift check-flat-timing check-clock-tree check-slvt-share check-outline \
-    check-rc-correlation check-grt-correlation checks-faults
+    check-rc-correlation check-grt-correlation checks-faults checks-summary
 
 # Every check; run with make -k to see them all
 checks: check-scan-shift check-flat-timing check-clock-tree check-slvt-share check-outline check-rc-correlation \
     check-grt-correlation
 
 # Write each level's netlist and parasitics once per database
-# The database is not a prerequisite, so that a check never starts the flow; the views follow its time stamp.
+# The database is not a prerequisite, so that a check never starts the flow. The views keep the hash of the
+# database they came from, and are written again when it differs; a copied database can keep an older time stamp.
 checks-views:
 	@mkdir -p $(CHECKS_DIR)
 	@for level in $(CHECK_LEVELS); do \
 	    database=$(FLOW_BUILD)/$$level/$(CHECK_STAGE).odb; \
 	    views=$(CHECK_VIEWS)/$$level/$(CHECK_STAGE); \
 	    if [ ! -f $$database ]; then echo "checks: no database $$database"; exit 1; fi; \
-	    if [ $$views.spef -nt $$database ] && [ $$views.v -nt $$database ]; then continue; fi; \
+	    source=$$(sha256sum < $$database | cut -d' ' -f1); \
+	    if [ -f $$views.spef ] && [ -f $$views.v ] && [ "$$(cat $$views.source 2>/dev/null)" = "$$source" ]; then \
+	        echo "checks: views of $$level at $(CHECK_STAGE) are up to date"; continue; \
+	    fi; \
 	    echo "checks: writing views of $$level at $(CHECK_STAGE)"; \
+	    rm -f $$views.source; \
 	    LEVEL=$$level BLOCK_LIBS="$(PARTITION_LIBS)" $(CHECK_ENV) $(CHECK_OPENROAD) scripts/write_views.tcl \
 	        > $(CHECKS_DIR)/views_$${level}_$(CHECK_STAGE).log 2>&1 \
 	        || { tail -5 $(CHECKS_DIR)/views_$${level}_$(CHECK_STAGE).log; exit 1; }; \
+	    echo $$source > $$views.source; \
 	done
 
 # Scan shift through every chain of each level
 check-scan-shift: checks-views
-	@for level in $(CHECK_LEVELS); do \
-	    netlists="--netlist $(CHECK_VIEWS)/$$level/$(CHECK_STAGE).v"; \
-	    if [ $$level = wfbp_top ]; then netlists="$$netlists --netlist $(CHECK_VIEWS)/wfbp_part/$(CHECK_STAGE).v"; fi; \
-	    $(PYTHON) scripts/scan_shift.py $$level $$netlists --out $(CHECKS_DIR)/scan_shift || exit 1; \
-	done
+	@status=0; for level in $(CHECK_LEVELS); do \
+	    inputs="--netlist $(CHECK_VIEWS)/$$level/$(CHECK_STAGE).v"; \
+	    if [ $$level = wfbp_top ]; then \
+	        inputs="$$inputs --netlist $(CHECK_VIEWS)/wfbp_part/$(CHECK_STAGE).v"; \
+	        inputs="$$inputs --part-chains $(FLOW_BUILD)/wfbp_part/reports/scan_chains.txt"; \
+	    fi; \
+	    $(PYTHON) scripts/scan_shift.py $$level $$inputs --chains $(FLOW_BUILD)/$$level/reports/scan_chains.txt \
+	        --out $(CHECKS_DIR)/scan_shift | tee $(CHECKS_DIR)/scan_shift_$$level.log; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
 
-# Flat timing of both levels in every mode
+# Flat timing of both levels in every mode, one session a corner
 check-flat-timing: checks-views
-	$(CHECK_ENV) DESIGN=$(CHECK_DESIGN) CHECKS=$(CHECKS_DIR) $(PYTHON) scripts/flat_timing.py func shift
+	set -o pipefail; $(CHECK_ENV) DESIGN=$(CHECK_DESIGN) CHECKS=$(CHECKS_DIR) FLAT_JOBS=$(CHECK_THREADS) \
+	    $(PYTHON) scripts/flat_timing.py func shift | tee $(CHECKS_DIR)/flat_timing.log
 
 # Insertion delay and skew, flat, at SS
 check-clock-tree: checks-views
-	$(CHECK_ENV) DESIGN=$(CHECK_DESIGN) MODE=func sta -no_splash -exit scripts/clock_tree.tcl \
+	$(CHECK_ENV) DESIGN=$(CHECK_DESIGN) MODE=func CORNER=SS sta -no_splash -exit scripts/clock_tree.tcl \
 	    > $(CHECKS_DIR)/clock_tree.log 2>&1; status=$$?; grep -v "^Warning" $(CHECKS_DIR)/clock_tree.log | tail -40; \
 	    grep -q "^CHECK PASS" $(CHECKS_DIR)/clock_tree.log && [ $$status -eq 0 ]
 
 # SLVT share per level and flat
 check-slvt-share:
 	@mkdir -p $(CHECKS_DIR)
-	LEVELS="$(CHECK_LEVELS)" $(CHECK_ENV) $(CHECK_OPENROAD) scripts/slvt_share.tcl
+	set -o pipefail; LEVELS="$(CHECK_LEVELS)" $(CHECK_ENV) $(CHECK_OPENROAD) scripts/slvt_share.tcl \
+	    | tee $(CHECKS_DIR)/slvt_share.log
 
 # Partition outline and utilization, top channels
 check-outline:
 	@mkdir -p $(CHECKS_DIR)
-	LEVELS="$(CHECK_LEVELS)" $(CHECK_ENV) $(CHECK_OPENROAD) scripts/outline.tcl
+	set -o pipefail; LEVELS="$(CHECK_LEVELS)" $(CHECK_ENV) $(CHECK_OPENROAD) scripts/outline.tcl | tee $(CHECKS_DIR)/outline.log
 
 # Estimated against extracted RC per layer
 check-rc-correlation:
@@ -72,8 +90,16 @@ check-rc-correlation:
 	done; exit $$status
 
 # Global-route against sign-off WNS
+# CHECK_REPORTS can name another sign-off report of a level, as LEVEL=PATH.
 check-grt-correlation:
-	$(PYTHON) scripts/grt_correlation.py $(CHECK_LEVELS) --build $(FLOW_BUILD) --signoff $(FLOW_BUILD)/signoff
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(PYTHON) scripts/grt_correlation.py $(CHECK_LEVELS) --build $(FLOW_BUILD) --signoff $(CHECK_SIGNOFF) \
+	    $(foreach report,$(CHECK_REPORTS),--report $(report)) | tee $(CHECKS_DIR)/grt_correlation.log
+
+# Table of every check's figure and verdict, from the logs of the last run
+checks-summary:
+	$(PYTHON) scripts/check_summary.py --levels "$(CHECK_LEVELS)" --stage $(CHECK_STAGE) --checks $(CHECKS_DIR) \
+	    --build $(FLOW_BUILD)
 
 # Each check on a deliberately bad input
 checks-faults:

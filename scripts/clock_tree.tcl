@@ -12,21 +12,27 @@ set limit_skew 100.0
 # Time the design once
 sta::worst_slack -max
 
-# Return the late SS arrival of the rising clk_core edge at a pin, in ps
-proc arrival_ps {pin} {
-    set found ""
+# Return the late SS arrival of each clock's rising edge at a pin, in ps
+proc arrivals_ps {pin} {
+    set found {}
     foreach vertex [$pin vertices] {
         set paths [$vertex path_iterator rise max]
         while {[$paths has_next]} {
             set path [$paths next]
             if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} continue
-            if {$corner ne "SS" || $clock ne "clk_core"} continue
+            if {$corner ne "SS"} continue
             set time [expr {1e12 * [$path arrival]}]
-            if {$found eq "" || $time > $found} { set found $time }
+            if {![dict exists $found $clock] || $time > [dict get $found $clock]} { dict set found $clock $time }
         }
         $paths finish
     }
     return $found
+}
+
+# Return the late SS arrival of the rising clk_core edge at a pin, in ps
+proc arrival_ps {pin} {
+    set found [arrivals_ps $pin]
+    return [expr {[dict exists $found clk_core] ? [dict get $found clk_core] : ""}]
 }
 
 # Collect the sinks: flops and SRAM clock pins, clock gates left out
@@ -45,14 +51,27 @@ puts "$name: [llength $sinks] sinks, $macros of them SRAM clock pins"
 if {[llength $sinks] == 0} { fail "no clock sink found" }
 
 # Measure every sink
+# A sink on another clock only (clk_reg) is not bound by the clk_core limits. A sink whose clock pin the case
+# analysis and tie cells hold constant never sees an edge, such as the result skid buffer of the first partition
+# in a row, whose input is tied off. Both are counted and left out; any other sink without clk_core fails.
 set unclocked 0
+set held 0
+set other_clocks {}
+set arrivals {}
 foreach pin $sinks {
-    set time [arrival_ps $pin]
-    if {$time eq ""} {
-        incr unclocked
-        if {$unclocked <= 5} { puts "$name: no propagated clk_core at [get_full_name $pin]" }
+    set found [arrivals_ps $pin]
+    if {![dict exists $found clk_core]} {
+        if {[dict size $found]} {
+            foreach clock [dict keys $found] { dict incr other_clocks $clock }
+        } elseif {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            incr held
+        } else {
+            incr unclocked
+            if {$unclocked <= 5} { puts "$name: no propagated clk_core at [get_full_name $pin]" }
+        }
         continue
     }
+    set time [dict get $found clk_core]
     set full [get_full_name $pin]
     set owner top
     foreach partition $partitions {
@@ -61,7 +80,10 @@ foreach pin $sinks {
     set is_macro [expr {[get_property [$pin instance] ref_name] eq "fakeram_256x64"}]
     dict lappend arrivals $owner [list $time $full $is_macro]
 }
+dict for {clock count} $other_clocks { puts "$name: $count sinks on $clock only, left out" }
+if {$held} { puts "$name: $held sinks with a clock pin held constant, left out" }
 if {$unclocked} { fail "$unclocked sinks see no propagated clk_core at SS" }
+if {![dict size $arrivals]} { fail "no sink sees clk_core" }
 
 # Report the earliest and latest sinks
 set all {}
@@ -112,8 +134,13 @@ if {$design eq "wfbp_part"} {
 }
 
 # Give the verdict
+# The partition alone counts from its own clock pin, so its figures are only its share of the flat ones.
+set verdict [expr {$latest > $limit_insertion || $skew > $limit_skew ? "FAIL" : "PASS"}]
+set scope [expr {$design eq "wfbp_top" ? "wfbp_top flat" : "$design alone"}]
+puts "RESULT\t$name\t$scope\tinsertion [format %.1f $earliest] to [format %.1f $latest] ps, skew [format %.1f $skew] ps,\
+    [llength $all] sinks\tinsertion [format %.0f $limit_insertion] ps, skew [format %.0f $limit_skew] ps\t$verdict"
 set text "$design insertion [format %.1f $latest] ps against $limit_insertion, skew [format %.1f $skew] ps against $limit_skew"
-if {$latest > $limit_insertion || $skew > $limit_skew} {
+if {$verdict eq "FAIL"} {
     puts "CHECK FAIL $name $text"
     exit 1
 }

@@ -1,27 +1,48 @@
 # Flat timing session of both levels
 
-# Reads the top and partition netlists and parasitics written by write_views.tcl, links the top with the partition
-# netlist for every copy, and reads the top's constraints of one mode at SS and FF with clocks propagated.
+# Read the settings
 set mode $::env(MODE)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "wfbp_top"}]
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/checks/views"}]
 set part_stage [expr {[info exists ::env(PART_STAGE)] ? $::env(PART_STAGE) : $::env(STAGE)}]
 set top_stage [expr {[info exists ::env(TOP_STAGE)] ? $::env(TOP_STAGE) : $::env(STAGE)}]
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${design}_$mode.sdc"}]
 set part_module [expr {[info exists ::env(PART_MODULE)] ? $::env(PART_MODULE) : "wfbp_part"}]
 source $::env(TECH_DIR)/tech.tcl
 
 # Stop with a failing verdict
 proc fail {text} {
-    puts "CHECK FAIL $::name $::mode $text"
+    puts "CHECK FAIL $::name $::mode $::corner $text"
     exit 1
 }
+
+# Find the mode's constraints in the sign-off configuration, so that both read the same files
+# SDC can name them instead, as a list.
+proc mode_constraints {configuration mode} {
+    if {![file exists $configuration]} { fail "no sign-off configuration $configuration" }
+    set handle [open $configuration]
+    set text [read $handle]
+    close $handle
+    foreach table [lrange [split [string map {"\[\[mode\]\]" "\x01"} $text] "\x01"] 1 end] {
+        regsub {\n\s*\[.*} $table "" table
+        if {![regexp {(?n)^\s*name\s*=\s*"([^"]*)"} $table -> name] || $name ne $mode} continue
+        if {![regexp {(?n)^\s*sdc\s*=\s*\[([^\]]*)\]} $table -> files]} { fail "mode $mode in $configuration has no sdc" }
+        return [lmap {whole file} [regexp -all -inline {"([^"]*)"} $files] { set file }]
+    }
+    fail "no mode $mode in $configuration"
+}
+if {[info exists ::env(SDC)]} {
+    set sdc $::env(SDC)
+} else {
+    set sdc [mode_constraints signoff/$design.toml $mode]
+}
+if {![llength $sdc]} { fail "no constraints for mode $mode" }
 
 # Find every input
 # With DESIGN set to wfbp_part, the partition is timed alone, as while the top is not built yet.
 set part_netlist $views/wfbp_part/$part_stage.v
 set part_spef $views/wfbp_part/$part_stage.spef
-set inputs [list $part_netlist $part_spef $sdc]
+set inputs [concat [list $part_netlist $part_spef] $sdc]
 if {$design eq "wfbp_top"} {
     set top_netlist $views/wfbp_top/$top_stage.v
     set top_spef $views/wfbp_top/$top_stage.spef
@@ -52,13 +73,14 @@ proc timer_view {path} {
     return $copy
 }
 
-# Read the libraries at both corners
+# Read the libraries of one corner
+# A session holds one corner, as sign-off's does. With SS and FF in one session, the FF corner took the SS pin
+# capacitances, and its setup slack read 235 ps better than with FF alone.
 suppress_msg 1212 1140
-define_corners SS FF
-foreach corner {SS FF} {
-    foreach lib [concat $tech(lib,$corner) $tech(macro_lib,$corner)] {
-        read_liberty -corner $corner [timer_view $lib]
-    }
+if {![info exists tech(lib,$corner)]} { fail "no corner $corner in the technology set-up" }
+define_corners $corner
+foreach lib [concat $tech(lib,$corner) $tech(macro_lib,$corner)] {
+    read_liberty -corner $corner [timer_view $lib]
 }
 
 # Link the top with the partition netlist
@@ -77,8 +99,7 @@ if {$design eq "wfbp_top"} {
 }
 
 # Read the parasitics of every copy
-# ASAP7 has one set of extraction rules, so SS and FF share them. Each read names no corner: OpenSTA then adds it to
-# the parasitics that every corner uses, where a read with -corner would replace the ones read before.
+# ASAP7 has one set of extraction rules, so SS and FF share them.
 puts "$name: reading parasitics"
 if {$design eq "wfbp_top"} { read_spef $top_spef }
 foreach partition $partitions {
@@ -87,7 +108,8 @@ foreach partition $partitions {
 if {$design ne "wfbp_top"} { read_spef $part_spef }
 
 # Stop on a loaded net without parasitics
-# Outputs that drive nothing, such as the tree's load cells, have no wire and are left out.
+# Outputs that drive nothing, such as the tree's load cells, have no wire and are left out. A driver whose name
+# can't be found again counts as missing.
 file mkdir build/checks
 set report build/checks/annotation_[pid].txt
 report_parasitic_annotation -report_unannotated > $report
@@ -99,9 +121,17 @@ set missing {}
 foreach line $lines {
     if {![regexp {^\s+(\S+)$} $line -> driver]} continue
     set pin [get_pins -quiet $driver]
-    if {$pin eq ""} { set pin [get_ports -quiet $driver] }
-    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $driver] ne ""} {
+        # An input port that drives nothing has no net
+        set net [get_nets -quiet $driver]
+        if {$net eq ""} continue
+    } else {
+        lappend missing $driver
+        continue
+    }
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
         lappend missing $driver
     }
 }
@@ -110,8 +140,10 @@ if {[llength $missing]} { fail "[llength $missing] loaded nets have no parasitic
 
 # Read the constraints with the tree built
 set ::clock_tree_built 1
-puts "$name: reading $sdc"
-read_sdc $sdc
+foreach file $sdc {
+    puts "$name: reading $file"
+    read_sdc $file
+}
 set_propagated_clock [all_clocks]
 
 # Read the top's parasitics again, because a load set after them is timed wrongly until then

@@ -48,6 +48,9 @@ if {"wfbp_part" in $levels} {
     puts "$name: partition utilization [format %.2f $utilization]% against 52 +-1%"
     if {abs($utilization - 52.0) > 1.0} { lappend failed "partition utilization [format %.2f $utilization]%" }
     lappend summary "partition [format %.2f $width] x [format %.2f $height] um H/W [format %.3f $ratio] at [format %.1f $utilization]%"
+    set verdict [expr {abs($ratio - 2.0) > 0.005 || abs($utilization - 52.0) > 1.0 ? "FAIL" : "PASS"}]
+    puts "RESULT\t$name\twfbp_part\t[format %.2f $width] x [format %.2f $height] um, H/W [format %.4f $ratio],\
+        utilization [format %.2f $utilization]%\tH/W 2 +-0.005, utilization 52 +-1%\t$verdict"
 }
 
 # Measure the top's channels
@@ -94,6 +97,8 @@ if {"wfbp_top" in $levels} {
         puts "$name: $instance [join $line {, }]"
     }
     puts "$name: widest top channel [format %.2f $widest] um against 12 um"
+    set verdict [expr {[llength [lsearch -all -not -glob $failed partition*]] ? "FAIL" : "PASS"}]
+    puts "RESULT\t$name\twfbp_top\twidest channel [format %.2f $widest] um\t12 um\t$verdict"
     lappend summary "widest top channel [format %.2f $widest] um"
 }
 

@@ -80,9 +80,13 @@ puts "$name: $nets nets over $min_length_um um, $skipped shorter ones left out"
 if {$nets == 0} { fail "no routed net is longer than $min_length_um um in $database" }
 
 # Compare each layer
+# The extracted values per micron are printed beside the sums, as the figures an estimate would need to match.
 set failed {}
 set summary {}
-puts [format "%-6s %12s %12s %12s %8s %12s %12s %8s" layer length_um est_ohm rcx_ohm R_% est_fF rcx_fF C_%]
+set worst_r {0.0 -}
+set worst_c {0.0 -}
+puts [format "%-6s %10s %11s %11s %8s %10s %10s %8s %9s %9s" layer length_um est_ohm rcx_ohm R_% est_fF rcx_fF C_% \
+    rcx_ohm/um rcx_fF/um]
 foreach layer [lsort [dict keys $sums]] {
     set length [dict get $sums $layer length]
     if {![dict exists $estimate $layer]} { fail "no estimation RC for $layer" }
@@ -94,14 +98,20 @@ foreach layer [lsort [dict keys $sums]] {
     if {$extracted_ohms <= 0 || $extracted_ff <= 0} { fail "extraction gives no R or C on $layer" }
     set r_error [expr {100.0 * ($estimated_ohms - $extracted_ohms) / $extracted_ohms}]
     set c_error [expr {100.0 * ($estimated_ff - $extracted_ff) / $extracted_ff}]
-    puts [format "%-6s %12.1f %12.1f %12.1f %+8.2f %12.1f %12.1f %+8.2f" $layer $length $estimated_ohms $extracted_ohms \
-        $r_error $estimated_ff $extracted_ff $c_error]
+    puts [format "%-6s %10.1f %11.1f %11.1f %+8.2f %10.1f %10.1f %+8.2f %9.3f %9.5f" $layer $length $estimated_ohms \
+        $extracted_ohms $r_error $estimated_ff $extracted_ff $c_error [expr {$extracted_ohms / $length}] \
+        [expr {$extracted_ff / $length}]]
     lappend summary "$layer R [format %+.1f $r_error]% C [format %+.1f $c_error]%"
+    if {abs($r_error) > abs([lindex $worst_r 0])} { set worst_r [list $r_error $layer] }
+    if {abs($c_error) > abs([lindex $worst_c 0])} { set worst_c [list $c_error $layer] }
     if {abs($r_error) > $limit_pct} { lappend failed "$layer R" }
     if {abs($c_error) > $limit_pct} { lappend failed "$layer C" }
 }
 
 # Give the verdict
+set verdict [expr {[llength $failed] ? "FAIL" : "PASS"}]
+puts "RESULT\t$name\t$level\tworst R [format %+.1f [lindex $worst_r 0]]% ([lindex $worst_r 1]),\
+    worst C [format %+.1f [lindex $worst_c 0]]% ([lindex $worst_c 1]), $nets nets\t+-$limit_pct% per layer\t$verdict"
 set text "at $stage: [join $summary {, }] against $limit_pct%"
 if {[llength $failed]} {
     puts "CHECK FAIL $name $level $text (missed: [join $failed {, }])"

@@ -220,6 +220,7 @@ def main():
     parser.add_argument("level", choices=["wfbp_part", "wfbp_top"])
     parser.add_argument("--netlist", type=Path, action="append", help="netlists, the level's first")
     parser.add_argument("--chains", type=Path, help="chain file, default build/LEVEL/reports/scan_chains.txt")
+    parser.add_argument("--part-chains", type=Path, help="the partition's chain file, for the top's chains through it")
     parser.add_argument("--out", type=Path, default=Path("build/checks/scan_shift"))
     arguments = parser.parse_args()
     level = arguments.level
@@ -230,16 +231,46 @@ def main():
     for path in netlists + PROJECT_MODELS:
         if not path.exists():
             fail(level, f"no netlist or model {path}")
-    chains = read_chains(level, arguments.chains or Path(f"build/{level}/reports/scan_chains.txt"))
+    chain_file = arguments.chains or Path(f"build/{level}/reports/scan_chains.txt")
+    chains = read_chains(level, chain_file)
     print(f"{NAME}: {level} {len(chains)} chains from {', '.join(map(str, netlists))}", flush=True)
+
+    # Warn when the flow has stitched again since the netlist was written
+    # The chain file then describes a later run, and the chains will fail against this netlist.
+    if chain_file.stat().st_mtime > netlists[0].stat().st_mtime:
+        print(f"{NAME}: note: {chain_file} is newer than {netlists[0]} and may come from a later run", flush=True)
+
+    # Add the top's chains through the partitions
+    # Partition copy N takes the top's scan_in and scan_out bits from N times its chain count up, in the order of
+    # its own chains, as the top's RTL connects them.
+    modules = read_cells(netlists)
+    copies = [instance for instance, cell in modules.get(level, {}).items() if cell == "wfbp_part"]
+    if copies:
+        if not arguments.part_chains:
+            fail(level, f"{len(copies)} partitions, but no partition chain file (--part-chains)")
+        part_chains = read_chains(level, arguments.part_chains)
+        count = len(part_chains)
+        for instance in copies:
+            number = re.search(r"(\d+)$", instance)
+            if not number:
+                fail(level, f"partition {instance} has no copy number")
+            for chain, flops in part_chains.items():
+                top_chain = int(number[1]) * count + chain
+                if top_chain in chains:
+                    fail(level, f"chain {top_chain} is both the top's own and {instance}'s chain {chain}")
+                chains[top_chain] = [f"{instance}/{flop}" for flop in flops]
+        chains = dict(sorted(chains.items()))
+        print(f"{NAME}: {level} {len(copies)} partitions of {count} chains each added", flush=True)
 
     # Work out each chain's inversion from its flops
     # Every flop with only QN inverts the bit it passes on.
-    modules = read_cells(netlists)
     ports = read_ports(level, netlists, level)
     if "scan_in" not in ports or "scan_out" not in ports:
         fail(level, "the netlist has no scan_in or scan_out port")
     width = max(ports["scan_in"][1], 1)
+    untested = sorted(set(range(width)) - set(chains))
+    if untested:
+        fail(level, f"scan_in bits {', '.join(map(str, untested[:8]))} start no listed chain")
     inversions = {}
     paths = {}
     for chain, flops in chains.items():
@@ -258,11 +289,15 @@ def main():
         inversions[chain] = count % 2
 
     # Count the level's own flops that are on no chain
+    # Only flops without a scan twin, the reset synchronizers' asynchronous ones, may stay off the chains.
     listed = {flop for flops in chains.values() for flop in flops}
-    own = [instance for instance, cell in modules.get(level, {}).items() if re.match(r"(SDF|DFF)", cell)]
+    own = {instance: cell for instance, cell in modules.get(level, {}).items() if re.match(r"(SDF|DFF)", cell)}
     unlisted = [instance for instance in own if instance not in listed]
     print(f"{NAME}: {len(own)} flops of {level}'s own, {len(unlisted)} on no chain"
-          + (f" (first: {unlisted[0]})" if unlisted else ""))
+          + (f" (first: {unlisted[0]}, a {own[unlisted[0]]})" if unlisted else ""))
+    stranded = [instance for instance in unlisted if own[instance].startswith("SDF")]
+    if stranded:
+        fail(level, f"{len(stranded)} scan flops are on no chain, first {stranded[0]}")
 
     # Make the patterns: 0011 over the chain's length with every seventh bit flipped, then a marker
     # The flips break the period of four, so a flop out of its listed place shows in the snapshots.
@@ -351,6 +386,8 @@ def main():
     total = sum(len(flops) for flops in chains.values())
     longest = max(len(flops) for flops in chains.values())
     text = f"{level} {len(chains)} chains, {total} flops, longest {longest}"
+    print(f"RESULT\t{NAME}\t{level}\t{len(chains)} chains, {total} flops, longest {longest}, {len(failed)} failing\t"
+          f"every chain shifts out after exactly its length\t{'FAIL' if failed else 'PASS'}")
     if failed:
         print(f"CHECK FAIL {NAME} {text}; chains failing: {', '.join(failed)}")
         sys.exit(1)

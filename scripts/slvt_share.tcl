@@ -14,6 +14,12 @@ proc fail {text} {
     exit 1
 }
 
+# Print one summary row: check, level, figure, limit, verdict
+proc result {level slvt total share} {
+    set verdict [expr {$share > $::limit ? "FAIL" : "PASS"}]
+    puts "RESULT\t$::name\t$level\t[format %.1f [expr {100 * $share}]]% ($slvt of $total)\t[format %.0f [expr {100 * $::limit}]]%\t$verdict"
+}
+
 # Count one level's instances by flavor
 proc count_level {path} {
     set db [odb::dbDatabase_create]
@@ -48,6 +54,7 @@ foreach level $levels {
     dict set figures $level [list $slvt $total $copies]
     puts "$name: $level $slvt SLVT of $total instances, [format %.1f [expr {100 * $share}]]% against [format %.0f [expr {100 * $limit}]]%"
     if {$share > $limit} { lappend failed $level }
+    result $level $slvt $total $share
     lappend summary "$level [format %.1f [expr {100 * $share}]]%"
 }
 
@@ -61,6 +68,7 @@ if {[dict exists $figures wfbp_part] && [dict exists $figures wfbp_top]} {
     set share [expr {double($slvt) / $total}]
     puts "$name: flat $slvt SLVT of $total instances ($copies partitions), [format %.1f [expr {100 * $share}]]%"
     if {$share > $limit} { lappend failed flat }
+    result flat $slvt $total $share
     lappend summary "flat [format %.1f [expr {100 * $share}]]%"
 } else {
     puts "$name: flat share not measured, both levels are needed"
