@@ -42,8 +42,9 @@ First round
      - Serious
      - Every architectural clock gate opens while its domain's reset is asserted and while
        ``scan_en`` is high. The gate's latency counts in the minimum reset length.
-     - Gate-level simulation from random and all-ones starts (sign-off ``gatesim``), and the project's
-       four-state simulation
+     - Gate-level simulation from random and all-ones starts (sign-off ``gatesim``): the partition's
+       synthesised and final netlists pass every bench run from three random starts and all ones
+       (*Partition closure*); and the project's four-state simulation
    * - L2
      - After a core reset alone the core held defaults while the register block held the written
        values. After a register reset alone readback showed defaults while the core ran the old ones.

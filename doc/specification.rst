@@ -450,7 +450,8 @@ Reserve                                      20 ps
 ===========================================  ============
 
 The macro lead helps the SRAMs' input hold (50 ps) and the SRAM read path. The clock routes on M5
-and M6 inside a partition and up to M7 at the top, with double width and spacing.
+and M6 inside a partition and up to M7 at the top, with double spacing at the minimum width: the
+kit's width tables allow no double width on M5 to M7.
 
 Scan
 ====
@@ -485,3 +486,11 @@ Power
 
 The IR-drop budget is 1.0% inside a partition and 2.0% at the top, 3% in total, with each SRAM at
 1.2 mW. The top is fed at points on its M9 straps at the bump pitch stated in the flow's setup.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit a7f010d, the RTL that both levels are laid out from. The last change
+before it, in the lane's ray unit, came from the sign-off ``rtl`` check of the first routed partition
+(run record *Partition closure*). After the freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message and in the run records.

@@ -8,7 +8,8 @@ prints them); placement slack is against the period with the clock still ideal, 
 clock tree is not repaired yet. Area is the cell and macro area of the level in um2. The records
 named in the last column give the cause and the fix of each decision.
 
-The partition's utilization was 50.1% after placement and 52.9% at global route, against 52%.
+The partition's utilization was 50.1% after placement and 52.9% at global route, against 52%, in the
+first runs; in the closed run it was 50.2% placed and 56.9% after global route (hold cells).
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +126,7 @@ The partition's utilization was 50.1% after placement and 52.9% at global route,
      - part_route.rst
    * - Route with legal clock widths
      - wfbp_part
-     - detailed route, running
+     - detailed route, first passes
      - +15.1
      - 0
      - -23.5
@@ -133,3 +134,103 @@ The partition's utilization was 50.1% after placement and 52.9% at global route,
      - 11,535, then 1,393 markers
      - 9,558
      - part_route.rst
+   * - Route stopped after 20 passes
+     - wfbp_part
+     - detailed route
+     - +29.1 (extracted)
+     - 0
+     - -11.8 (extracted)
+     - 0
+     - 147 markers at the SRAM pins
+     - 9,558
+     - part_closure.rst
+   * - Trial sign-off of that route
+     - wfbp_part
+     - sign-off
+     - -3,370 (scan_en)
+     -
+     - -20.7
+     -
+     - 20 checks pass, 8 fail
+     - 9,558
+     - part_closure.rst
+   * - ECO repair on the trial route
+     - wfbp_part
+     - ECO, stopped
+     -
+     -
+     -
+     -
+     - GRT-0232, then 414,920 markers
+     -
+     - part_closure.rst
+   * - Closed run: placement
+     - wfbp_part
+     - detailed placement
+     - +61.2
+     - 0
+     - -16.5
+     -
+     -
+     - 9,062
+     - this table
+   * - Closed run: clock tree
+     - wfbp_part
+     - clock tree
+     - +8.0
+     - 0
+     - +8.2
+     -
+     -
+     - 9,559
+     - this table
+   * - Closed run: global route, hold on global-route estimates
+     - wfbp_part
+     - global route, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - part_closure.rst
+   * - Closed run: global route
+     - wfbp_part
+     - global route
+     - -8.6
+     - -8.6
+     - -14.7
+     - 0
+     -
+     - 10,279
+     - part_closure.rst
+   * - Closed run: detailed route, ECO, final
+     - wfbp_part
+     - GDS
+     - +15.5 (extracted)
+     - 0
+     - -3.3 (extracted)
+     - 0
+     - 0 markers
+     - 10,279
+     - part_closure.rst
+   * - Closed run: sign-off
+     - wfbp_part
+     - sign-off
+     - +7.4
+     - 0
+     - -3.3
+     -
+     - 25 checks pass, 2 fail (pending)
+     - 10,279
+     - part_closure.rst
+   * - Hold ECO by clock-buffer flavour
+     - wfbp_part
+     - ECO, not kept
+     - +15.5
+     - 0
+     - -2.9 on one path
+     -
+     -
+     - 10,279
+     - part_closure.rst

@@ -88,3 +88,48 @@ Each is in the flow or the RTL, so that ``make`` repeats it:
   a buffer (``flow/lib/global_route.tcl``).
 - Constraints: the functional mode holds ``scan_en`` at 0 in a file of its own that sign-off reads
   after the flow's SDC; the shift mode leaves it free, so its switching is timed at the shift rate.
+
+Global route of the closed run
+==============================
+
+The first global-route script with these changes repaired hold on global-route estimates, and its
+first pass over 7,950 endpoints within the 25 ps margin had not ended after 15 minutes (repair
+reroutes each change). Repaired on placement estimates, the same endpoints took 206 hold buffers in
+about two minutes. A second run then overflowed on M6 at the east edge, where the ports leave::
+
+    M5              435304         84979           19.52%             2 /  0 /  4
+    M6              332702         49878           14.99%             3 /  0 / 43
+
+With 5% reserve on M5 and M6 instead of 15% the route had no overflow. After the setup repair
+(65 cells to SLVT) hold was repaired again on placement estimates. The stage ended at WNS -8.6 ps,
+hold -14.7 ps on global-route estimates, 39,488 instances and 56.9% utilization (7,060 cells more
+than after the tree, most of them hold cells).
+
+Detailed route and sign-off
+===========================
+
+With the SRAM pins on the M4 tracks the router found planar access on every macro
+(``#macroValidPlanarAp = 278``, no DRT-0418 or DRT-0419 warning) and converged to no marker::
+
+    11534, 1316, 926, 19, 3, 3, 2, 2, 2, 2, 1, 1, 1, 1, 0
+
+The ECO stage found no marked net. Extracted, the flow read setup +15.5 ps and hold -3.3 ps.
+
+The full ``signoff run`` of the partition (configuration ``signoff/wfbp_part.toml``, with
+``--record``) passed 25 checks, drc, lvs, routing, rtl, equiv, gatesim, crossings, electrical, ir and
+power among them, and failed two:
+
+- slack: hold -3.3 ps at FF in both modes, on 3 endpoints (``u_chain.beat_data[140]`` to an even
+  write-queue entry, and two write-queue scan paths). Setup +7.4 ps at SS.
+- clocks: one clock pin of 7,362 at 77.8 ps of slew at TT against 60 ps.
+
+Both stand in ``signoff/pending``.
+
+ECO for the hold misses
+=======================
+
+The ECO stage was tried with a hold mend that swaps single-load SLVT buffers on the launching
+register's clock path to their LVT twins, which have the same footprint and pins, so no cell or wire
+moves. On the worst path it swapped ``delaybuf_24_clk_core`` and hold went from -3.3 to -2.9 ps; the
+next endpoint (a write-queue scan path inside the lane) has no such buffer on its launch path. The
+gain was too small to keep, and the stage stays a reroute of marked nets.
