@@ -49,7 +49,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set site_width [expr {round(0.054 * $dbu)}]
-set row_height [expr {round(0.27 * $dbu)}]
+# Macros stand on the site grid in x and on the M4 track pitch in y, which puts the SRAM pins on their tracks
+# (Specification, Floorplan)
+set track_pitch [expr {round(0.048 * $dbu)}]
 set core [$block getCoreArea]
 set boxes {}
 foreach inst [$block getInsts] {
@@ -66,8 +68,8 @@ foreach inst [$block getInsts] {
     if {$lx < [$die xMin] || $ly < [$die yMin] || $ux > [$die xMax] || $uy > [$die yMax]} {
         fail macros "$name lies outside the die"
     }
-    if {($lx - [$core xMin]) % $site_width != 0 || ($ly - [$core yMin]) % $row_height != 0} {
-        fail macros "$name is off the placement grid"
+    if {($lx - [$core xMin]) % $site_width != 0 || $ly % $track_pitch != 0} {
+        fail macros "$name is off the site grid or the M4 track pitch"
     }
     foreach other $boxes {
         lassign $other other_name olx oly oux ouy
