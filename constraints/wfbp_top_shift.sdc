@@ -47,6 +47,12 @@ set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 set_input_delay {*}$register_clock -max 4000 $register_inputs
 set_input_delay {*}$register_clock -min 0 $register_inputs
+
+# The scan enable reaches the scan flops of both clocks
+set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$register_clock -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_clock -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$register_clock -max 4000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
