@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set channel $setup(channel_um)
+set west_strip $setup(west_strip_um)
 
 # Find the partitions by master and name
 set partitions {}
@@ -20,9 +21,29 @@ set master [[dict get $partitions 0] getMaster]
 set part_width [expr {[$master getWidth] / double($dbu)}]
 set part_height [expr {[$master getHeight] / double($dbu)}]
 
-# Size the die: four columns, two rows, channels and borders of one channel width
-set width [expr {4 * $part_width + 5 * $channel}]
-set height [expr {2 * $part_height + 3 * $channel}]
+# Put the partitions on the top's track grid
+# The partition's pins lie on its own M5 and M6 tracks, and a pin between the top's tracks has no access point
+# (DRT-0073 on the scan_out pins beside the clock pin). Each column starts at least one channel width after the one
+# before, on a multiple of 0.432 um, both the M5 pitch and the site width. Each row starts on an M6 track; a copy
+# mirrored about x needs the mirrored offset, twice the track offset less the height.
+set handle [open $tech(kit)/openRoad/make_tracks.tcl]
+set tracks [read $handle]
+close $handle
+regexp {make_tracks M6 .*-y_offset ([0-9.]+) -y_pitch ([0-9.]+)} $tracks -> m6_offset m6_pitch
+proc snap_up {value step offset} {
+    return [expr {$offset + ceil(($value - $offset) / $step - 1e-6) * $step}]
+}
+set column_x [list $west_strip]
+for {set column 1} {$column < 4} {incr column} {
+    lappend column_x [snap_up [expr {[lindex $column_x end] + $part_width + $channel}] 0.432 0]
+}
+set south_y [snap_up $channel $m6_pitch 0]
+set mirrored_offset [expr {fmod(fmod(2 * $m6_offset - $part_height, $m6_pitch) + $m6_pitch, $m6_pitch)}]
+set north_y [snap_up [expr {$south_y + $part_height + $channel}] $m6_pitch $mirrored_offset]
+
+# Size the die: four columns, two rows, the west strip, and channels and other borders of about one channel width
+set width [expr {[lindex $column_x end] + $part_width + $channel}]
+set height [expr {$north_y + $part_height + $channel}]
 puts "floorplan: die [format %.3f $width] x [format %.3f $height] um"
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0.54 0.54 [expr {$width - 0.54}] [expr {$height - 0.54}]" \
     -site $tech(site)
@@ -33,12 +54,12 @@ source $tech(kit)/openRoad/make_tracks.tcl
 # is mirrored about x, so every partition's clock pin faces the central channel.
 dict for {index inst} $partitions {
     set column [expr {$index % 4}]
-    set x [expr {$channel + $column * ($part_width + $channel)}]
+    set x [lindex $column_x $column]
     if {$index < 4} {
-        set y $channel
+        set y $south_y
         set orientation R0
     } else {
-        set y [expr {2 * $channel + $part_height}]
+        set y $north_y
         set orientation MX
     }
     place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orientation -exact
@@ -69,9 +90,9 @@ proc fence {module lx ly ux uy} {
 set strip_top [expr {$height - 0.54}]
 set register_top [expr {0.22 * $height}]
 set distributor_top [expr {0.78 * $height}]
-fence u_regs 0.54 0.54 $channel $register_top
-fence u_distributor 0.54 $register_top $channel $distributor_top
-fence u_geometry 0.54 $distributor_top $channel $strip_top
+fence u_regs 0.54 0.54 $west_strip $register_top
+fence u_distributor 0.54 $register_top $west_strip $distributor_top
+fence u_geometry 0.54 $distributor_top $west_strip $strip_top
 fence u_collector [expr {$width - $channel}] 0.54 [expr {$width - 0.54}] $strip_top
 
 # Sort the pins by edge
@@ -96,15 +117,15 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Bring both clocks in at the centre of the south edge
-set middle [expr {$width / 2}]
+# Bring both clocks in at the south end of the central channel
+set middle [expr {([lindex $column_x 1] + $part_width + [lindex $column_x 2]) / 2}]
 place_pin -pin_name clk_core -layer M5 -location "$middle 0" -pin_size {0.048 0.48} -force_to_die_boundary
 place_pin -pin_name clk_reg -layer M5 -location "[expr {$middle + 2.4}] 0" -pin_size {0.048 0.48} -force_to_die_boundary
 
 # Place the other pins on their edges
 set_io_pin_constraint -pin_names $west -region "left:*"
 set_io_pin_constraint -pin_names $east -region "right:*"
-set_io_pin_constraint -pin_names $register -region "bottom:0-[expr {$channel + 40}]"
+set_io_pin_constraint -pin_names $register -region "bottom:0-[expr {$west_strip + 40}]"
 set_io_pin_constraint -pin_names $east_scan -region "bottom:[expr {$width - $channel - 40}]-[expr {$width - 5}]"
 set_io_pin_constraint -pin_names $south -region "bottom:*"
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks

@@ -7,8 +7,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the cell grid with M7 straps and the M8/M9 mesh
-# The strips and channels are about 10 um wide, so the rails reach the M7 straps directly through a via stack: M5 and
-# M7 both run north-south, and M5 straps would meet M7 only by chance. At least one M7 pair falls in every channel.
+# The channels are about 10 um wide and the west strip 32 um, so the rails reach the M7 straps directly through a
+# via stack: M5 and M7 both run north-south, and M5 straps would meet M7 only by chance. At least one M7 pair falls
+# in every channel.
 # pdngen's via arrays above M6 and between M8 and M9 break the deck's cut spacing, so those connections get an
 # explicit cut pitch.
 define_pdn_grid -name core -voltage_domains CORE -pins M9

@@ -20,17 +20,20 @@ set synth(clock_gate_min) 4
 set tech(dont_use) [lsearch -all -inline -not -exact $tech(dont_use) DFFASRHQNx1_ASAP7_75t_L]
 
 # Partition views from its finished database, or its placed abstract until they exist
+# The placed abstract was written with an ideal clock, so its arcs hold no insertion delay for the tree to balance.
 set partition_dir [file dirname $::env(LEVEL_DIR)]/wfbp_part
 if {[file exists $partition_dir/views/wfbp_part.lef]} {
     set synth(blocks) [list $partition_dir/views/wfbp_part_ss.lib]
     set setup(block_lef) [list $partition_dir/views/wfbp_part.lef]
     set setup(block_gds) [list $partition_dir/6_final.gds]
     foreach corner {SS TT FF} { set setup(block_lib,$corner) [list $partition_dir/views/wfbp_part_[string tolower $corner].lib] }
+    set setup(block_clock_ideal) 0
 } else {
     set synth(blocks) [list $partition_dir/abstract/wfbp_part_ss.lib]
     set setup(block_lef) [list $partition_dir/abstract/wfbp_part.lef]
     set setup(block_gds) {}
     foreach corner {SS TT FF} { set setup(block_lib,$corner) [list $partition_dir/abstract/wfbp_part_[string tolower $corner].lib] }
+    set setup(block_clock_ideal) 1
 }
 
 # Scan
@@ -43,10 +46,55 @@ set setup(scan_max_length) 1500
 set setup(scan_keep) {u_reset_core.stage* u_reset_reg.stage*}
 
 # Floorplan
-# Channels and borders stay under the specification's 12 um; 10.8 um keeps them on the row and site grid.
+# Channels and the other borders stay under the specification's 12 um; 10.8 um keeps them on the row and site grid.
 set setup(channel_um) 10.8
+# The west strip's 11,687 cells overflowed 192,936 edges at one width, so it takes three, over the 12 um limit.
+set setup(west_strip_um) [expr {3 * $setup(channel_um)}]
 set setup(macro_halo_um) 1.08
 set setup(tap_distance_um) 25
+
+# Clock tree
+# Leaf clusters as in the partition. The trunk and the branches to the partitions and the register groups get a
+# repeater about every 100 um, and their balance stops within 10 ps, about half a delay buffer.
+set setup(cts_cluster_size) 30
+set setup(cts_cluster_diameter_um) 50
+set setup(clock_trunk_step_um) 100
+set setup(clock_balance_ps) 10
+set setup(clock_delay_limit) 30
+
+# Legalizer reach in microns across and along the rows
+# Buffers that repair puts over a partition must move to a channel, up to half a partition's width or height away,
+# beyond the legalizer's default reach of 500 sites and 100 rows.
+set setup(legalize_reach) {60 110}
+
+# Put new cells that lie in a strip into that strip's group
+# Repair buffers join no group, and the legalizer keeps cells without a group out of every fence. A buffer placed in
+# a strip would then have to move to the nearest channel, about 100 um away, which is beyond the legalizer's reach.
+# Input buffers are made on their port, outside the core, so a cell is judged where it would land in the core: the
+# 313 port buffers left out so went to the mouth of the central channel, and their nets took 650 um detours.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set joined 0
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            foreach inst [$block getInsts] {
+                if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+                if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+                set bbox [$inst getBBox]
+                set x [expr {min(max(([$bbox xMin] + [$bbox xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
+                set y [expr {min(max(([$bbox yMin] + [$bbox yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr joined
+                }
+            }
+        }
+    }
+    puts "fence: $joined new cells joined their strip's fence"
+}
 
 # Fanout limit for repair
 # Scan enable and the reset reach thousands of flops; with this limit repair builds them a buffer tree instead of

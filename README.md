@@ -8,38 +8,48 @@ the result into 32-bit voxel sums, which leave on a 128-bit AXI4-Stream. A top l
 holds eight identical hardened partitions (`wfbp_part`), each with one backprojection lane and
 six SRAM macros.
 
-![Placed partition: window banks west, voxel banks east, lane logic between](runs/wfbp_part_3_place.png)
+![Routed partition: window banks west, voxel banks east, lane logic between](runs/wfbp_part_6_final.png)
 
-The placed partition (`runs/wfbp_part_3_place.png`, from `make pictures`): the lane's four window
-banks on the west edge, its two voxel banks on the east edge, the lane (orange), the voxel
-accumulator (green) and the normalizer (red). The top (`runs/wfbp_top_3_place.png`) holds eight
-partitions with its own logic in the west and east strips.
+The routed partition (`runs/wfbp_part_6_final.png`, from `make pictures PICTURE_STAGE=6_final`): the
+lane's four window banks on the west edge, its two voxel banks on the east edge, and the cells coloured
+by unit. The top (`runs/wfbp_top_3_place.png`) holds eight partitions with its own logic in the west
+and east strips.
 
-**Status: not signed off.** Both levels are placed within timing, and the partition is through
-global routing. Detailed routing, the top's clock tree and routing, GDS and the full sign-off of
-both levels are open (see *Open items*).
+**Status: not signed off.** The partition is routed to GDS, and its full `signoff run` ends SIGNOFF
+OPEN: 26 checks pass (drc, lvs, routing, rtl, equiv, gatesim, crossings, electrical, ir, power among
+them) and two stay open in `signoff/pending` (hold -3.3 ps at FF on 3 endpoints, and one clock pin's
+slew at TT). The top (eight partitions; die 462.564 x 419.058 um with a 32.4 um west strip) has
+reached global route with the routed partition's views. A first route with them stopped on partition pins
+off the top's M5 tracks, after detours from misplaced port buffers; both are fixed in the flow, and the
+rerun had not finished routing at this commit (`runs/top_route.rst`), so the top has no GDS and no full
+sign-off yet.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/`, made on the commit named in the last column (`runs/index.rst` has the table); slacks are at SS
-with 5% OCV, 10% on the SRAMs and 30 ps setup uncertainty.
+Figures come from the runs recorded in `runs/` (`runs/index.rst` has the table), made with the flow of
+the commit named in the last column; slacks are sign-off's unless the run says otherwise, at SS for
+setup and FF for hold, with 5% OCV, 10% on the SRAMs, and 30 ps setup and 10 ps hold uncertainty.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | 12 of 12 bench runs pass, every sum checked; coverage 99.0% of lines, 97.6% of branches; mutants 29 of 30 and 18 of 20 | bench, `runs/bench.rst` | 91e80d6 |
+| Function | bit-exact against the reference model | 12 of 12 bench runs pass, every sum checked; gate-level runs pass from three random starts and all ones; coverage 98.9% of lines, 97.6% of branches; mutants 28 of 30 and 19 of 20 | partition sign-off, `runs/part_closure.rst` | a7f010d |
 | Throughput | 16 rays per cycle at two lanes per partition, at least 15.2 sustained | 7.816 at one lane per partition (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload, `make test-lanes` | d94a0cb |
-| Partition size | about 27,000 cells | 28,071 cells, 7,362 flops at synthesis (one lane) | `runs/synth_lanes.rst` | d94a0cb |
-| Top size | about 12,000 cells of its own | 16,260 cells at synthesis, 14,472 after buffer removal | top synthesis | 4d3cfc6 |
-| clk_core, partition | 1.0 GHz at SS, 0.63 V, 100 C | WNS +60.3 ps placed, +24.3 ps after the tree, +14.6 ps at global route; hold +4.3 ps (tree and route with the earlier clock rule, see `runs/part_route.rst`) | partition flow | 7d6d332 |
-| clk_core, top | 1.0 GHz at SS | WNS +12.0 ps placed, TNS 0 | `runs/top_place.rst` | 7d3b8ef |
-| Insertion delay, skew | at most 600 ps, 100 ps | not yet measured on a full clock tree | open | - |
-| SLVT share | at most 32% of instances | 6.6% (partition at global route), 1.6% (top placed) | flow reports | 7d6d332, 7d3b8ef |
-| Partition outline | 1:2 at 52% utilization | 96.66 x 193.32 um; 52.9% at global route | partition flow | 7d6d332 |
-| Top channels | at most 12 um | 10.8 um everywhere; die 440.64 x 419.04 um | `make check-outline` on the placed top | 7d3b8ef |
-| Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | set in the flow and held by the floorplan check; not yet routed | floorplan check | 91e80d6 |
-| IR drop | 3% in total (1.0% partition, 2.0% top) | not yet measured | open | - |
-| RC correlation | within 5% per layer | not yet measured | open | - |
-| Global-route WNS | within 15 ps of sign-off | not yet measured | open | - |
+| Partition size | about 27,000 cells | 27,947 cells at synthesis (one lane); 39,490 placed instances after routing | partition sign-off | a7f010d |
+| Top size | about 12,000 cells of its own | 16,406 cells at synthesis (partitions as black boxes); 17,220 instances placed in the first run with the views | top flow, `runs/top_route.rst` | TOPCOMMIT |
+| clk_core, partition | 1.0 GHz at SS, 0.63 V, 100 C | setup +7.4 ps; hold -3.3 ps at FF on 3 endpoints (pending) | partition sign-off | a7f010d |
+| clk_core, top | 1.0 GHz at SS | first run with the views: WNS +20.7 ps placed, +7.6 ps after the tree (estimates), -1,407 ps at global route from port-buffer detours; rerun with the fixes +31.8 ps placed, +9.4 ps after the tree; no sign-off timing | top flow, `runs/top_route.rst` | TOPCOMMIT |
+| Insertion delay, skew | at most 600 ps, 100 ps | partition alone 272.6 to 335.8 ps, 63.2 ps; the top is not routed, so the flat script has not run on it (placed estimates: partition pins 219.5 ps, strips' registers 353.5 to 435.3 ps) | `make check-clock-tree` | a7f010d |
+| SLVT share | at most 32% of instances | 5.3% (partition, routed); 7.5% (top at global route) | `make check-slvt-share` | a7f010d |
+| Partition outline | 1:2 at 52% utilization | 96.66 x 193.32 um; 50.2% placed, 56.9% routed (pending) | `make check-outline` | a7f010d |
+| Top channels | at most 12 um | channels 10.908 um (columns on the 0.432 um grid); the west strip 32.4 um (pending); die 462.564 x 419.058 um | top floorplan, `runs/top_route.rst` | TOPCOMMIT |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | partition routed on M2 to M6, no net above M6 (sign-off routing) | partition sign-off | a7f010d |
+| IR drop | 3% in total (1.0% partition, 2.0% top) | partition 0.31% on VDD, 0.29% on VSS; top not measured (not routed) | sign-off ir | a7f010d |
+| RC correlation | within 5% per layer | partition: R +55.6% on M2, +16.1% on M3, +12.6% on M4, C +8.4% on M2; M5 and M6 within 3% (pending) | `make check-rc-correlation` | a7f010d |
+| Global-route WNS | within 15 ps of sign-off | partition: -8.6 ps against +7.4 ps, 16.0 ps apart (pending) | `make check-grt-correlation` | a7f010d |
+| DRC, LVS | clean | partition: 0 deck markers on the windows that sign-off ran, 0 shorts, 0 opens, 0 router markers | partition sign-off | a7f010d |
+
+RTL freeze: the RTL is frozen at commit a7f010d (*tudela-wfbp specification*, RTL freeze). After it,
+an RTL change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
@@ -54,9 +64,15 @@ platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/asap7`. Sign-off 
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make test-lanes` | Runs the workload at 1, 2 and 3 lanes per partition |
 | `make wfbp_part-place`, `make wfbp_part-final` | The partition to placement or to GDS |
-| `make signoff` | Both levels to GDS and the full sign-off |
+| `make signoff` | Both levels to GDS, the full sign-off of each, and the project's checks |
+| `make checks`, `make checks-summary` | The project's own checks on the final databases (scan shift, flat timing, clock tree, SLVT share, outline, RC and global-route correlation), and their table in `build/checks/summary.txt` |
+| `make checks-faults` | Each of those checks on a deliberately bad input, which it must fail |
+| `make pictures PICTURE_STAGE=6_final` | The layout picture of each level into `runs/` |
 
-Results go to `build/`, which is not part of the repository.
+Results go to `build/`, which is not part of the repository. The partition's stages run from
+synthesis through `5_eco` (a reroute of the nets that the router left with markers) to `6_final` and
+its views (`build/wfbp_part/views/`: LEF, Liberty per corner, netlist, SPEF, SDC). `runs/signoff.csv`
+is written by `signoff run signoff/wfbp_part.toml --record`.
 
 ## Layout of the repository
 
@@ -74,12 +90,25 @@ Results go to `build/`, which is not part of the repository.
 
 ## Open items
 
-Items that are not met stand in `signoff/pending` with their figures. At this commit:
+Items that are not met stand in `signoff/pending` with their figures; the rows whose key has no colon
+are the project's own checks (`make checks`, which writes `build/checks/summary.txt`). At this commit:
 
 - The locked throughput goal (`bench_rays_per_cycle` at least 15.2) is written for two lanes per
   partition; the lane count was set to one from the first synthesis, so it stands in the pending list
   with 7.816.
-- Detailed routing, GDS and views of the partition, and the top's clock tree, routing and GDS have not
-  finished, so the full `signoff run` has not been made at either level, nor the project's scan-shift,
-  flat-timing, clock-tree, correlation and IR scripts on final databases.
-- Gate-level simulation (sign-off `gatesim`) has not been run.
+- Partition: hold misses by 3.3 ps at FF on 3 endpoints, and one clock pin of 7,362 sees 77.8 ps of
+  slew at TT against 60 ps. The flow's routed ECO stage reroutes marked nets but cannot yet insert a
+  hold cell into the routed database (`runs/part_closure.rst`).
+- Partition utilization is 56.9% after routing against 52%, from the hold cells of the 25 ps margin.
+- The estimated wire resistance on M2 to M4 lies 13 to 56% above extraction, and the partition's
+  global-route WNS lies 16.0 ps from sign-off's against 15 ps.
+- The top: its 10.8 um west strip could not route the distributor, geometry sequencer and register
+  block, so it was widened to 32.4 um against the specification's 12 um. With the routed partition's
+  views it reached global route with no overflow but WNS -1,407 ps on detoured estimates, and its
+  detailed route stopped on partition pins off the top's M5 tracks (DRT-0073). The columns now stand
+  on the 0.432 um grid and port buffers join their fences; the rows are not yet on the M6 tracks. The
+  top's routing, GDS, full sign-off, and the flat timing, clock-tree and scan-shift checks of the
+  whole block are open.
+- The clock trunk (220 ps) and the partition's internal insertion (224 to 297 ps) exceed the
+  specification's 200 and 240 ps; the top's register groups are held to latest arrivals of 360 to
+  430 ps so that the `vox_` outputs meet their budget.
