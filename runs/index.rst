@@ -234,3 +234,43 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      -
      - 10,279
      - part_closure.rst
+   * - Top, first global route (placed abstract)
+     - wfbp_top
+     - global route, stopped
+     -
+     -
+     -
+     - 192,936
+     -
+     -
+     - top_route.rst
+   * - Top, west strip 32.4 um, routed partition's views
+     - wfbp_top
+     - global route
+     - -1,407
+     - -290,460
+     - -998
+     - 0
+     -
+     - 153,096
+     - top_route.rst
+   * - Top, detailed route of that database
+     - wfbp_top
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - DRT-0073 on partition pins
+     -
+     - top_route.rst
+   * - Top, rerun on the track grid
+     - wfbp_top
+     - global route, stopped
+     - +9.4 (tree)
+     - 0
+     - +10.0 (tree)
+     -
+     -
+     -
+     - top_route.rst

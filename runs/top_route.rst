@@ -74,6 +74,6 @@ A wider west strip (43.2 um, a trial outside the flow) still needed 717 mm of wi
 at three channel widths; the east strip did not overflow.
 
 The rerun with these fixes reached the tree at WNS +9.4 ps, TNS 0, hold +10.0 ps (detailed placement
-+31.8 ps) and was in global route at this record. An early sign-off run of the earlier global-route
++31.8 ps) and was stopped in global route, after 12 of its extra iterations against the overflow. An early sign-off run of the earlier global-route
 database (``signoff run signoff/wfbp_top.toml --early``) passed lock, placement, constrained,
 exceptions and sdc. The top has no detailed route, GDS or full sign-off yet.

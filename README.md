@@ -35,13 +35,13 @@ setup and FF for hold, with 5% OCV, 10% on the SRAMs, and 30 ps setup and 10 ps 
 | Function | bit-exact against the reference model | 12 of 12 bench runs pass, every sum checked; gate-level runs pass from three random starts and all ones; coverage 98.9% of lines, 97.6% of branches; mutants 28 of 30 and 19 of 20 | partition sign-off, `runs/part_closure.rst` | a7f010d |
 | Throughput | 16 rays per cycle at two lanes per partition, at least 15.2 sustained | 7.816 at one lane per partition (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload, `make test-lanes` | d94a0cb |
 | Partition size | about 27,000 cells | 27,947 cells at synthesis (one lane); 39,490 placed instances after routing | partition sign-off | a7f010d |
-| Top size | about 12,000 cells of its own | 16,406 cells at synthesis (partitions as black boxes); 17,220 instances placed in the first run with the views | top flow, `runs/top_route.rst` | TOPCOMMIT |
+| Top size | about 12,000 cells of its own | 16,406 cells at synthesis (partitions as black boxes); 17,220 instances placed in the first run with the views | top flow, `runs/top_route.rst` | 78c5a93 |
 | clk_core, partition | 1.0 GHz at SS, 0.63 V, 100 C | setup +7.4 ps; hold -3.3 ps at FF on 3 endpoints (pending) | partition sign-off | a7f010d |
-| clk_core, top | 1.0 GHz at SS | first run with the views: WNS +20.7 ps placed, +7.6 ps after the tree (estimates), -1,407 ps at global route from port-buffer detours; rerun with the fixes +31.8 ps placed, +9.4 ps after the tree; no sign-off timing | top flow, `runs/top_route.rst` | TOPCOMMIT |
+| clk_core, top | 1.0 GHz at SS | first run with the views: WNS +20.7 ps placed, +7.6 ps after the tree (estimates), -1,407 ps at global route from port-buffer detours; rerun with the fixes +31.8 ps placed, +9.4 ps after the tree; no sign-off timing | top flow, `runs/top_route.rst` | 78c5a93 |
 | Insertion delay, skew | at most 600 ps, 100 ps | partition alone 272.6 to 335.8 ps, 63.2 ps; the top is not routed, so the flat script has not run on it (placed estimates: partition pins 219.5 ps, strips' registers 353.5 to 435.3 ps) | `make check-clock-tree` | a7f010d |
 | SLVT share | at most 32% of instances | 5.3% (partition, routed); 7.5% (top at global route) | `make check-slvt-share` | a7f010d |
 | Partition outline | 1:2 at 52% utilization | 96.66 x 193.32 um; 50.2% placed, 56.9% routed (pending) | `make check-outline` | a7f010d |
-| Top channels | at most 12 um | channels 10.908 um (columns on the 0.432 um grid); the west strip 32.4 um (pending); die 462.564 x 419.058 um | top floorplan, `runs/top_route.rst` | TOPCOMMIT |
+| Top channels | at most 12 um | channels 10.908 um (columns on the 0.432 um grid); the west strip 32.4 um (pending); die 462.564 x 419.058 um | top floorplan, `runs/top_route.rst` | 78c5a93 |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | partition routed on M2 to M6, no net above M6 (sign-off routing) | partition sign-off | a7f010d |
 | IR drop | 3% in total (1.0% partition, 2.0% top) | partition 0.31% on VDD, 0.29% on VSS; top not measured (not routed) | sign-off ir | a7f010d |
 | RC correlation | within 5% per layer | partition: R +55.6% on M2, +16.1% on M3, +12.6% on M4, C +8.4% on M2; M5 and M6 within 3% (pending) | `make check-rc-correlation` | a7f010d |
