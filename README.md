@@ -20,8 +20,9 @@ OPEN: 26 checks pass (drc, lvs, routing, rtl, equiv, gatesim, crossings, electri
 them) and two stay open in `signoff/pending` (hold -3.3 ps at FF on 3 endpoints, and one clock pin's
 slew at TT). The top (eight partitions; die 462.564 x 419.058 um with a 32.4 um west strip) has
 reached global route with the routed partition's views. A first route with them stopped on partition pins
-off the top's M5 tracks, after detours from misplaced port buffers; both are fixed in the flow, and the
-rerun had not finished routing at this commit (`runs/top_route.rst`), so the top has no GDS and no full
+off the top's M5 tracks, after detours from port buffers placed outside their fences. The flow now puts
+the partition columns on the M5 track pitch and the port buffers inside their fences, but the rerun with
+those changes was stopped in global route (`runs/top_route.rst`), so the top has no GDS and no full
 sign-off yet.
 
 ## Targets and results
