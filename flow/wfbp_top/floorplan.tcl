@@ -29,7 +29,8 @@ set part_height [expr {[$master getHeight] / double($dbu)}]
 set handle [open $tech(kit)/openRoad/make_tracks.tcl]
 set tracks [read $handle]
 close $handle
-regexp {make_tracks M6 .*-y_offset ([0-9.]+) -y_pitch ([0-9.]+)} $tracks -> m6_offset m6_pitch
+regexp {make_tracks M6 [^\n]*-y_offset ([0-9.]+) -y_pitch ([0-9.]+)} $tracks -> m6_offset m6_pitch
+regexp {make_tracks M5 -x_offset ([0-9.]+) -x_pitch ([0-9.]+)} $tracks -> m5_offset m5_pitch
 proc snap_up {value step offset} {
     return [expr {$offset + ceil(($value - $offset) / $step - 1e-6) * $step}]
 }
@@ -62,9 +63,53 @@ dict for {index inst} $partitions {
         set y $north_y
         set orientation MX
     }
-    place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orientation -exact
+    # place_macro moves a block onto the row grid (10.800 for 10.816), which takes its M6 pins off the tracks: the
+    # row pitch (0.27 um) and the M6 pitch (0.064 um) meet only every 8.64 um. Place by odb, off the row grid.
+    $inst setOrient $orientation
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
 }
+
+# Every signal pin of every partition must sit on the top's tracks of its layer
+proc on_track {value offset pitch} {
+    return [expr {($value - $offset) % $pitch == 0}]
+}
+set track_rule [dict create M5 [list x $m5_offset $m5_pitch] M6 [list y $m6_offset $m6_pitch]]
+set off_track 0
+set checked 0
+dict for {index inst} $partitions {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        # One shape a signal pin; the terminal's box is it, transformed to the top
+        set shapes [lmap mpin [[$iterm getMTerm] getMPins] { llength [$mpin getGeometry] }]
+        set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        if {$shapes ne "1"} {
+            error "floorplan: [$iterm getName] has pin shapes $shapes, one expected"
+        }
+        set layer [[$box getTechLayer] getName]
+        if {![dict exists $track_rule $layer]} {
+            error "floorplan: [$iterm getName] has a pin on $layer, which has no track rule here"
+        }
+        lassign [dict get $track_rule $layer] axis offset pitch
+        set rect [$iterm getBBox]
+        if {$axis eq "x"} {
+            set centre [expr {([$rect xMin] + [$rect xMax]) / 2}]
+        } else {
+            set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
+        }
+        incr checked
+        if {![on_track $centre [expr {round($offset * $dbu)}] [expr {round($pitch * $dbu)}]]} {
+            incr off_track
+            if {$off_track <= 5} {
+                puts "floorplan: [$iterm getName] on $layer at [expr {$centre / double($dbu)}] um is off the top's tracks"
+            }
+        }
+    }
+}
+if {$checked == 0 || $off_track > 0} {
+    error "floorplan: $off_track of $checked partition pin shapes off the top's M5 and M6 tracks"
+}
+puts "floorplan: $checked partition pin shapes on the top's M5 and M6 tracks"
 
 # Keep the top's logic in its strips
 # The distributor, geometry sequencer and register block go in the west strip, the register block at its south
