@@ -1,47 +1,340 @@
 # Routed ECO stage
 source $::env(FLOW_DIR)/lib/common.tcl
-load_stage 5_route.odb
-set_flow_options
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
+source $flow_dir/lib/supply.tcl
 
-# Read the nets that the router left with markers
-set marked {}
-set handle [open $out/reports/route_drc.rpt]
-while {[gets $handle line] >= 0} {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-        if {$name in {VDD VSS}} continue
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
-        if {$net eq "NULL"} {
-            puts "eco: no net $name in the database"
-            exit 1
-        }
-        if {[lsearch -exact $marked $net] < 0} { lappend marked $net }
+# Read cells and macros at the three sign-off corners
+# Sign-off judges clock-pin slew at TT, which the other stages never load.
+suppress_message STA 1212
+suppress_message STA 1140
+foreach lef [concat $tech(lef) $tech(macro_lef) $setup(block_lef)] {
+    read_lef $lef
+}
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+    foreach lib [concat $tech(lib,$corner) $tech(macro_lib,$corner) $setup(block_lib,$corner)] {
+        read_liberty -corner $corner $lib
     }
 }
-close $handle
-puts "eco: [llength $marked] nets with router markers"
+read_db $out/5_route.odb
+set_flow_options
+set block [ord::get_db_block]
+file mkdir $out/eco
 
-# Route the marked nets again from their guides
-# Only their wires go; cells, fill and the other wires stay. A reroute that also took out and put back the fill
-# cells met the old wires everywhere (414,920 markers at half of its first pass).
-if {[llength $marked]} {
-    foreach net $marked {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# Extract parasitics with the kit's rules and time every corner on them
+# Extraction in this session rewrites the routed wires in memory (their patches go), and a detailed route after it
+# met broken wiring on every net, so a separate OpenROAD process extracts a written database.
+proc extract {name database} {
+    global out tech
+    set script $out/eco/extract_$name.tcl
+    set handle [open $script w]
+    puts $handle "read_db $database"
+    puts $handle "define_process_corner -ext_model_index 0 X"
+    puts $handle "extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules"
+    puts $handle "write_spef $out/eco/$name.spef"
+    close $handle
+    exec $::env(OPENROAD) -no_init -no_splash -threads [ord::thread_count] -exit $script > $out/eco/extract_$name.log 2>@1
+    foreach corner {SS TT FF} {
+        read_spef -corner $corner $out/eco/$name.spef
     }
-    source $flow_dir/lib/supply.tcl
-    connect_supplies
+    puts "eco: parasitics of $database extracted apart"
+}
+extract 5_route $out/5_route.odb
+
+# Read the constraints of both modes
+# The functional constraints with scan_en free hold every hold check of the shift mode as well, which differs only
+# in its 10 ns period. Setup from scan_en is timed at that period, so it stays out here.
+set ::clock_tree_built 1
+read_constraints 1
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# Clock pins over a slew at TT, as {pin slew_ps}
+proc slow_clock_pins {limit_ps} {
+    set scene [sta::find_scene TT]
+    set slow {}
+    foreach pin [all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 2], [$vertex slew_scenes_string fall $scene max 0 2])}]
+        if {$slew > $limit_ps} { lappend slow [list $pin $slew] }
+    }
+    return $slow
+}
+
+# Report slack and the worst clock-pin slew
+proc report_eco {label} {
+    set setup_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    set hold_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    set worst 0
+    foreach item [slow_clock_pins 0] { set worst [expr {max($worst, [lindex $item 1])}] }
+    puts "eco: $label: setup $setup_ps ps, hold $hold_ps ps, clock-pin slew at TT $worst ps"
+}
+report_eco "before"
+
+# Margins
+# Sign-off's limit on clock-pin slew at TT is 60 ps in this kit; pins above 50 ps are mended, since the new wires
+# are extracted only after routing. Hold keeps the flow's margin, which also covers the few ps by which a block's
+# hold reads worse in flat timing at the top. A delay cell goes in only where setup keeps that margin too.
+set clock_slew_limit_ps 50
+set hold_margin_ps $setup(hold_margin_ps)
+set setup_floor_ps $setup(hold_margin_ps)
+
+# Take the rule off the clock nets during incremental global routing
+# With the rule, the clock nets' loaded guides read as about 200 times a cell's capacity and global routing stopped
+# with GRT-0232. The rule goes back before detailed routing.
+set ruled {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ruled [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
+puts "eco: [llength $ruled] nets without their routing rule during global routing"
+global_route -start_incremental
+
+# Measure the cell area ahead of the changes
+proc cell_area {fill_masters} {
+    set area 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] in $fill_masters} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    return $area
+}
+set fill_masters $tech(fill)
+set area_before [cell_area $fill_masters]
+
+# Mend the slow clock pins
+# An upsized leaf buffer helps only where the leaf is short. At the largest buffer the slow pins take a buffer of
+# their own beside them, which also takes their wire off the leaf net.
+set clock_sizes [concat $tech(clock_buffers) $tech(clock_root)]
+set new_cells {}
+set changed_nets {}
+set slow_nets {}
+foreach item [slow_clock_pins $clock_slew_limit_ps] {
+    lassign $item pin slew
+    puts "eco: clock pin [get_full_name $pin] at $slew ps at TT"
+    dict lappend slow_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set split 0
+dict for {name pins} $slow_nets {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set driver_cell [get_cells -of_objects $driver]
+    set master [get_property $driver_cell ref_name]
+    set size [lsearch -exact $clock_sizes $master]
+    set db_net [sta::sta_to_db_net $net]
+    lappend changed_nets $db_net
+    if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+        set larger [lindex $clock_sizes [expr {$size + 1}]]
+        replace_cell $driver_cell $larger
+        lappend new_cells [sta::sta_to_db_inst $driver_cell]
+        puts "eco: upsized [get_full_name $driver_cell] from $master to $larger"
+        continue
+    }
+
+    # Place the new buffer at the centre of its loads
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2000.0 / [llength $pins]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0 / [llength $pins]}]
+    }
+    insert_buffer -load_pins $pins -buffer_cell $tech(clock_leaf) -buffer_name eco_clock_split \
+        -net_name eco_clock_split -location [list $x $y]
+    set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]
+    lappend new_cells $buffer
+    foreach entry $ruled {
+        if {[lindex $entry 0] eq $db_net} { lappend ruled [list [[$buffer findITerm Y] getNet] [lindex $entry 1]] }
+    }
+    incr split
+    puts "eco: [$buffer getName] ($tech(clock_leaf)) takes [llength $pins] loads off $name at ($x, $y)"
+}
+puts "eco: [dict size $slow_nets] clock nets mended, $split by a new buffer"
+
+# Find the hold endpoints under the margin
+# Path ends die at the first netlist change, so only names and slacks are kept.
+set ends {}
+foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $hold_margin_ps] {
+    lappend ends [list [get_full_name [$end pin]] [format %.1f [sta::time_sta_ui [$end slack]]]]
+}
+puts "eco: [llength $ends] hold endpoints under $hold_margin_ps ps"
+
+# Put a delay cell in front of each, the smallest that reaches the margin
+set delay_cells [lsearch -all -inline $tech(hold_buffers) HB*]
+set mended 0
+foreach end $ends {
+    lassign $end name hold_ps
+    if {[llength [get_ports -quiet $name]]} {
+        puts "eco: hold $name at $hold_ps ps is a port, left"
+        continue
+    }
+    set pin [get_pins $name]
+    set setup_ps [get_property $pin slack_max]
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    set old_net [get_nets -of_objects $pin]
+    insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] -buffer_name eco_hold -net_name eco_hold \
+        -location $location
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+
+    # Step up the delay cell until hold reaches the margin or setup would fall under its floor
+    foreach larger [lrange $delay_cells 1 end] {
+        if {[get_property $pin slack_min] >= $hold_margin_ps} break
+        set master [get_property $cell ref_name]
+        replace_cell $cell $larger
+        if {[get_property $pin slack_max] < $setup_floor_ps} {
+            replace_cell $cell $master
+            break
+        }
+    }
+    set after_hold [format %.1f [get_property $pin slack_min]]
+    set after_setup [format %.1f [get_property $pin slack_max]]
+
+    # Take the cell out again where setup can't spare it
+    if {$after_setup < $setup_floor_ps || $after_hold <= $hold_ps} {
+        puts "eco: hold $name at $hold_ps ps left, setup would be $after_setup ps"
+        set new_net [get_nets -of_objects $pin]
+        disconnect_pin $new_net $pin
+        connect_pin $old_net $pin
+        delete_instance $cell
+        delete_net $new_net
+        continue
+    }
+    lappend new_cells [sta::sta_to_db_inst $cell]
+    lappend changed_nets [sta::sta_to_db_net $old_net]
+    incr mended
+    puts "eco: [get_full_name $cell] ([get_property $cell ref_name]) at $name: hold $hold_ps -> $after_hold ps, setup [format %.1f $setup_ps] -> $after_setup ps"
+}
+puts "eco: $mended delay cells inserted"
+
+# Take out the fill beside each new or resized cell
+# Only there: filling the whole block again met the old wires everywhere (414,920 markers at half of the router's
+# first pass). The window reaches a row above and below and 2 um beyond the cell at each side.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set removed_area 0
+set removed 0
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - 2000}]
+    set x1 [expr {[$box xMax] + 2000}]
+    set y0 [expr {[$box yMin] - $row_height}]
+    set y1 [expr {[$box yMax] + $row_height}]
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] getName] ni $fill_masters} continue
+        set fill [$other getBBox]
+        if {[$fill xMax] <= $x0 || [$fill xMin] >= $x1 || [$fill yMax] <= $y0 || [$fill yMin] >= $y1} continue
+        set removed_area [expr {$removed_area + [$fill getDX] * [$fill getDY]}]
+        odb::dbInst_destroy $other
+        incr removed
+    }
+}
+puts "eco: $removed fill cells taken out ([format %.3f [expr {$removed_area / 1e6}]] um2)"
+
+# Legalize the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $new_cells} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $new_cells {
+    puts "eco: [$inst getName] placed at [$inst getLocation]"
+}
+
+# Fill the gaps again
+filler_placement -prefix ECO_FILL_ $fill_masters
+check_placement -verbose
+set refilled 0
+set refilled_area 0
+foreach inst [$block getInsts] {
+    if {![string match ECO_FILL_* [$inst getName]]} continue
+    incr refilled
+    set refilled_area [expr {$refilled_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+}
+set area_after [cell_area $fill_masters]
+puts "eco: $refilled fill cells put back ([format %.3f [expr {$refilled_area / 1e6}]] um2); new cells take [format %.3f [expr {($area_after - $area_before) / 1e6}]] um2"
+if {$removed_area != $refilled_area + ($area_after - $area_before)} {
+    error "eco: the fill does not close the rows again"
+}
+
+# Route the changed nets again
+# Their old wires go, so that the router connects the new pins; global routing gives them guides first.
+foreach net $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: wires of [llength $changed_nets] nets destroyed"
+global_route -end_incremental
+foreach entry $ruled {
+    [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
+}
+connect_supplies
+
+# Keep guides on the changed nets alone
+# With the guides of every net in place, the router assigned tracks for the whole block again (169,490 wires against
+# 476 with the changed nets' guides alone).
+set cleared 0
+foreach net [$block getNets] {
+    if {$net in $changed_nets || [$net getWire] eq "NULL"} continue
+    $net clearGuides
+    incr cleared
+}
+puts "eco: guides taken off $cleared routed nets"
+
+# Route, and again on a pin without access point
+# Detailed routing of an ECO can stop with DRT-1231 on nets that were not touched. Their wires then go as well.
+set attempts 0
+while {[catch {
     detailed_route -output_drc $out/reports/eco_drc.rpt -output_maze $out/reports/eco_maze.log -verbose 1 \
         -droute_end_iter 20
-    check_supplies
-} else {
-    set handle [open $out/reports/eco_drc.rpt w]
-    close $handle
+} message]} {
+    incr attempts
+    if {![string match *DRT-1231* $message] || $attempts > 2} { error $message }
+    set blocked {}
+    foreach {all name} [regexp -all -inline {(\S+)/\S+} $message] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { lappend blocked $net }
+        }
+    }
+    if {![llength $blocked]} { error $message }
+    foreach net $blocked {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: wires of [$net getName] destroyed after DRT-1231"
+    }
 }
+
+# Check the markers and the supplies
+set markers 0
+set handle [open $out/reports/eco_drc.rpt]
+while {[gets $handle line] >= 0} {
+    if {[string match "*violation type*" $line]} { incr markers }
+}
+close $handle
+puts "eco: $markers router markers"
+if {$markers} {
+    error "eco: the router left $markers markers"
+}
+check_supplies
+
+# Time the result on new parasitics
+write_db $out/eco/5_eco_routed.odb
+extract 5_eco $out/eco/5_eco_routed.odb
+report_eco "after"
+foreach item [slow_clock_pins $clock_slew_limit_ps] {
+    puts "eco: clock pin [get_full_name [lindex $item 0]] still at [lindex $item 1] ps at TT"
+}
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
 
 write_stage 5_eco
