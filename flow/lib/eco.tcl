@@ -142,8 +142,10 @@ dict for {name pins} $slow_nets {
         set x [expr {$x + ([$box xMin] + [$box xMax]) / 2000.0 / [llength $pins]}]
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0 / [llength $pins]}]
     }
+    # Name nets apart from cells: insert_buffer numbers both from one counter, and a net and a cell of one name
+    # stop Yosys reading the netlist
     insert_buffer -load_pins $pins -buffer_cell $tech(clock_leaf) -buffer_name eco_clock_split \
-        -net_name eco_clock_split -location [list $x $y]
+        -net_name eco_clock_split_net -location [list $x $y]
     set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]
     lappend new_cells $buffer
     foreach entry $ruled {
@@ -176,7 +178,7 @@ foreach end $ends {
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
     set old_net [get_nets -of_objects $pin]
-    insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] -buffer_name eco_hold -net_name eco_hold \
+    insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] -buffer_name eco_hold -net_name eco_hold_net \
         -location $location
     set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
 
