@@ -120,7 +120,8 @@ First round
      - Moderate
      - 50 ps inside a partition including at most 20 ps of macro lead, 30 ps across partition pins and
        top registers, 20 ps reserve.
-     - The project's flat skew script on the routed design (open until the first routed top)
+     - The project's flat skew script on the routed design (open until the first routed top). On the
+       top's tree stage, with placement estimates, it reads 161.2 ps of skew (``signoff/pending``)
    * - B3
      - With three lanes, fixed turns gave a third lane a turn every third cycle, so throughput did not
        follow the lane count.

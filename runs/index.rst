@@ -274,3 +274,53 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      -
      -
      - top_route.rst
+   * - Top, rows on the M6 tracks
+     - wfbp_top
+     - global route
+     - -99.4 (scan hops at the functional period)
+     - -979
+     - +15.2
+     - 0
+     -
+     - 152,984
+     - top_route.rst
+   * - Top, detailed route of that database
+     - wfbp_top
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - DRT-0073 on ``scan_out[2]`` of every partition
+     -
+     - top_route.rst
+   * - Routed ECO, extraction in the session
+     - wfbp_part
+     - ECO, stopped
+     -
+     -
+     -
+     -
+     - 1,165,154 router violations, crash
+     -
+     - part_closure.rst
+   * - Routed ECO, extraction apart
+     - wfbp_part
+     - ECO
+     - +7.6
+     - 0
+     - +9.8
+     -
+     - 0 router markers
+     - 10,280
+     - part_closure.rst
+   * - Sign-off after the routed ECO
+     - wfbp_part
+     - sign-off
+     - +7.6
+     - 0
+     - +9.8
+     -
+     - SIGNOFF PASS, 27 checks
+     - 10,280
+     - part_closure.rst

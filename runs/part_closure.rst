@@ -133,3 +133,50 @@ register's clock path to their LVT twins, which have the same footprint and pins
 moves. On the worst path it swapped ``delaybuf_24_clk_core`` and hold went from -3.3 to -2.9 ps; the
 next endpoint (a write-queue scan path inside the lane) has no such buffer on its launch path. The
 gain was too small to keep, and the stage stays a reroute of marked nets.
+
+Routed ECO for hold and clock-pin slew
+======================================
+
+The ECO stage (``flow/lib/eco.tcl``) now mends hold and clock-pin slew on the routed database. Its
+first two runs stopped in the router, whose first pass climbed from 0 to 442,742 violations between
+20% and 30% of the die and ended in ``Error: checkConnectivity break`` on 390 nets, 5,349
+``pin not visited`` and a segmentation fault. The wiring in the database, counted before and after
+``extract_parasitics`` in one session, fell from 2,255,391 wire operations with 55,888 patch
+rectangles to 1,043,746 with none: extraction rewrites the routed wires in memory. The 414,920
+markers of the earlier reroute had the same cause. The stage now extracts in a separate OpenROAD
+process from a written database and reads only the SPEF.
+
+In the run that routed (thread count 7), the stage read the same figures as sign-off before its
+changes (setup +7.6 ps, hold -3.3 ps, worst clock-pin slew at TT 77.85 ps), then:
+
+- gave ``lane[0].u_lane/u_odd_queue.entries[7][58]`` a BUFx8 of its own beside it, off the leaf
+  net ``clknet_4_4__leaf_lane[0].u_lane/_16865_`` (a BUFx16f already, 52 um of M2 and 40 um of M3);
+- put a delay cell (13 HB1, 3 HB2) before each of the 16 endpoints under the 10 ps hold margin, all
+  in ``lane[0].u_even_queue.entries[3]``; setup on them stayed above 731 ps;
+- took out 348 fill cells beside the new cells, legalized the new cells alone, put back 345, and
+  routed the 17 changed nets with the clock rule off during incremental global routing: the router
+  converged to 0 markers;
+- read, on new parasitics, setup +7.6 ps, hold +9.8 ps and a worst clock-pin slew of 41.65 ps at TT.
+
+A sign-off run of that result found nothing under the hold and clock-slew rows of the pending list,
+but Yosys could not read the final netlist: ``insert_buffer`` numbers cells and nets from one counter,
+so the net ``eco_hold16597`` met the cell of that name (equiv, power and ir stopped with errors, and
+16 nets read as having no parasitics). The nets now have a prefix of their own, and the stage was run
+again for the sign-off below.
+
+Sign-off after the routed ECO
+=============================
+
+The stage run again with the renamed nets (thread count 14) made the same 16 delay cells and one
+clock buffer, routed them to 0 markers and read setup +7.6 ps, hold +9.8 ps and 41.65 ps of clock-pin
+slew at TT. ``signoff run signoff/wfbp_part.toml --record`` on its final database::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS wfbp_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +7.6 ps at SS, hold +9.8 ps at FF, IR drop 0.31% on VDD and 0.29% on VSS, power 34.0 mW,
+39,505 instances, the deck on 40 of 200 windows with no marker, coverage 98.9% of lines and 97.6% of
+branches, mutants 28 of 30 and 19 of 20. The hold and clock-slew rows left the pending list.

@@ -77,3 +77,69 @@ The rerun with these fixes reached the tree at WNS +9.4 ps, TNS 0, hold +10.0 ps
 +31.8 ps) and was stopped in global route, after 12 of its extra iterations against the overflow. An early sign-off run of the earlier global-route
 database (``signoff run signoff/wfbp_top.toml --early``) passed lock, placement, constrained,
 exceptions and sdc. The top has no detailed route, GDS or full sign-off yet.
+
+Run with the partition rows on the M6 tracks
+============================================
+
+The floorplan read the M6 pitch with a pattern that ran on past the M6 line of the kit's track file to
+its last line (M1, 0.036 um), so 10.8 um counted as on the grid and the rows stayed at 10.800 and
+214.938 um; every one of the 6,904 M6 pin shapes of the eight partitions then lay 16 nm off the top's
+M6 tracks. The pattern now stops at the end of its line, the partitions are placed by odb at 10.816
+and 214.968 um (``place_macro`` moves a block onto the 0.27 um row grid, and the row and M6 grids meet
+only every 8.64 um), and the floorplan stops if any partition pin shape is off its layer's tracks. On
+the earlier database it stopped with::
+
+    floorplan: 6752 of 6904 partition pin shapes off the top's M5 and M6 tracks
+
+The die is 462.564 x 419.088 um. From the floorplan, with the routed partition's views:
+
+- Detailed placement: WNS +35.0 ps, hold +3.2 ps, 17,265 instances.
+- Clock tree: partition pins at 219.6 ps, west registers at 435.8 ps, east at 353.2 ps, channel
+  registers at 423.8 ps after 9 delay steps; after the tree's repair WNS +7.0 ps, hold +9.8 ps,
+  17,902 instances.
+- Global route: 0 overflow from the first pass, 487,891 um of wire (737 mm in the run with the
+  detours), 1 minute 41 seconds. The repair at this stage added 2,303 hold buffers at the 25 ps
+  margin and ended at WNS -99.4 ps, TNS -979 ps, hold +15.2 ps, 20,686 instances, 6.4% SLVT.
+  The worst endpoints are the scan hops into the partitions (``u_part7/scan_in[4]``, -106.7 ps):
+  the flow times them at the functional period with ``scan_en`` free, so that they get hold repair;
+  sign-off's func mode holds ``scan_en`` at 0 and its shift mode times them at 10 ns.
+
+Scan shift and flat clock tree on the tree stage
+================================================
+
+``make -k check-scan-shift check-clock-tree CHECK_STAGE=4_cts`` on this run's tree stage (placement
+estimates; the partition at its own tree stage):
+
+- Scan shift: 68 chains, 61,977 flops, longest 924; every pattern out after exactly its chain
+  length, every flop in its place (pass).
+- Flat clock tree at SS: insertion 346.9 to 508.1 ps, skew 161.2 ps against 100 ps (fail). The
+  partition pins are at 210.1 to 211.0 ps (200 ps in the budget) and the partition's registers 297.1
+  ps after them (240 ps); the top's registers lie at 346.9 to 463.1 ps, the east strip earliest,
+  since its ``vox_`` outputs must leave by 470 ps. These are estimates before routing.
+
+Detailed route: no access point on one partition pin
+====================================================
+
+Detailed routing stopped in pin access, on the same pin of all eight partitions::
+
+    [ERROR DRT-0073] No access point for u_part0/scan_out[2] (wfbp_part).
+
+``scan_out[2]`` is an M5 pin of 24 x 84 nm on the partition's north edge, on an M5 track of the top,
+96 nm east of the 48 nm wide clock pin; the seven other ``scan_out`` pins, ``scan_in``,
+``scan_en`` and ``rst_core_n`` beside it have the same shape and spacing and get access points.
+``pin_access`` alone reproduces it in two minutes on the global-route database, and each of these
+trials still stopped on the same eight pins:
+
+- the partition's obstructions (one rectangle a layer over the whole outline, from
+  ``write_abstract_lef -bloat_occupied_layers``) cut back one pitch around every signal pin;
+- the clock pin narrowed to one track, or the four pins east of ``scan_out[2]`` taken out;
+- ``scan_out[2]`` drawn 480 nm tall, like the clock pin;
+- every non-default rule taken off the clock nets;
+- the partitions moved east by one site (0.432 um);
+- ``-via_in_pin_bottom_layer M5 -via_in_pin_top_layer M6``, or ``-via_access_layer M6``;
+- every obstruction of the partition taken out, or the clock pin taken out.
+
+No supply strap, blockage or other cell lies within 0.6 um of the pin, and its net is an ordinary
+two-pin signal net to a top-level buffer. Since the pin fails with no obstruction and no neighbour,
+the cause lies outside the pin's surroundings and was not found, so the top has no detailed route,
+GDS or full sign-off.

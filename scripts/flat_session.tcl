@@ -66,10 +66,12 @@ proc timer_view {path} {
     close $handle
     set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
     if {$count == 0} { return $path }
+    # Write it under a name of this process and move it in place: sessions run side by side
     set copy $::library_copies/[file tail $path]
-    set handle [open $copy w]
+    set handle [open $copy.[pid] w]
     puts -nonewline $handle $text
     close $handle
+    file rename -force $copy.[pid] $copy
     return $copy
 }
 
