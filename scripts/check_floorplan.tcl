@@ -192,6 +192,58 @@ if {$level eq "wfbp_part"} {
     item partitions [expr {[llength $macros] == 8 && $bad == 0}] "[llength $macros] partitions, $bad misturned"
 }
 
+# Check pin widths against the kit's width tables
+# A pin is drawn across its layer's direction at a width that the layer's width table allows (M5: 0.024 or 0.120 um
+# and up); a pin of another width is a width error in itself and can leave its neighbour with no access point.
+proc width_tables {lef} {
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    set tables [dict create]
+    set name ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^LAYER (\S+)\s*$} $line -> layer]} {
+            set name $layer
+        } elseif {[regexp {^END } $line]} {
+            set name ""
+        } elseif {$name ne "" && [regexp {WIDTHTABLE ([0-9. ]+) ;} $line -> widths]} {
+            dict set tables $name $widths
+        }
+    }
+    if {[dict size $tables] == 0} {
+        error "check_floorplan: no width table in $lef"
+    }
+    return $tables
+}
+set tables [width_tables [lindex $tech(lef) 0]]
+set pins_checked 0
+set bad_width 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            set name [$layer getName]
+            set across [expr {[$layer getDirection] eq "VERTICAL" ? [$box getDX] : [$box getDY]}]
+            if {![dict exists $tables $name]} {
+                error "check_floorplan: pin [$bterm getName] on $name, which has no width table"
+            }
+            set allowed 0
+            foreach width [dict get $tables $name] {
+                if {round($width * $dbu) == $across} { set allowed 1 }
+            }
+            incr pins_checked
+            if {!$allowed} {
+                incr bad_width
+                if {$bad_width <= 5} {
+                    puts "check_floorplan: pin [$bterm getName] is [um $across] um wide on $name, not in its width table"
+                }
+            }
+        }
+    }
+}
+item pin_widths [expr {$pins_checked > 0 && $bad_width == 0}] "$pins_checked pin shapes, $bad_width at a width outside the layer's table"
+
 # Check routing layers: the flow's setting, pins and any wires
 set top_layer [lindex $tech(signal_layers,$level) 1]
 set limit [expr {$level eq "wfbp_part" ? "M6" : "M7"}]

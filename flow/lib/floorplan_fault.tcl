@@ -38,4 +38,13 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] / 2 + 10000}] [expr {[$die yMax] - 100}] [expr {[$die xMax] / 2 + 10064}] [$die yMax]
 puts "fault: chain_in_valid moved to the north edge"
 
+# Draw the clock pin at twice the minimum width, which the M5 width table does not allow
+set bterm [$block findBTerm clk_core]
+set pin [lindex [$bterm getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+lassign [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] layer x0 y0 x1 y1
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {$x0 - 12}] $y0 [expr {$x1 + 12}] $y1
+puts "fault: clk_core drawn 0.048 um wide"
+
 write_db $fault_dir/3_global_place.odb

@@ -144,9 +144,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # Place the clock pin at the centre of the north edge
-# M5 runs vertically, so the clock enters on it straight down the middle.
+# M5 runs vertically, so the clock enters on it straight down the middle. The pin is drawn at the minimum width:
+# the kit's width table allows 0.024 or 0.120 um on M5, and a pin of 0.048 um leaves the pin east of it with no access
+# point for the router at the level above (DRT-0073).
 set middle [expr {$width / 2}]
-place_pin -pin_name clk_core -layer M5 -location "$middle $height" -pin_size {0.048 0.48} -force_to_die_boundary
+place_pin -pin_name clk_core -layer M5 -location "$middle $height" -pin_size {0.024 0.48} -force_to_die_boundary
 
 # Place the control and scan pins beside it
 set span 20.0
