@@ -164,6 +164,28 @@ foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000000 -e
 }
 puts "eco: [llength $ends] hold endpoints under $hold_margin_ps ps"
 
+# A location in um moved out of any hardened block, beyond its halo
+# A delay cell in front of a partition's input pin would otherwise stand over the partition, where no row is free,
+# and the legalizer found no site for it within its reach (DPL-0036 on the first top ECO).
+proc outside_blocks {x y} {
+    global block setup
+    set dbu [$block getDbUnitsPerMicron]
+    set clear [expr {$setup(macro_halo_um) + 0.5}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / double($dbu) - $clear}]
+        set x1 [expr {[$box xMax] / double($dbu) + $clear}]
+        set y0 [expr {[$box yMin] / double($dbu) - $clear}]
+        set y1 [expr {[$box yMax] / double($dbu) + $clear}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
 # Put a delay cell in front of each, the smallest that reaches the margin
 set delay_cells [lsearch -all -inline $tech(hold_buffers) HB*]
 set mended 0
@@ -175,8 +197,9 @@ foreach end $ends {
     }
     set pin [get_pins $name]
     set setup_ps [get_property $pin slack_max]
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [[$load findITerm [get_property $pin lib_pin_name]] getBBox]
+    set location [outside_blocks [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
     set old_net [get_nets -of_objects $pin]
     insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] -buffer_name eco_hold -net_name eco_hold_net \
         -location $location
@@ -243,7 +266,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-detailed_placement
+# A level with fences puts each new cell into the fence where it lies (the top's strips): the legalizer keeps cells
+# without a group out of every fence, and all 263 of a first top ECO failed to legalize so.
+if {[llength [info procs join_fences]]} {
+    join_fences
+}
+if {[info exists setup(legalize_reach)]} {
+    detailed_placement -max_displacement $setup(legalize_reach)
+} else {
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
