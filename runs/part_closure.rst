@@ -180,3 +180,27 @@ slew at TT. ``signoff run signoff/wfbp_part.toml --record`` on its final databas
 Setup +7.6 ps at SS, hold +9.8 ps at FF, IR drop 0.31% on VDD and 0.29% on VSS, power 34.0 mW,
 39,505 instances, the deck on 40 of 200 windows with no marker, coverage 98.9% of lines and 97.6% of
 branches, mutants 28 of 30 and 19 of 20. The hold and clock-slew rows left the pending list.
+
+Rebuild with the clock pin at the M5 minimum width
+==================================================
+
+The partition's ``clk_core`` pin was 0.048 um wide, outside the kit's M5 width table, and left the top's
+router with no access point on ``scan_out[2]`` beside it (run record *Top: clock and route*). The pin is
+now 0.024 um wide, and the partition was rebuilt from its floorplan with otherwise unchanged scripts
+(thread count 8), flow commit 2c82e22:
+
+- Stage reports: placement +61.2 ps; after the tree +8.0 ps, hold +8.2 ps; global route -8.8 ps,
+  hold +3.4 ps; detailed route 11,407, 1,236, 821, 53, 3, 3 and 0 markers in seven passes.
+- ECO: one clock leaf split (the same ``u_odd_queue.entries[7][58]`` flop as before), no endpoint
+  under the 10 ps hold margin, 0 markers; setup +10.1 ps, hold +14.8 ps on the stage's extraction.
+- ``signoff run signoff/wfbp_part.toml --record -j 6`` on its final database::
+
+      PASS  slack        36 of 36 items passed, 77 s
+      PASS  clocks       10 of 10 items passed, 932 s
+      PASS  drc          3 of 3 items passed, 1098 s
+      SIGNOFF PASS wfbp_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +8.0 ps at SS (TT +132.8, FF +180.3; shift +2,154.5 ps at SS), hold +14.8 ps at FF (SS +50.8,
+TT +31.5), IR drop 0.31% on VDD and 0.29% on VSS, power 34.0 mW, 39,490 instances, clock-pin slew
+44.9 ps at TT, port skew 25.7 ps at SS, 0 shorts and 0 opens of 39,855 nets, the deck on 40 of 200
+windows with no marker.

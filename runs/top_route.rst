@@ -125,21 +125,33 @@ Detailed routing stopped in pin access, on the same pin of all eight partitions:
     [ERROR DRT-0073] No access point for u_part0/scan_out[2] (wfbp_part).
 
 ``scan_out[2]`` is an M5 pin of 24 x 84 nm on the partition's north edge, on an M5 track of the top,
-96 nm east of the 48 nm wide clock pin; the seven other ``scan_out`` pins, ``scan_in``,
-``scan_en`` and ``rst_core_n`` beside it have the same shape and spacing and get access points.
-``pin_access`` alone reproduces it in two minutes on the global-route database, and each of these
-trials still stopped on the same eight pins:
+east of the partition's clock pin; the seven other ``scan_out`` pins, ``scan_in``, ``scan_en`` and
+``rst_core_n`` beside it have the same shape and spacing and get access points. ``pin_access`` alone
+reproduces it in two minutes on the global-route database.
 
-- the partition's obstructions (one rectangle a layer over the whole outline, from
-  ``write_abstract_lef -bloat_occupied_layers``) cut back one pitch around every signal pin;
-- the clock pin narrowed to one track, or the four pins east of ``scan_out[2]`` taken out;
-- ``scan_out[2]`` drawn 480 nm tall, like the clock pin;
-- every non-default rule taken off the clock nets;
-- the partitions moved east by one site (0.432 um);
-- ``-via_in_pin_bottom_layer M5 -via_in_pin_top_layer M6``, or ``-via_access_layer M6``;
-- every obstruction of the partition taken out, or the clock pin taken out.
+The first trials edited the partition's master in the loaded database (its obstructions, the clock
+pin, the neighbours' shapes) with ``odb::dbBox_destroy`` and all still stopped on the same pins. They
+tested nothing: printed again after the call, the boxes of a library master are unchanged, so every
+trial ran on the unchanged partition. Of that set only the trials that changed no master shape stand
+(non-default rules off, partitions moved one site, via-in-pin M5-M6, ``-via_access_layer M6``, the top
+port of the same name or every standard cell of the top taken out).
 
-No supply strap, blockage or other cell lies within 0.6 um of the pin, and its net is an ordinary
-two-pin signal net to a top-level buffer. Since the pin fails with no obstruction and no neighbour,
-the cause lies outside the pin's surroundings and was not found, so the top has no detailed route,
-GDS or full sign-off.
+Trials on a run-time copy of the partition LEF, read with the top's DEF into a fresh session, each
+running ``pin_access`` (two minutes):
+
+- unchanged LEF: DRT-0073 on ``scan_out[2]`` of all eight partitions;
+- clock pin 24 nm wide (48.336 to 48.360 um), same height: pin access completes;
+- clock pin 24 x 84 nm like its neighbours: completes;
+- no M5 and M6 obstruction: completes;
+- obstructions ending at 192.7 um, below the north pins: completes.
+
+Cause: ``clk_core`` was drawn 0.048 um wide (``place_pin -pin_size {0.048 0.48}``, a remnant of the
+double-width clock rule), a width that the kit's M5 width table (0.024, 0.120, 0.216 um and up) does
+not allow. Fix: both levels draw their clock pins 0.024 um wide, and the floorplan check has a
+``pin_widths`` item (every signal pin's width across its layer against the layer's width table),
+which fails on the earlier partition database::
+
+    check_floorplan: pin clk_core is 0.048 um wide on M5, not in its width table
+    check_floorplan: FAIL pin_widths: 863 pin shapes, 1 at a width outside the layer's table
+
+The partition was rebuilt from its floorplan with the narrow pin (same scripts otherwise).
