@@ -163,9 +163,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # Bring both clocks in at the south end of the central channel
+# clk_reg stands 2.4 um west of clk_core: 2.4 um east it lay under the VSS strap of the channel, whose via stack
+# left the pin no way out (checked in the global placement stage).
 set middle [expr {([lindex $column_x 1] + $part_width + [lindex $column_x 2]) / 2}]
 place_pin -pin_name clk_core -layer M5 -location "$middle 0" -pin_size {0.024 0.48} -force_to_die_boundary
-place_pin -pin_name clk_reg -layer M5 -location "[expr {$middle + 2.4}] 0" -pin_size {0.024 0.48} -force_to_die_boundary
+place_pin -pin_name clk_reg -layer M5 -location "[expr {$middle - 2.4}] 0" -pin_size {0.024 0.48} -force_to_die_boundary
 
 # Place the other pins on their edges
 set_io_pin_constraint -pin_names $west -region "left:*"
