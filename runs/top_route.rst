@@ -155,3 +155,42 @@ which fails on the earlier partition database::
     check_floorplan: FAIL pin_widths: 863 pin shapes, 1 at a width outside the layer's table
 
 The partition was rebuilt from its floorplan with the narrow pin (same scripts otherwise).
+
+Routed run with the narrow clock pins
+=====================================
+
+A trial outside the flow first routed the earlier global-route database, read from DEF with the LEF
+copy whose clock pin is 24 nm wide: pin access passed and the detailed route converged to 0 markers
+in 23 minutes (thread count 7). The ECO stage, tried on that routed copy, then failed to legalize its
+263 delay cells (DPL-0036: the top's strips are fences, and a cell outside every group may not stand
+in one; one cell in front of a partition input stood at the partition's centre). The stage now joins
+new cells to their strip's fence and starts a cell at its load pin, outside any hardened block; the
+next two trials legalized all 263 and routed the ECO to 0 markers.
+
+From the floorplan, with the rebuilt partition's views (thread count 8):
+
+- Detailed placement WNS +32.5 ps, hold +3.2 ps, 17,156 instances; after the tree +7.1 ps, hold
+  +10.0 ps, 17,796 instances.
+- Global route: 0 overflow, 478,458 um; WNS -71.9 ps on estimates (the scan hops into partitions, as
+  before), hold +21.3 ps.
+- Detailed route (19 minutes): 9,419, 2,415, 2,041, 162, 31, 19 ... markers, and 1 left after twenty
+  passes; 430,826 um of wire.
+
+The first full route of the top, with ``clk_reg`` 2.4 um east of ``clk_core``, had ended with two
+markers, a short and a cut-spacing marker between ``clk_reg`` and VSS: the pin lay under the VSS M7
+strap of the central channel, whose via stack puts an M5 pad 33 nm inside the pin's end. ``clk_reg``
+now enters 2.4 um west of ``clk_core``, and the top's global placement stage stops if a supply shape
+lies on a port pin's layer within 0.3 um inwards along its track (on the earlier database it named
+``clk_reg`` alone).
+
+The marker left in the rerun was an M3 spacing marker between the scan-enable branch ``net7482`` and
+VSS, at the SE pin of ``u_collector/u_buffer_b.head[113]``, a flop under the east VSS strap beside
+the M3 pad of the strap's via stack on the row's rail. The top's ECO stage
+(``flow/wfbp_top/eco_stage.tcl``, the library stage with two additions) reroutes the nets that the
+detailed route left with markers, and moves the cell whose pin lies nearest a marker along the rows,
+to the nearest place that holds only fill and keeps its pins 0.2 um clear of every M7 strap:
+
+- rerouting ``net7482`` alone left the same marker;
+- moving the flop 3.5 um west and one row up and rerouting only its own nets left two shorts on M2
+  with wires of other nets that crossed its new place;
+- the stage now also takes off the wires of the nets whose pins span the new place (175 nets).

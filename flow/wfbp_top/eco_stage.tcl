@@ -1,0 +1,200 @@
+# wfbp_top routed ECO stage
+# The library's ECO stage, which reroutes only the nets that it changes, and also the nets on which the detailed
+# route left a marker. The top's route ended with one (an M3 spacing marker beside the east strap's via stack)
+# after twenty passes, and the ECO stage stops on any marker that its own route leaves. The partition's route ends
+# clean, so it runs the library stage alone.
+
+# Nets named in the detailed route's marker report
+proc marker_nets {report} {
+    set block [ord::get_db_block]
+    set handle [open $report]
+    set nets {}
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: marker report names net $name, which the database lacks"
+            }
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || $net in $nets} continue
+            lappend nets $net
+        }
+    }
+    close $handle
+    return $nets
+}
+
+# Move the cell at each marker off the supply strap, once global routing follows changes
+# The marker that rerouting its net left (M3 spacing to VSS) lies at the SE pin of a flop under the east M7 VSS
+# strap, beside the M3 pad of the strap's via stack on the row's rail. For each marker net, the cell whose pin lies
+# nearest the marker moves along its row, to the nearest place that holds only fill and keeps the cell's pins
+# 0.2 um clear of every M7 strap. Fill there goes and the rows are filled again; the cell's nets lose their wires,
+# and global routing gives them new guides.
+proc strap_spans {} {
+    set block [ord::get_db_block]
+    set spans {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} continue
+                lappend spans [list [expr {[$shape xMin] - 200}] [expr {[$shape xMax] + 200}]]
+            }
+        }
+    }
+    return $spans
+}
+proc under_strap {inst x spans} {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set x0 [expr {[$pin xMin] - [$box xMin] + $x}]
+        set x1 [expr {[$pin xMax] - [$box xMin] + $x}]
+        foreach span $spans {
+            if {$x1 > [lindex $span 0] && $x0 < [lindex $span 1]} { return 1 }
+        }
+    }
+    return 0
+}
+proc move_marker_cells {report} {
+    set block [ord::get_db_block]
+    set spans [strap_spans]
+    set site [[lindex [$block getRows] 0] getSite]
+    set step [$site getWidth]
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set moved {}
+    foreach {all sources x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        set mx [expr {round(($x0 + $x1) / 2.0 * 1000)}]
+        set my [expr {round(($y0 + $y1) / 2.0 * 1000)}]
+        set best ""
+        set best_distance 1e12
+        foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                set pin [$iterm getBBox]
+                set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $mx) + abs(([$pin yMin] + [$pin yMax]) / 2 - $my)}]
+                if {$distance < $best_distance} { set best $inst; set best_distance $distance }
+            }
+        }
+        if {$best eq "" || $best in $moved} continue
+        set box [$best getBBox]
+        set width [$box getDX]
+        set y [$box yMin]
+        # Free places in the cell's row, nearest first, 20 um each way
+        set old_x [$box xMin]
+        set old_y [$box yMin]
+        set height [$box getDY]
+        # Rows within four rows of the cell's, its own first
+        set rows {}
+        foreach row [$block getRows] {
+            set r [$row getBBox]
+            if {[$r dy] != $height || abs([$r yMin] - $old_y) > 4 * $height} continue
+            if {[$r xMin] > $old_x || [$r xMax] < $old_x + $width} continue
+            lappend rows [list [expr {abs([$r yMin] - $old_y)}] [$r yMin] [$r xMin] [$r xMax] [$row getOrient]]
+        }
+        set target ""
+        foreach entry [lsort -integer -index 0 $rows] {
+            lassign $entry dy y row_x0 row_x1 orient
+            set row_insts {}
+            foreach other [$block getInsts] {
+                set o [$other getBBox]
+                if {$other ne $best && [$o yMax] > $y && [$o yMin] < $y + $height} { lappend row_insts $other }
+            }
+            for {set k [expr {$dy == 0 ? 1 : 0}]} {$k <= 20000 / $step && $target eq ""} {incr k} {
+                foreach x [list [expr {$old_x - $k * $step}] [expr {$old_x + $k * $step}]] {
+                    if {$x < $row_x0 || $x + $width > $row_x1 || [under_strap $best $x $spans]} continue
+                    set free 1
+                    set fills {}
+                    foreach other $row_insts {
+                        set o [$other getBBox]
+                        if {[$o xMax] <= $x || [$o xMin] >= $x + $width} continue
+                        if {[[$other getMaster] getName] ni $::tech(fill)} {
+                            set free 0
+                            break
+                        }
+                        lappend fills $other
+                    }
+                    if {$free} { set target [list $x $y $orient $fills]; break }
+                }
+            }
+            if {$target ne ""} break
+        }
+        if {$target eq ""} {
+            error "eco: no free place off the straps for [$best getName] within 20 um and 4 rows"
+        }
+        lassign $target x y orient fills
+        foreach fill $fills { odb::dbInst_destroy $fill }
+        foreach iterm [$best getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        set status [$best getPlacementStatus]
+        $best setPlacementStatus PLACED
+        $best setOrient $orient
+        $best setLocation $x $y
+        # Wires of other nets whose pins span the new place go too: some cross it on M1 to M3 and would short the
+        # cell's pins (two shorts when only the cell's own nets were rerouted)
+        set place [$best getBBox]
+        set px0 [expr {[$place xMin] - 500}]
+        set px1 [expr {[$place xMax] + 500}]
+        set py0 [expr {[$place yMin] - 500}]
+        set py1 [expr {[$place yMax] + 500}]
+        set crossing 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            set nx0 1e12; set ny0 1e12; set nx1 -1e12; set ny1 -1e12
+            foreach iterm [$net getITerms] {
+                set b [[$iterm getInst] getBBox]
+                set nx0 [expr {min($nx0, [$b xMin])}]; set nx1 [expr {max($nx1, [$b xMax])}]
+                set ny0 [expr {min($ny0, [$b yMin])}]; set ny1 [expr {max($ny1, [$b yMax])}]
+            }
+            foreach bterm [$net getBTerms] {
+                set b [$bterm getBBox]
+                set nx0 [expr {min($nx0, [$b xMin])}]; set nx1 [expr {max($nx1, [$b xMax])}]
+                set ny0 [expr {min($ny0, [$b yMin])}]; set ny1 [expr {max($ny1, [$b yMax])}]
+            }
+            if {$nx1 <= $px0 || $nx0 >= $px1 || $ny1 <= $py0 || $ny0 >= $py1} continue
+            odb::dbWire_destroy [$net getWire]
+            incr crossing
+        }
+        $best setPlacementStatus $status
+        lappend moved $best
+        puts "eco: [$best getName] moved from ($old_x, $old_y) to ($x, $y) $orient off the supply straps ([llength $fills] fill cells out, wires of $crossing crossing nets destroyed), marker at ($mx, $my)"
+    }
+    # Close the rows again here, so that the ECO's own count of fill taken out and put back stays its own
+    if {[llength $moved]} {
+        filler_placement -prefix ECO_MOVE_FILL_ $::tech(fill)
+    }
+}
+
+# Take the marker nets' wires off once global routing has given the changed nets their guides
+# The nets keep the guides of the global-route stage, which the ECO keeps on every net without wires, so the
+# detailed route connects them again among the changed nets.
+rename global_route eco_global_route
+proc global_route {args} {
+    if {"-start_incremental" in $args} {
+        eco_global_route {*}$args
+        move_marker_cells $::env(LEVEL_DIR)/reports/route_drc.rpt
+        return
+    }
+    if {"-end_incremental" in $args} {
+        foreach net [marker_nets $::env(LEVEL_DIR)/reports/route_drc.rpt] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco: wires of [$net getName] destroyed, a marker net of the detailed route"
+        }
+    }
+    eco_global_route {*}$args
+}
+
+source $::env(FLOW_DIR)/lib/eco.tcl
