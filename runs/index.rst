@@ -324,3 +324,33 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      - SIGNOFF PASS, 27 checks
      - 10,280
      - part_closure.rst
+   * - Partition rebuilt, narrow clock pin
+     - wfbp_part
+     - sign-off
+     - +8.0
+     - 0
+     - +14.8
+     - 0
+     - SIGNOFF PASS, 27 checks
+     - 10,280
+     - part_closure.rst
+   * - Top routed, clk_reg under a strap
+     - wfbp_top
+     - ECO, stopped
+     -
+     -
+     -
+     - 0
+     - 2 router markers
+     -
+     - top_route.rst
+   * - Top routed, marker ECO
+     - wfbp_top
+     - sign-off
+     - -57.5 (func), -8,544 (shift)
+     -
+     - -38.9 (shift)
+     - 0
+     - 0 markers; SIGNOFF FAIL, 22 passed
+     -
+     - top_route.rst

@@ -194,3 +194,50 @@ to the nearest place that holds only fill and keeps its pins 0.2 um clear of eve
 - moving the flop 3.5 um west and one row up and rerouting only its own nets left two shorts on M2
   with wires of other nets that crossed its new place;
 - the stage now also takes off the wires of the nets whose pins span the new place (175 nets).
+
+With both, the ECO route ended at 0 markers after four passes (876, 46, 26, 0). The stage also upsized
+three leaf buffers of ``clock_west_3`` and put one delay cell before the one endpoint under the hold
+margin; on its own extraction it read setup -65.0 ps (scan hops, timed at the functional period with
+scan_en free), hold +15.3 ps and a worst clock-pin slew of 78.4 ps at TT, down from 80.7 ps.
+
+Sign-off of the routed top
+==========================
+
+``signoff run signoff/wfbp_top.toml --record -j 12`` on the final database (flow commit 7867ea1),
+with the rebuilt partition's views and sign-off report::
+
+    PASS  routing      6 of 6 items passed, 416 s
+    PASS  lvs          7 of 7 items passed, 686 s
+    PASS  drc          3 of 3 items passed, 1849 s
+    FAIL  slack        25 of 39 items passed, 65 s
+    FAIL  clocks       11 of 16 items passed, 295 s
+    FAIL  electrical   6 of 13 items passed, 65 s
+    FAIL  ir           0 of 2 items passed, 478 s
+    SIGNOFF FAIL wfbp_top (not signed off): 22 passed; failed: structure, crossings, ir, slack, clocks, electrical; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+- func: setup -57.5 ps at SS (``scan_in[62]`` to ``u_part7/scan_in[6]``, a scan hop through the
+  partition's view; 39 endpoints, the others not read one by one), +69.6 ps at TT, +122.3 ps at FF; hold +38.1, +25.4 and
+  +15.3 ps; output setup -22.9 ps on ``scan_out[30]``.
+- shift: setup -8,544 ps at SS from ``scan_en`` (3,089 endpoints): the flow sets paths from scan_en
+  false in every stage, so none of them timed it (the port feeds a delay cell and a
+  buffer; the rest of the path was not read yet); hold -31.9 to -38.9 ps on input and output
+  paths, and reset removal -35.9 ps, which the flow, timing the functional constraints alone, never
+  repairs.
+- Clocks: port skew 71.7 ps at SS against 50 ps (the east strip's port registers are held early for
+  the ``vox_`` budget); clock-pin slew 78.4 ps at TT against 60 ps in the west strip.
+- Electrical: slew up to 37.5 ns on the D pins of the two reset synchronizers' first stages, 91 pins
+  over at SS: synthesis maps constants with ``hilomap -singleton``, so one TIELOx1 drives net ``_12_``
+  with 275 pins (272 partition inputs and both synchronizer D pins); ``scan_out[67]`` without a port buffer.
+- IR: 2.19% on VDD at ``u_part5`` against 2%; VSS not measured, since the configuration's VSS source
+  points lie on no M9 wire of this die's mesh.
+- Structure and crossings: ``reg_addr[1:0]`` unread; the reset crossing ``registers_reset`` to
+  ``u_regs.u_core_reset_sync`` has no entry; the ``u_regs.*`` synchronizer entry takes in the
+  register block's configuration copy, whose flops feed logic.
+- DRC: 0 deck markers (258 rules, on the windows that sign-off drew); LVS: 0 shorts, 0 opens of 23,743
+  signal nets; routing 430,826 um; power 279.7 mW on the workload at TT.
+
+The project's checks on the final databases (``make -k checks``): scan shift passes at both levels
+(68 top chains, 61,977 flops); flat clock tree 298.2 to 457.1 ps, skew 158.9 ps (fail); SLVT 5.7% top,
+5.3% flat (pass); flat timing func SS setup -145.5 ps, FF hold +8.5 ps, shift SS setup -8,918.5 ps
+and hold -47.8 ps (fail); RC and global-route correlation fail at the top. Every miss stands in
+``signoff/pending``.
