@@ -236,6 +236,19 @@ with the rebuilt partition's views and sign-off report::
 - DRC: 0 deck markers (258 rules, on the windows that sign-off drew); LVS: 0 shorts, 0 opens of 23,743
   signal nets; routing 430,826 um; power 279.7 mW on the workload at TT.
 
+After the run, the configuration gained three entries and new VSS sources, each checked alone
+(``signoff run ... --only``, flow commit 7867ea1):
+
+- ``[[allow]]`` for ``reg_addr[1:0]``, which the interface ignores (byte address of word registers):
+  structure 7 of 7 pass.
+- ``[[crossing]]`` entries for the snapshot into the core's configuration copy (scheme qualified: the
+  core copies it only on the synchronized request) and for ``registers_reset`` into
+  ``u_regs.u_core_reset_sync`` (synchroniser): crossings passes but for the three pending rows that no
+  longer had a miss, which were taken out.
+- VSS source points 2 um west of the VSS pads' centres, on the VSS straps (the mesh pairs a VSS
+  strap 2 um west of each VDD strap every 25 um; the old points lay on VDD straps): drop 2.15% on
+  VSS at ``u_part3``, 2.19% on VDD, both against 2% (pending).
+
 The project's checks on the final databases (``make -k checks``): scan shift passes at both levels
 (68 top chains, 61,977 flops); flat clock tree 298.2 to 457.1 ps, skew 158.9 ps (fail); SLVT 5.7% top,
 5.3% flat (pass); flat timing func SS setup -145.5 ps, FF hold +8.5 ps, shift SS setup -8,918.5 ps

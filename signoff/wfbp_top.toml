@@ -49,13 +49,31 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through its own reset synchronizer"
 
+# The core copies the register side's snapshot only on a request seen through its synchronizer
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot*"]
+reason = "the configuration snapshot and its start bit stay fixed in clk_reg from the command until the handshake closes; wfbp_regs_core copies them into configuration only when take is high, which follows request_seen out of u_regs.u_core.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers_reset"]
+reason = "the core-side reset of the register block, a level that clk_reg reads through u_regs.u_core_reset_sync (wfbp_sync, two stages)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.*"]
 reason = "single-bit request, acknowledge, reset and status levels, each through wfbp_sync"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of word registers, and its bits 1 and 0 are ignored (tudela-wfbp interface, Ports)"
+
 [power]
-# Bumps 50 um apart on each rail, VSS 25 um east of VDD, each fed at three points along the M9 strap under its 16 um pad
+# Bumps 50 um apart on each rail, VSS 25 um east of VDD, each fed at three points along the M9 strap of its rail under
+# its 16 um pad: the mesh pairs a VSS strap 2 um west of each VDD strap, every 25 um, so a VSS pad's strap runs 2 um
+# west of the pad's centre
 sources.VDD = [
     ["M9", 7.54, 28.50], ["M9", 7.54, 34.50], ["M9", 7.54, 40.50], ["M9", 57.54, 28.50], ["M9", 57.54, 34.50], ["M9", 57.54, 40.50], ["M9", 107.54, 28.50], ["M9", 107.54, 34.50], ["M9", 107.54, 40.50], ["M9", 157.54, 28.50], ["M9", 157.54, 34.50], ["M9", 157.54, 40.50], ["M9", 207.54, 28.50], ["M9", 207.54, 34.50], ["M9", 207.54, 40.50], ["M9", 257.54, 28.50], ["M9", 257.54, 34.50], ["M9", 257.54, 40.50], ["M9", 307.54, 28.50], ["M9", 307.54, 34.50], ["M9", 307.54, 40.50], ["M9", 357.54, 28.50], ["M9", 357.54, 34.50], ["M9", 357.54, 40.50], ["M9", 407.54, 28.50], ["M9", 407.54, 34.50], ["M9", 407.54, 40.50],
     ["M9", 7.54, 78.50], ["M9", 7.54, 84.50], ["M9", 7.54, 90.50], ["M9", 57.54, 78.50], ["M9", 57.54, 84.50], ["M9", 57.54, 90.50], ["M9", 107.54, 78.50], ["M9", 107.54, 84.50], ["M9", 107.54, 90.50], ["M9", 157.54, 78.50], ["M9", 157.54, 84.50], ["M9", 157.54, 90.50], ["M9", 207.54, 78.50], ["M9", 207.54, 84.50], ["M9", 207.54, 90.50], ["M9", 257.54, 78.50], ["M9", 257.54, 84.50], ["M9", 257.54, 90.50], ["M9", 307.54, 78.50], ["M9", 307.54, 84.50], ["M9", 307.54, 90.50], ["M9", 357.54, 78.50], ["M9", 357.54, 84.50], ["M9", 357.54, 90.50], ["M9", 407.54, 78.50], ["M9", 407.54, 84.50], ["M9", 407.54, 90.50],
@@ -67,12 +85,12 @@ sources.VDD = [
     ["M9", 7.54, 378.50], ["M9", 7.54, 384.50], ["M9", 7.54, 390.50], ["M9", 57.54, 378.50], ["M9", 57.54, 384.50], ["M9", 57.54, 390.50], ["M9", 107.54, 378.50], ["M9", 107.54, 384.50], ["M9", 107.54, 390.50], ["M9", 157.54, 378.50], ["M9", 157.54, 384.50], ["M9", 157.54, 390.50], ["M9", 207.54, 378.50], ["M9", 207.54, 384.50], ["M9", 207.54, 390.50], ["M9", 257.54, 378.50], ["M9", 257.54, 384.50], ["M9", 257.54, 390.50], ["M9", 307.54, 378.50], ["M9", 307.54, 384.50], ["M9", 307.54, 390.50], ["M9", 357.54, 378.50], ["M9", 357.54, 384.50], ["M9", 357.54, 390.50], ["M9", 407.54, 378.50], ["M9", 407.54, 384.50], ["M9", 407.54, 390.50],
 ]
 sources.VSS = [
-    ["M9", 32.54, 28.50], ["M9", 32.54, 34.50], ["M9", 32.54, 40.50], ["M9", 82.54, 28.50], ["M9", 82.54, 34.50], ["M9", 82.54, 40.50], ["M9", 132.54, 28.50], ["M9", 132.54, 34.50], ["M9", 132.54, 40.50], ["M9", 182.54, 28.50], ["M9", 182.54, 34.50], ["M9", 182.54, 40.50], ["M9", 232.54, 28.50], ["M9", 232.54, 34.50], ["M9", 232.54, 40.50], ["M9", 282.54, 28.50], ["M9", 282.54, 34.50], ["M9", 282.54, 40.50], ["M9", 332.54, 28.50], ["M9", 332.54, 34.50], ["M9", 332.54, 40.50], ["M9", 382.54, 28.50], ["M9", 382.54, 34.50], ["M9", 382.54, 40.50], ["M9", 432.54, 28.50], ["M9", 432.54, 34.50], ["M9", 432.54, 40.50],
-    ["M9", 32.54, 78.50], ["M9", 32.54, 84.50], ["M9", 32.54, 90.50], ["M9", 82.54, 78.50], ["M9", 82.54, 84.50], ["M9", 82.54, 90.50], ["M9", 132.54, 78.50], ["M9", 132.54, 84.50], ["M9", 132.54, 90.50], ["M9", 182.54, 78.50], ["M9", 182.54, 84.50], ["M9", 182.54, 90.50], ["M9", 232.54, 78.50], ["M9", 232.54, 84.50], ["M9", 232.54, 90.50], ["M9", 282.54, 78.50], ["M9", 282.54, 84.50], ["M9", 282.54, 90.50], ["M9", 332.54, 78.50], ["M9", 332.54, 84.50], ["M9", 332.54, 90.50], ["M9", 382.54, 78.50], ["M9", 382.54, 84.50], ["M9", 382.54, 90.50], ["M9", 432.54, 78.50], ["M9", 432.54, 84.50], ["M9", 432.54, 90.50],
-    ["M9", 32.54, 128.50], ["M9", 32.54, 134.50], ["M9", 32.54, 140.50], ["M9", 82.54, 128.50], ["M9", 82.54, 134.50], ["M9", 82.54, 140.50], ["M9", 132.54, 128.50], ["M9", 132.54, 134.50], ["M9", 132.54, 140.50], ["M9", 182.54, 128.50], ["M9", 182.54, 134.50], ["M9", 182.54, 140.50], ["M9", 232.54, 128.50], ["M9", 232.54, 134.50], ["M9", 232.54, 140.50], ["M9", 282.54, 128.50], ["M9", 282.54, 134.50], ["M9", 282.54, 140.50], ["M9", 332.54, 128.50], ["M9", 332.54, 134.50], ["M9", 332.54, 140.50], ["M9", 382.54, 128.50], ["M9", 382.54, 134.50], ["M9", 382.54, 140.50], ["M9", 432.54, 128.50], ["M9", 432.54, 134.50], ["M9", 432.54, 140.50],
-    ["M9", 32.54, 178.50], ["M9", 32.54, 184.50], ["M9", 32.54, 190.50], ["M9", 82.54, 178.50], ["M9", 82.54, 184.50], ["M9", 82.54, 190.50], ["M9", 132.54, 178.50], ["M9", 132.54, 184.50], ["M9", 132.54, 190.50], ["M9", 182.54, 178.50], ["M9", 182.54, 184.50], ["M9", 182.54, 190.50], ["M9", 232.54, 178.50], ["M9", 232.54, 184.50], ["M9", 232.54, 190.50], ["M9", 282.54, 178.50], ["M9", 282.54, 184.50], ["M9", 282.54, 190.50], ["M9", 332.54, 178.50], ["M9", 332.54, 184.50], ["M9", 332.54, 190.50], ["M9", 382.54, 178.50], ["M9", 382.54, 184.50], ["M9", 382.54, 190.50], ["M9", 432.54, 178.50], ["M9", 432.54, 184.50], ["M9", 432.54, 190.50],
-    ["M9", 32.54, 228.50], ["M9", 32.54, 234.50], ["M9", 32.54, 240.50], ["M9", 82.54, 228.50], ["M9", 82.54, 234.50], ["M9", 82.54, 240.50], ["M9", 132.54, 228.50], ["M9", 132.54, 234.50], ["M9", 132.54, 240.50], ["M9", 182.54, 228.50], ["M9", 182.54, 234.50], ["M9", 182.54, 240.50], ["M9", 232.54, 228.50], ["M9", 232.54, 234.50], ["M9", 232.54, 240.50], ["M9", 282.54, 228.50], ["M9", 282.54, 234.50], ["M9", 282.54, 240.50], ["M9", 332.54, 228.50], ["M9", 332.54, 234.50], ["M9", 332.54, 240.50], ["M9", 382.54, 228.50], ["M9", 382.54, 234.50], ["M9", 382.54, 240.50], ["M9", 432.54, 228.50], ["M9", 432.54, 234.50], ["M9", 432.54, 240.50],
-    ["M9", 32.54, 278.50], ["M9", 32.54, 284.50], ["M9", 32.54, 290.50], ["M9", 82.54, 278.50], ["M9", 82.54, 284.50], ["M9", 82.54, 290.50], ["M9", 132.54, 278.50], ["M9", 132.54, 284.50], ["M9", 132.54, 290.50], ["M9", 182.54, 278.50], ["M9", 182.54, 284.50], ["M9", 182.54, 290.50], ["M9", 232.54, 278.50], ["M9", 232.54, 284.50], ["M9", 232.54, 290.50], ["M9", 282.54, 278.50], ["M9", 282.54, 284.50], ["M9", 282.54, 290.50], ["M9", 332.54, 278.50], ["M9", 332.54, 284.50], ["M9", 332.54, 290.50], ["M9", 382.54, 278.50], ["M9", 382.54, 284.50], ["M9", 382.54, 290.50], ["M9", 432.54, 278.50], ["M9", 432.54, 284.50], ["M9", 432.54, 290.50],
-    ["M9", 32.54, 328.50], ["M9", 32.54, 334.50], ["M9", 32.54, 340.50], ["M9", 82.54, 328.50], ["M9", 82.54, 334.50], ["M9", 82.54, 340.50], ["M9", 132.54, 328.50], ["M9", 132.54, 334.50], ["M9", 132.54, 340.50], ["M9", 182.54, 328.50], ["M9", 182.54, 334.50], ["M9", 182.54, 340.50], ["M9", 232.54, 328.50], ["M9", 232.54, 334.50], ["M9", 232.54, 340.50], ["M9", 282.54, 328.50], ["M9", 282.54, 334.50], ["M9", 282.54, 340.50], ["M9", 332.54, 328.50], ["M9", 332.54, 334.50], ["M9", 332.54, 340.50], ["M9", 382.54, 328.50], ["M9", 382.54, 334.50], ["M9", 382.54, 340.50], ["M9", 432.54, 328.50], ["M9", 432.54, 334.50], ["M9", 432.54, 340.50],
-    ["M9", 32.54, 378.50], ["M9", 32.54, 384.50], ["M9", 32.54, 390.50], ["M9", 82.54, 378.50], ["M9", 82.54, 384.50], ["M9", 82.54, 390.50], ["M9", 132.54, 378.50], ["M9", 132.54, 384.50], ["M9", 132.54, 390.50], ["M9", 182.54, 378.50], ["M9", 182.54, 384.50], ["M9", 182.54, 390.50], ["M9", 232.54, 378.50], ["M9", 232.54, 384.50], ["M9", 232.54, 390.50], ["M9", 282.54, 378.50], ["M9", 282.54, 384.50], ["M9", 282.54, 390.50], ["M9", 332.54, 378.50], ["M9", 332.54, 384.50], ["M9", 332.54, 390.50], ["M9", 382.54, 378.50], ["M9", 382.54, 384.50], ["M9", 382.54, 390.50], ["M9", 432.54, 378.50], ["M9", 432.54, 384.50], ["M9", 432.54, 390.50],
+    ["M9", 30.54, 28.50], ["M9", 30.54, 34.50], ["M9", 30.54, 40.50], ["M9", 80.54, 28.50], ["M9", 80.54, 34.50], ["M9", 80.54, 40.50], ["M9", 130.54, 28.50], ["M9", 130.54, 34.50], ["M9", 130.54, 40.50], ["M9", 180.54, 28.50], ["M9", 180.54, 34.50], ["M9", 180.54, 40.50], ["M9", 230.54, 28.50], ["M9", 230.54, 34.50], ["M9", 230.54, 40.50], ["M9", 280.54, 28.50], ["M9", 280.54, 34.50], ["M9", 280.54, 40.50], ["M9", 330.54, 28.50], ["M9", 330.54, 34.50], ["M9", 330.54, 40.50], ["M9", 380.54, 28.50], ["M9", 380.54, 34.50], ["M9", 380.54, 40.50], ["M9", 430.54, 28.50], ["M9", 430.54, 34.50], ["M9", 430.54, 40.50],
+    ["M9", 30.54, 78.50], ["M9", 30.54, 84.50], ["M9", 30.54, 90.50], ["M9", 80.54, 78.50], ["M9", 80.54, 84.50], ["M9", 80.54, 90.50], ["M9", 130.54, 78.50], ["M9", 130.54, 84.50], ["M9", 130.54, 90.50], ["M9", 180.54, 78.50], ["M9", 180.54, 84.50], ["M9", 180.54, 90.50], ["M9", 230.54, 78.50], ["M9", 230.54, 84.50], ["M9", 230.54, 90.50], ["M9", 280.54, 78.50], ["M9", 280.54, 84.50], ["M9", 280.54, 90.50], ["M9", 330.54, 78.50], ["M9", 330.54, 84.50], ["M9", 330.54, 90.50], ["M9", 380.54, 78.50], ["M9", 380.54, 84.50], ["M9", 380.54, 90.50], ["M9", 430.54, 78.50], ["M9", 430.54, 84.50], ["M9", 430.54, 90.50],
+    ["M9", 30.54, 128.50], ["M9", 30.54, 134.50], ["M9", 30.54, 140.50], ["M9", 80.54, 128.50], ["M9", 80.54, 134.50], ["M9", 80.54, 140.50], ["M9", 130.54, 128.50], ["M9", 130.54, 134.50], ["M9", 130.54, 140.50], ["M9", 180.54, 128.50], ["M9", 180.54, 134.50], ["M9", 180.54, 140.50], ["M9", 230.54, 128.50], ["M9", 230.54, 134.50], ["M9", 230.54, 140.50], ["M9", 280.54, 128.50], ["M9", 280.54, 134.50], ["M9", 280.54, 140.50], ["M9", 330.54, 128.50], ["M9", 330.54, 134.50], ["M9", 330.54, 140.50], ["M9", 380.54, 128.50], ["M9", 380.54, 134.50], ["M9", 380.54, 140.50], ["M9", 430.54, 128.50], ["M9", 430.54, 134.50], ["M9", 430.54, 140.50],
+    ["M9", 30.54, 178.50], ["M9", 30.54, 184.50], ["M9", 30.54, 190.50], ["M9", 80.54, 178.50], ["M9", 80.54, 184.50], ["M9", 80.54, 190.50], ["M9", 130.54, 178.50], ["M9", 130.54, 184.50], ["M9", 130.54, 190.50], ["M9", 180.54, 178.50], ["M9", 180.54, 184.50], ["M9", 180.54, 190.50], ["M9", 230.54, 178.50], ["M9", 230.54, 184.50], ["M9", 230.54, 190.50], ["M9", 280.54, 178.50], ["M9", 280.54, 184.50], ["M9", 280.54, 190.50], ["M9", 330.54, 178.50], ["M9", 330.54, 184.50], ["M9", 330.54, 190.50], ["M9", 380.54, 178.50], ["M9", 380.54, 184.50], ["M9", 380.54, 190.50], ["M9", 430.54, 178.50], ["M9", 430.54, 184.50], ["M9", 430.54, 190.50],
+    ["M9", 30.54, 228.50], ["M9", 30.54, 234.50], ["M9", 30.54, 240.50], ["M9", 80.54, 228.50], ["M9", 80.54, 234.50], ["M9", 80.54, 240.50], ["M9", 130.54, 228.50], ["M9", 130.54, 234.50], ["M9", 130.54, 240.50], ["M9", 180.54, 228.50], ["M9", 180.54, 234.50], ["M9", 180.54, 240.50], ["M9", 230.54, 228.50], ["M9", 230.54, 234.50], ["M9", 230.54, 240.50], ["M9", 280.54, 228.50], ["M9", 280.54, 234.50], ["M9", 280.54, 240.50], ["M9", 330.54, 228.50], ["M9", 330.54, 234.50], ["M9", 330.54, 240.50], ["M9", 380.54, 228.50], ["M9", 380.54, 234.50], ["M9", 380.54, 240.50], ["M9", 430.54, 228.50], ["M9", 430.54, 234.50], ["M9", 430.54, 240.50],
+    ["M9", 30.54, 278.50], ["M9", 30.54, 284.50], ["M9", 30.54, 290.50], ["M9", 80.54, 278.50], ["M9", 80.54, 284.50], ["M9", 80.54, 290.50], ["M9", 130.54, 278.50], ["M9", 130.54, 284.50], ["M9", 130.54, 290.50], ["M9", 180.54, 278.50], ["M9", 180.54, 284.50], ["M9", 180.54, 290.50], ["M9", 230.54, 278.50], ["M9", 230.54, 284.50], ["M9", 230.54, 290.50], ["M9", 280.54, 278.50], ["M9", 280.54, 284.50], ["M9", 280.54, 290.50], ["M9", 330.54, 278.50], ["M9", 330.54, 284.50], ["M9", 330.54, 290.50], ["M9", 380.54, 278.50], ["M9", 380.54, 284.50], ["M9", 380.54, 290.50], ["M9", 430.54, 278.50], ["M9", 430.54, 284.50], ["M9", 430.54, 290.50],
+    ["M9", 30.54, 328.50], ["M9", 30.54, 334.50], ["M9", 30.54, 340.50], ["M9", 80.54, 328.50], ["M9", 80.54, 334.50], ["M9", 80.54, 340.50], ["M9", 130.54, 328.50], ["M9", 130.54, 334.50], ["M9", 130.54, 340.50], ["M9", 180.54, 328.50], ["M9", 180.54, 334.50], ["M9", 180.54, 340.50], ["M9", 230.54, 328.50], ["M9", 230.54, 334.50], ["M9", 230.54, 340.50], ["M9", 280.54, 328.50], ["M9", 280.54, 334.50], ["M9", 280.54, 340.50], ["M9", 330.54, 328.50], ["M9", 330.54, 334.50], ["M9", 330.54, 340.50], ["M9", 380.54, 328.50], ["M9", 380.54, 334.50], ["M9", 380.54, 340.50], ["M9", 430.54, 328.50], ["M9", 430.54, 334.50], ["M9", 430.54, 340.50],
+    ["M9", 30.54, 378.50], ["M9", 30.54, 384.50], ["M9", 30.54, 390.50], ["M9", 80.54, 378.50], ["M9", 80.54, 384.50], ["M9", 80.54, 390.50], ["M9", 130.54, 378.50], ["M9", 130.54, 384.50], ["M9", 130.54, 390.50], ["M9", 180.54, 378.50], ["M9", 180.54, 384.50], ["M9", 180.54, 390.50], ["M9", 230.54, 378.50], ["M9", 230.54, 384.50], ["M9", 230.54, 390.50], ["M9", 280.54, 378.50], ["M9", 280.54, 384.50], ["M9", 280.54, 390.50], ["M9", 330.54, 378.50], ["M9", 330.54, 384.50], ["M9", 330.54, 390.50], ["M9", 380.54, 378.50], ["M9", 380.54, 384.50], ["M9", 380.54, 390.50], ["M9", 430.54, 378.50], ["M9", 430.54, 384.50], ["M9", 430.54, 390.50],
 ]

@@ -19,8 +19,10 @@ and east strips.
 (27 checks; setup +8.0 ps at SS, hold +14.8 ps at FF), rebuilt with its clock pin at the M5 minimum
 width. The top (eight partitions; die 462.564 x 419.088 um with a 32.4 um west strip) is routed to 0
 router markers and streamed to GDS; its full `signoff run` ends SIGNOFF FAIL (22 checks pass, DRC and
-LVS among them; structure, crossings, IR, slack, clocks and electrical fail, each miss in
-`signoff/pending`; `runs/top_route.rst`).
+LVS among them; structure, crossings, IR, slack, clocks and electrical fail; `runs/top_route.rst`).
+After it, the configuration lists the two ignored address bits and the register block's two
+crossings, and feeds VSS on its straps: `--only structure` and `--only crossings` then pass and `--only
+ir` reads 2.15% on VSS; the full run was not repeated. Every remaining miss is in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,7 +43,7 @@ setup and FF for hold, with 5% OCV, 10% on the SRAMs, and 30 ps setup and 10 ps 
 | Partition outline | 1:2 at 52% utilization | 96.66 x 193.32 um; 50.1% placed, 56.9% routed (pending) | `make check-outline` | 2c82e22 |
 | Top channels | at most 12 um | channels 10.908 um; the west strip 32.4 um (pending); die 462.564 x 419.088 um | `make check-outline` | 7867ea1 |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | no net above M6 in the partition, above M7 in the top, no supply above M9 (sign-off routing) | both sign-offs | 2c82e22, 7867ea1 |
-| IR drop | 3% in total (1.0% partition, 2.0% top) | partition 0.31% VDD, 0.29% VSS; top 2.19% VDD (pending), VSS not measured (the configuration's VSS sources miss the mesh, pending) | sign-off ir | 2c82e22, 7867ea1 |
+| IR drop | 3% in total (1.0% partition, 2.0% top) | partition 0.31% VDD, 0.29% VSS; top 2.19% VDD, 2.15% VSS (pending) | sign-off ir | 2c82e22, 7867ea1 |
 | RC correlation | within 5% per layer | partition: R +55.6% on M2, +16.1% on M3, +12.6% on M4, C +8.5% on M2; top: C +21.2% on M2, -17.8% on M5, -34.3% on M7 (pending) | `make check-rc-correlation` | 2c82e22, 7867ea1 |
 | Global-route WNS | within 15 ps of sign-off | partition -8.8 ps against +8.0 ps (16.8 ps, pending); top -71.9 ps against -8,544 ps (pending) | `make check-grt-correlation` | 2c82e22, 7867ea1 |
 | DRC, LVS | clean | partition and top: 0 deck markers on the windows that sign-off ran, 0 shorts, 0 opens (39,855 and 23,743 nets), 0 router markers | both sign-offs | 2c82e22, 7867ea1 |
@@ -102,10 +104,8 @@ are the project's own checks (`make checks`, which writes `build/checks/summary.
   streams to GDS. Its sign-off fails on: the scan-enable path, which the flow never times since it
   sets scan_en false (shift setup -8.5 ns); shift-mode hold and reset removal, which the flow does not
   repair; func setup at 39 endpoints (-57.5 ps, the worst a scan hop through the partition's view); port skew of the east strip
-  (71.7 ps) and clock-pin slew in the west strip (78.4 ps); slew on a constant net (one tie cell for 275 pins);
-  two unread register-address bits, an unlisted reset crossing and a synchronizer entry that takes in
-  the configuration copy; IR drop 2.19% on VDD, and VSS not measured. Each stands in
-  `signoff/pending`.
+  (71.7 ps) and clock-pin slew in the west strip (78.4 ps); slew on a constant net (one tie cell for
+  275 pins); IR drop 2.19% on VDD and 2.15% on VSS. Each stands in `signoff/pending`.
 - Flat skew of the routed top is 158.9 ps against 100 ps.
 - The clock trunk (220 ps) and the partition's internal insertion (224 to 297 ps) exceed the
   specification's 200 and 240 ps; the top's register groups are held to latest arrivals of 360 to
