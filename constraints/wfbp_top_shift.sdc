@@ -69,9 +69,9 @@ for {set bit [expr {$lane_bits - $lanes}]} {$bit < $lane_bits} {incr bit} {
 # scan_mode takes the reset synchronizers out of the path, so in this mode both resets are ordinary inputs of
 # their clocks, timed with the other inputs above.
 
-# Clock-domain crossings
-# The handshakes between the two clocks are bounded by one core period and have no hold check, as in function.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# Clocks in shift
+# The tester drives clk_core and clk_reg from one timing set in this mode, in phase at the shift rate, so paths
+# between them are timed as ordinary paths of one period, setup and hold. The scan enable, which reaches the flops
+# of both clocks, is then one input timed against each; with the clocks kept apart and their paths bounded by the
+# functional crossings' 1 ns, its 4 ns input delay on clk_reg fell inside the bound of every clk_core flop
+# (u_partN/scan_en at -8,544 ps at SS in the top's sign-off at flow commit 7867ea1).

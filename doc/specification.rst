@@ -468,7 +468,10 @@ In the ``shift`` mode, ``scan_mode`` is 1 and both clocks run at 100 MHz. ``scan
 between shift (1) and capture (0) at that rate, so its own paths to the scan flops and the clock gates
 are timed in this mode, against the 10 ns period. ``scan_en`` opens every clock gate, and
 ``scan_mode`` takes the reset synchronizers out of the path so that the reset pins control the
-synchronous resets directly. In the ``func`` mode both are held at 0.
+synchronous resets directly. In the ``func`` mode both are held at 0. In ``shift`` the tester drives
+``clk_core`` and ``clk_reg`` from one timing set, in phase, so the paths between the two clocks are
+timed as ordinary paths of the 10 ns period; in ``func`` the clocks are asynchronous and every path
+between them goes through a crossing.
 
 Timing budgets
 ==============

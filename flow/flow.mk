@@ -45,6 +45,8 @@ $(1)_DIR := $(FLOW_BUILD)/$(1)
 # The stages read the functional constraints alone; the modes' other files are sign-off's
 $(1)_SDC := constraints/$(1)_func.sdc
 $(1)_SETUP := $(FLOW_DIR)/$(1)/setup.tcl
+# A level that times both modes in its stages (modes.tcl) reads the other mode files too
+$(1)_MODE_FILES := $$(if $$(wildcard $(FLOW_DIR)/$(1)/modes.tcl),$(FLOW_DIR)/$(1)/modes.tcl constraints/$(1)_func_static.sdc constraints/$(1)_shift.sdc)
 
 $$($(1)_DIR)/rtl_files: flow-force
 	@mkdir -p $$(@D)
@@ -103,7 +105,7 @@ endef
 define stage_rule
 $$($(1)_DIR)/$(2).inputs: flow-force $$($(1)_DIR)/$(4).odb
 	@$(STAMP) $$@ $$($(1)_DIR)/$(4).odb $(FLOW_DIR)/lib/$(3).tcl $(LIB_SCRIPTS) $$($(1)_SETUP) $(5) $$($(1)_SDC) \
-	    $$(wildcard $(FLOW_DIR)/$(1)/$(3)_stage.tcl)
+	    $$(wildcard $(FLOW_DIR)/$(1)/$(3)_stage.tcl) $$($(1)_MODE_FILES)
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).inputs $$($(1)_DIR)/$(4).odb
 	$$(call run_stage,$(1),$(3),$(2))
 endef

@@ -3,19 +3,25 @@ source $::env(FLOW_DIR)/lib/common.tcl
 source $flow_dir/lib/supply.tcl
 
 # Read cells and macros at the three sign-off corners
-# Sign-off judges clock-pin slew at TT, which the other stages never load.
-suppress_message STA 1212
-suppress_message STA 1140
-foreach lef [concat $tech(lef) $tech(macro_lef) $setup(block_lef)] {
-    read_lef $lef
-}
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-    foreach lib [concat $tech(lib,$corner) $tech(macro_lib,$corner) $setup(block_lib,$corner)] {
-        read_liberty -corner $corner $lib
+# Sign-off judges clock-pin slew at TT, which the other stages never load. A level that defines eco_load reads its
+# database and constraints itself, and names its timing scenes in eco_scenes.
+if {[llength [info procs eco_load]]} {
+    eco_load 5_route.odb
+} else {
+    suppress_message STA 1212
+    suppress_message STA 1140
+    foreach lef [concat $tech(lef) $tech(macro_lef) $setup(block_lef)] {
+        read_lef $lef
     }
+    define_corners SS TT FF
+    foreach corner {SS TT FF} {
+        foreach lib [concat $tech(lib,$corner) $tech(macro_lib,$corner) $setup(block_lib,$corner)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $out/5_route.odb
+    set eco_scenes {SS TT FF}
 }
-read_db $out/5_route.odb
 set_flow_options
 set block [ord::get_db_block]
 file mkdir $out/eco
@@ -33,20 +39,25 @@ proc extract {name database} {
     puts $handle "write_spef $out/eco/$name.spef"
     close $handle
     exec $::env(OPENROAD) -no_init -no_splash -threads [ord::thread_count] -exit $script > $out/eco/extract_$name.log 2>@1
-    foreach corner {SS TT FF} {
-        read_spef -corner $corner $out/eco/$name.spef
+    foreach scene $::eco_scenes {
+        read_spef -corner $scene $out/eco/$name.spef
     }
     puts "eco: parasitics of $database extracted apart"
 }
 extract 5_route $out/5_route.odb
 
 # Read the constraints of both modes
-# The functional constraints with scan_en free hold every hold check of the shift mode as well, which differs only
-# in its 10 ns period. Setup from scan_en is timed at that period, so it stays out here.
+# In the partition, the functional constraints with scan_en free hold every hold check of the shift mode as well,
+# which differs only in its 10 ns period; setup from scan_en is timed at that period, so it stays out here. A level
+# whose ports differ between the modes (the top) defines eco_constraints and times both modes as scenes.
 set ::clock_tree_built 1
-read_constraints 1
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
+if {[llength [info procs eco_constraints]]} {
+    eco_constraints
+} else {
+    read_constraints 1
+    set_false_path -setup -from [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+}
 
 # Clock pins over a slew at TT, as {pin slew_ps}
 proc slow_clock_pins {limit_ps} {

@@ -66,8 +66,13 @@ abc {*}$liberty_args {*}$dont_use -dont_use HB*_ASAP7_75t_L -D [expr {int($synth
 splitnets
 opt_clean -purge
 
-# Tie constants
-hilomap -singleton -hicell {*}$tech(tie_hi) -locell {*}$tech(tie_lo)
+# Tie constants: one tie cell per level by default; a level that sets synth(tie_per_pin) gets a tie
+# cell for every constant pin (the top's partition inputs, where one TIELO drove 275 pins)
+if {[info exists synth(tie_per_pin)] && $synth(tie_per_pin)} {
+    hilomap -hicell {*}$tech(tie_hi) -locell {*}$tech(tie_lo)
+} else {
+    hilomap -singleton -hicell {*}$tech(tie_hi) -locell {*}$tech(tie_lo)
+}
 
 # Report and write
 tee -o $out/synth_check.txt check

@@ -1,12 +1,11 @@
 # wfbp_top clock tree repair stage
 source $::env(FLOW_DIR)/lib/common.tcl
-load_stage 4_1_tree.odb
-set_flow_options
+source $::env(FLOW_DIR)/wfbp_top/modes.tcl
 
-# Read the constraints again with the tree built, so port budgets count from the mean arrival
+# Both modes, with the tree built, so port budgets count from the mean arrival
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+load_modes 4_1_tree.odb {SS FF}
+set_flow_options
 
 # Legalize the tree buffers
 set_placement_padding -global -left 1 -right 1

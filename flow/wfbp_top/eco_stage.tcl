@@ -197,4 +197,18 @@ proc global_route {args} {
     eco_global_route {*}$args
 }
 
+# Time both sign-off modes at the three corners (modes.tcl); the library stage reads the functional mode alone
+proc eco_load {odb} {
+    source $::env(FLOW_DIR)/wfbp_top/modes.tcl
+    set ::clock_tree_built 1
+    load_modes $odb {SS TT FF}
+    set ::eco_scenes {}
+    foreach mode {func shift} {
+        foreach corner {SS TT FF} { lappend ::eco_scenes [mode_scene $mode $corner] }
+    }
+}
+proc eco_constraints {} {
+    # load_modes read them, with the tree built
+}
+
 source $::env(FLOW_DIR)/lib/eco.tcl

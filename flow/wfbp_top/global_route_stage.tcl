@@ -1,15 +1,13 @@
 # wfbp_top global routing stage
 source $::env(FLOW_DIR)/lib/common.tcl
-load_stage 4_cts.odb
-set_flow_options
-set ::clock_tree_built 1
+source $::env(FLOW_DIR)/wfbp_top/modes.tcl
 
-# Read the constraints with scan_en free for hold
-# The earlier stages leave scan_en's paths false. Sign-off times its hold into the scan flops' enables in both
-# modes (the trial route: 22 endpoints at -16.8 ps at FF), so only its setup stays out from here on.
-read_constraints 1
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
+# Time both modes as sign-off does (modes.tcl)
+# func holds scan_en low; shift times the scan enable's setup and hold at the shift rate, and the hold of the resets
+# and ports that only that mode has.
+set ::clock_tree_built 1
+load_modes 4_cts.odb {SS FF}
+set_flow_options
 set block [ord::get_db_block]
 
 # Put a cell between an input port and all that it drives
@@ -56,6 +54,39 @@ foreach port [get_ports * -filter "direction == input"] {
     if {!$bare} continue
     buffer_input [get_name $port] BUFx2_ASAP7_75t_L input_[string map {[ _ ] _} [get_name $port]]
     puts "global_route: buffered input [get_name $port]"
+}
+
+# Put a buffer between an output port and its driver
+proc buffer_output {port master name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set net [$bterm getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $cell setLocation [$box xCenter] [$box yCenter]
+    $cell setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block ${name}_net]
+    $bterm disconnect
+    $bterm connect $buffered
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $net }
+        if {[$iterm isOutputSignal]} { $iterm connect $buffered }
+    }
+}
+
+# Buffer the outputs that a flop drives directly
+# Sign-off's electrical check wants a buffer at each port that switches, and found none at scan_out[67], which the
+# register block's last scan flop drove (the top's sign-off at flow commit 7867ea1); it passed the ports that a gate
+# drives. A buffer at every such port would add its delay to the vox_ outputs, whose budget is tight.
+foreach port [get_ports * -filter "direction == output"] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(DFF|SDF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    buffer_output [get_name $port] BUFx2_ASAP7_75t_L output_[string map {[ _ ] _} [get_name $port]]
+    puts "global_route: buffered output [get_name $port]"
 }
 
 # Repair hold on placement estimates, with a wider margin

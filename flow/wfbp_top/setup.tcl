@@ -12,6 +12,9 @@ set synth(keep) {wfbp_distributor wfbp_geometry wfbp_collector wfbp_regs}
 # chain of 30 majority gates, which its wireless model put under the target and which missed by 428 ps placed.
 set synth(abc_period_ps) [expr {0.6 * $setup(period_ps)}]
 set synth(clock_gate_min) 4
+# A tie cell for each constant pin: with one, a TIELOx1 drove 275 pins (partition inputs and two
+# reset synchronizers' D pins) at up to 37.5 ns of slew in sign-off's electrical check.
+set synth(tie_per_pin) 1
 
 # Allow the flop with an asynchronous set for the reset synchronizers
 # The technology setup bars it because no scan flop has an asynchronous set. The partitions take their reset
