@@ -95,6 +95,18 @@ foreach port [get_ports * -filter "direction == output"] {
 # reroutes each change: the first of its passes over 7,950 endpoints had not ended after 15 minutes, against about
 # two minutes on placement estimates.
 estimate_parasitics -placement
+
+# Put repeaters on long nets
+# The scan hops from the south edge into the north row ran 300 um and more behind a single buffer: scan_in[26] reached
+# u_part3/scan_in[2] at 370 ps slew, with no limit at the partition's pin to call it a violation, and the hop missed
+# setup by 75 ps on global-route estimates (in sign-off at flow commit 7867ea1, -57.5 ps on such a hop).
+repair_design -max_wire_length $setup(max_wire_um)
+
+# Leave the output ports out of hold repair
+# Repair works from the worst endpoint, and at an output port whose hold it could not mend without breaking the port's
+# setup it stopped: 2 cells for 2,746 endpoints under the margin, at vox_tdata[42] (-4.7 ps in shift at FF, whose
+# func setup kept 13 ps). The flow leaves output hold to sign-off; in the shift mode it counts from the mean arrival.
+in_each_mode { set_false_path -hold -to [all_outputs] }
 set setup(hold_margin_ps) 25
 repair_hold
 
@@ -113,7 +125,7 @@ global_route -congestion_report_file $out/reports/congestion.rpt -verbose
 # Repair with the global-route margin
 # Extraction after the trial route put 7 pins 20 to 36 ps over the 320 ps slew limit, so slew keeps a 15% margin.
 estimate_parasitics -global_routing
-repair_design -slew_margin 15
+repair_design -slew_margin 15 -max_wire_length $setup(max_wire_um)
 repair_timing -setup -setup_margin $setup(grt_margin_ps)
 
 # Repair hold again for the paths that setup repair sped up

@@ -112,4 +112,6 @@ set setup(cts_margin_ps) 30
 # Global route: estimated RC may lie 5% from extraction, about 15 ps on a full-period path.
 set setup(grt_margin_ps) 15
 set setup(hold_margin_ps) 10
+# Longest net between repeaters from global routing on, in um
+set setup(max_wire_um) 200
 set setup(place_density) 0.55
