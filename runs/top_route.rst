@@ -254,3 +254,73 @@ The project's checks on the final databases (``make -k checks``): scan shift pas
 5.3% flat (pass); flat timing func SS setup -145.5 ps, FF hold +8.5 ps, shift SS setup -8,918.5 ps
 and hold -47.8 ps (fail); RC and global-route correlation fail at the top. Every miss stands in
 ``signoff/pending``.
+
+Both modes in the flow
+======================
+
+Read from the sign-off of the routed top (flow commit 7867ea1) and from trials of the tree and
+global-route stages on the placed abstract (scratch runs, not in ``runs/``):
+
+- **Scan enable in shift.** The -8,544 ps was no physical path: the shift constraints gave ``scan_en``
+  an input delay on each clock (4 ns, 40% of the period, by the limits) and bounded every path between
+  the two clocks by the functional crossings' 1 ns. A change timed against ``clk_reg`` and caught by a
+  ``clk_core`` flop then had its 4 ns input delay inside the 1 ns bound::
+
+      Startpoint: scan_en (input port clocked by clk_reg)
+      Endpoint: u_part7 (rising edge-triggered flip-flop clocked by clk_core)
+      Path Group: path delay
+                           4000.0 4252.2 ^ input external delay
+                           1000.0 1000.0   max_delay
+                          -3440.5 -2440.5   library setup time
+                                  -7066.0   slack (VIOLATED)
+
+  A false path on those pairings failed sign-off's ``constrained`` check (``crossings/shift: clk_reg
+  to clk_core: no bound on the paths to u_part0/scan_en ...``). In shift the tester drives both
+  clocks from one timing set, so the shift constraints now time the paths between them as paths of
+  the 10 ns period (*tudela-wfbp specification*, Scan). The early sign-off of the top's netlist then
+  passes ``constrained``, ``exceptions`` and ``sdc``. The partition's own view puts 3.44 ns of setup at
+  its ``scan_en`` pin (its internal enable tree); the top meets it at 10 ns with 1.96 ns to spare on
+  placement estimates.
+- **Shift hold and removal.** The flow read the functional constraints alone (with ``scan_en``
+  free), which the partition's shift mode repeats but the top's does not: there the resets are data
+  inputs and every port counts from the mean clock arrival. ``flow/wfbp_top/modes.tcl`` loads both
+  modes as scenes (``SS``, ``FF``, ``TT`` for func, ``shift_SS`` ... for shift) in the tree repair,
+  global route and ECO stages, so repair sees both. ``set_mode`` and ``read_sdc -mode`` do not switch to
+  a mode that already exists in this OpenROAD (after ``set_mode func`` the current mode stayed
+  ``shift``, and a second read of the functional file went into the shift mode; the functional scenes
+  were then timed with ideal clocks); a scene of the mode made current does switch it. Scenes must
+  stand before the estimation RC is set (``estimate_parasitics`` stopped on an assertion otherwise).
+- **Tie cells.** Synthesis maps the top's constants with one tie cell per pin (327 TIELO cells; one
+  TIELOx1 drove 275 pins before).
+- **Port buffer.** The global-route stage puts a buffer between an output port and the flop that
+  drives it (``scan_out[67]`` alone).
+- **Long hops and hold repair at global route.** The first rebuild in both modes ended global route
+  at -75.0 ps on a scan hop (``scan_in[26]`` to ``u_part3/scan_in[2]``, 300 um behind one buffer, 370 ps
+  slew at the partition pin, where no limit applies), and its hold repair stopped after 2 cells for
+  2,746 endpoints at an output port (``vox_tdata[42]``, -4.7 ps in shift at FF, func setup +13 ps). The
+  stage now puts repeaters on nets over 200 um and leaves output ports out of hold repair. That run
+  was stopped in detailed routing.
+
+Rebuilt top, both modes (flow commit 54972e7, 8 threads, the partition rebuilt and signed off again on
+the same flow: SIGNOFF PASS, 27 checks, its figures unchanged):
+
+- Detailed placement WNS +27.4 ps, hold +2.5 ps, 17,172 instances. Tree: partition pins at 215.9 ps,
+  west registers 431.0 ps, east 370.8 ps, channel 424.7 ps after 8 delay steps; after its repair WNS
+  +4.9 ps, hold -4.7 ps (an output port), 18,898 instances, over both modes.
+- Global route: 2,510 hold buffers at the 25 ps margin; WNS +2.3 ps, hold +16.3 ps on global-route
+  estimates over both modes, 21,738 instances, 4.6% SLVT.
+- Detailed route (20 passes): 4 markers, each between a signal and the M3 pad of a supply via stack
+  at an M7 strap (``u_distributor/_00482_`` shorted to VDD at (29.30, 289.69); spacing to VSS at
+  (28.84, 45.33), (460.87, 268.36) and (28.58, 286.22)).
+- Routed ECO, first try: the stage moved the cell nearest each marker off the strap and took the wires
+  of the 909 nets that crossed its new place; its route fell to 4 markers by the sixth pass and ended
+  at 12 new ones (M2 end-of-line and shorts among ``u_geometry`` nets near (28.6, 327.6)), and the
+  stage stopped (``eco: the router left 12 markers``). On its extraction before any change: setup
+  -27.5 ps, hold -19.6 ps, clock-pin slew 83.8 ps at TT; 136 hold endpoints under 10 ps, all left
+  (the worst ones output ports, ``vox_*`` in shift).
+- Second try: the ECO takes the supply via stack out at a marker that a supply net takes part in
+  (vias from M2 up and pads on M3 to M6 within 0.3 um; the rail keeps its stacks at the other straps).
+  The route closed to 0 markers, but the stage's supply check failed (``PSM-0069 Check connectivity
+  failed on VDD``; ``PSM-0039`` on the cells from x = 30.2 to 31.3 um in the row at 289.71 um): the
+  window had also taken the M1-to-M2 via array, a single via object along the whole 31 um rail. The
+  stage now keeps M1-to-M2 vias.

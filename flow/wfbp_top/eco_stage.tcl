@@ -175,6 +175,91 @@ proc move_marker_cells {report} {
     }
 }
 
+# Take the supply via stack out at a marker that a supply net takes part in
+# The rails reach the M7 straps through a via stack at every crossing, whose pads on M3 to M6 stand beside the cells'
+# pins. The top's route on both modes ended with four markers, each between a signal and such a pad on M3 (a short
+# to VDD at (29.30, 289.69), spacing to VSS at three others); moving the nearest cell off the strap and rerouting
+# the 900 nets that crossed its new place left twelve new ones. The stack at the marker goes instead (its vias and
+# its M3 to M6 pads within 0.3 um); the rail keeps the stacks at every other strap it crosses, 8.64 um apart.
+proc clear_supply_vias {report left} {
+    set block [ord::get_db_block]
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set kept [open $left w]
+    set cleared 0
+    set supply_markers 0
+    foreach {entry sources x0 y0 x1 y1} [regexp -all -inline {violation type:[^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)[^\n]*\n} $text] {
+        set supplies {}
+        foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} { lappend supplies $net }
+        }
+        set wx0 [expr {round($x0 * 1000) - 300}]
+        set wy0 [expr {round($y0 * 1000) - 300}]
+        set wx1 [expr {round($x1 * 1000) + 300}]
+        set wy1 [expr {round($y1 * 1000) + 300}]
+        set mx [expr {round(($x0 + $x1) * 500)}]
+        set my [expr {round(($y0 + $y1) * 500)}]
+        set done 0
+        foreach net $supplies {
+            # The rail under the marker must keep another stack: a rail segment with one stack alone (the east
+            # edge's, 452.8 to 462.0 um) floated without it (PSM-0069 on VSS in the third try)
+            set rail ""
+            set stacks {}
+            set remove {}
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia]} {
+                        set via [$box getBlockVia]
+                        if {$via eq "NULL"} { set via [$box getTechVia] }
+                        if {$via eq "NULL"} continue
+                        set bottom [[$via getBottomLayer] getName]
+                        if {$bottom eq "M2"} { lappend stacks $box }
+                        if {$bottom ni {M2 M3 M4 M5 M6}} continue
+                    } elseif {[[$box getTechLayer] getName] eq "M2"} {
+                        if {[$box yMin] <= $my + 300 && [$box yMax] >= $my - 300 && [$box xMin] <= $mx && [$box xMax] >= $mx} {
+                            set rail $box
+                        }
+                        continue
+                    } elseif {[[$box getTechLayer] getName] ni {M3 M4 M5 M6}} {
+                        continue
+                    }
+                    if {[$box xMax] < $wx0 || [$box xMin] > $wx1 || [$box yMax] < $wy0 || [$box yMin] > $wy1} continue
+                    lappend remove $box
+                }
+            }
+            set others 0
+            if {$rail ne ""} {
+                foreach box $stacks {
+                    if {[$box yMax] < [$rail yMin] || [$box yMin] > [$rail yMax]} continue
+                    if {[$box xMax] < [$rail xMin] || [$box xMin] > [$rail xMax]} continue
+                    if {[$box xMax] >= $wx0 && [$box xMin] <= $wx1} continue
+                    incr others
+                }
+            }
+            if {!$others} {
+                puts "eco: the supply via stack of [$net getName] at marker ([format %.3f $x0], [format %.3f $y0]) is its rail's only one, kept"
+                continue
+            }
+            foreach box $remove {
+                odb::dbSBox_destroy $box
+                incr cleared
+            }
+            set done 1
+            puts "eco: supply via stack of [$net getName] taken out at marker ([format %.3f $x0], [format %.3f $y0]), $others other stacks on its rail"
+        }
+        if {$done} {
+            incr supply_markers
+        } else {
+            puts -nonewline $kept $entry
+        }
+    }
+    close $kept
+    puts "eco: $cleared supply shapes taken out at $supply_markers markers"
+    return $supply_markers
+}
+
 # Take the marker nets' wires off once global routing has given the changed nets their guides
 # The nets keep the guides of the global-route stage, which the ECO keeps on every net without wires, so the
 # detailed route connects them again among the changed nets.
@@ -182,7 +267,9 @@ rename global_route eco_global_route
 proc global_route {args} {
     if {"-start_incremental" in $args} {
         eco_global_route {*}$args
-        move_marker_cells $::env(LEVEL_DIR)/reports/route_drc.rpt
+        # Markers whose stack stays, and those without a supply net, move their cell instead
+        clear_supply_vias $::env(LEVEL_DIR)/reports/route_drc.rpt $::env(LEVEL_DIR)/reports/route_drc_left.rpt
+        move_marker_cells $::env(LEVEL_DIR)/reports/route_drc_left.rpt
         return
     }
     if {"-end_incremental" in $args} {
