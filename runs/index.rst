@@ -354,3 +354,33 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      - 0 markers; SIGNOFF FAIL, 22 passed
      -
      - top_route.rst
+   * - Partition rebuilt on the two-mode flow
+     - wfbp_part
+     - sign-off
+     - +8.0
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0 markers; SIGNOFF PASS, 27 checks
+     - 10,280
+     - part_closure.rst
+   * - Top, both modes in the flow, first rebuild (stopped in detailed route)
+     - wfbp_top
+     - global route
+     - -75.0
+     - -356.8
+     - -4.7
+     - 0
+     -
+     -
+     - top_route.rst
+   * - Top, both modes, repeaters and ECO on supply stacks
+     - wfbp_top
+     - sign-off
+     - -27.7 (func), shift met
+     - -30.1
+     - -14.0 (shift outputs, FF)
+     - 0
+     - 0 markers; SIGNOFF FAIL, 24 passed; IR 1.56% with the 25 um bump plan (--only ir)
+     - 153,166
+     - top_route.rst

@@ -204,3 +204,12 @@ Setup +8.0 ps at SS (TT +132.8, FF +180.3; shift +2,154.5 ps at SS), hold +14.8 
 TT +31.5), IR drop 0.31% on VDD and 0.29% on VSS, power 34.0 mW, 39,490 instances, clock-pin slew
 44.9 ps at TT, port skew 25.7 ps at SS, 0 shorts and 0 opens of 39,855 nets, the deck on 40 of 200
 windows with no marker.
+
+Rebuild on the two-mode flow
+============================
+
+The machine's build was gone, so the partition was rebuilt from synthesis on the flow of commit
+613a733 (the top's two-mode timing and the ECO hooks, which leave the partition's stages as they
+were; 8 threads). Every stage report matched the earlier run (global route -8.8 ps, ECO after: setup
++10.1 ps, hold +14.8 ps, clock-pin slew 44.91 ps), and ``signoff run signoff/wfbp_part.toml --record``
+ended SIGNOFF PASS with 27 checks and ``runs/signoff.csv`` unchanged.

@@ -324,3 +324,65 @@ the same flow: SIGNOFF PASS, 27 checks, its figures unchanged):
   failed on VDD``; ``PSM-0039`` on the cells from x = 30.2 to 31.3 um in the row at 289.71 um): the
   window had also taken the M1-to-M2 via array, a single via object along the whole 31 um rail. The
   stage now keeps M1-to-M2 vias.
+- Third try: the route closed to 0 markers again and VDD passed, but VSS failed (``PSM-0069``;
+  ``PSM-0039`` on the cells from x = 452.9 to 462.0 um in the row at 268.38 um): the east edge's rail
+  segment (452.8 to 462.0 um) reaches the straps through that one stack. The stage now keeps a stack
+  that is its rail segment's only one and moves the nearest cell for that marker as before (three
+  stacks taken out, the east marker's cell moved).
+- Fourth try: three stacks taken out, the east marker's cell moved (203 nets rerouted); the route
+  closed to 0 markers after 7 passes and both supply grids pass. On the ECO's own extraction: setup
+  -27.7 ps, hold -19.6 ps (output ports, left), clock-pin slew 77.2 ps at TT (two leaf buffers
+  upsized); 136 hold endpoints under 10 ps, no delay cell inserted (the ports left, the rest kept
+  under the setup floor). 21,738 instances, 4.6% SLVT.
+
+Sign-off of the rebuilt top
+===========================
+
+``signoff run signoff/wfbp_top.toml --record -j 10`` on the final database (flow commit 1bfe8f7)::
+
+    PASS  lvs          7 of 7 items passed, 621 s
+    PASS  drc          3 of 3 items passed, 2208 s
+    FAIL  slack        35 of 49 items passed, 95 s
+    FAIL  clocks       13 of 18 items passed, 321 s
+    FAIL  electrical   7 of 14 items passed, 94 s
+    OPEN  ir           0 of 2 items passed, 591 s
+    SIGNOFF FAIL wfbp_top (not signed off): 24 passed; failed: slack, clocks, electrical; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against the run at 7867ea1, structure and crossings now pass, and every shift setup, hold and
+removal item passes. Many of the failed items were pending rows with no miss left under them
+(sign-off fails such a row), taken out after the run. What still misses:
+
+- func setup -27.7 ps at SS, 2 of 9,324 endpoints (``u_regs/u_core.configuration[32]`` to
+  ``u_geometry/angle[15]``); TT and FF pass. Hold passes in func at every corner.
+- shift output hold -4.4 / -6.6 / -14.0 ps at SS / TT / FF (7, 49 and 136 of 238 outputs, ``vox_``): they count from the
+  mean arrival in shift, and from the clock pin with a 470 ps budget in func.
+- Port skew 59.8 ps at SS against 50 ps (``u_collector`` at 298.8 ps against a mean of 358.6 ps; TT
+  and FF pass); clock-pin slew 77.2 ps at TT against 60 ps (19 pins, ``u_regs/u_core.configuration[187]``).
+- Slew: 80 pins over 320 ps at SS (repair buffers on long nets, ``place7112/Y`` 389.6 ps), 9 at TT
+  and FF; the tie-cell slews are gone.
+- IR with the 50 um bump plan: 2.19% VDD, 2.15% VSS (the configuration at this commit).
+- DRC 0 deck markers, LVS 0 shorts and 0 opens, routing 455,550 um, power 279.7 mW.
+
+IR and the bump plan (``signoff run ... --only ir`` on the same database, scratch configurations):
+50 um between a rail's bumps on both axes plus a VDD column at the east edge left VDD at 2.19% and VSS
+at 2.15%, so the drop does not come from the edge; a staggered 25 um grid (VDD and VSS alternate every
+25 um along a row and swap in the next row, 25 um north) read 1.56% on VDD (``u_part1``) and 1.44%
+on VSS, and is now the configuration's plan.
+
+The project's checks on the final databases (``make -k checks``): scan shift passes at both levels
+(68 top chains, 61,977 flops); flat clock tree 319.7 to 456.4 ps, skew 136.7 ps (fail, was 158.9 ps);
+SLVT 4.5% top, 5.3% flat (pass); flat timing func SS setup -27.7 ps, shift SS hold -32.0 ps (fail);
+outline (west strip) and RC correlation fail as before.
+
+After the stale pending rows were taken out and the 25 um bump plan went into the configuration,
+``signoff run signoff/wfbp_top.toml --only ir,slack,clocks,electrical,goals --record`` on the same
+database::
+
+    OPEN  electrical   7 of 13 items passed, 83 s
+    OPEN  slack        35 of 39 items passed, 83 s
+    OPEN  clocks       13 of 16 items passed, 213 s
+    PASS  ir           2 of 2 items passed, 538 s
+    OPEN  goals        0 of 1 items passed, 0 s
+
+Every item that fails there stands in ``signoff/pending``; the full run was not repeated with this
+configuration.

@@ -16,13 +16,14 @@ by unit. The routed top (`runs/wfbp_top_6_final.png`) holds eight partitions wit
 and east strips.
 
 **Status: not signed off.** The partition is signed off: its full `signoff run` ends SIGNOFF PASS
-(27 checks; setup +8.0 ps at SS, hold +14.8 ps at FF), rebuilt with its clock pin at the M5 minimum
-width. The top (eight partitions; die 462.564 x 419.088 um with a 32.4 um west strip) is routed to 0
-router markers and streamed to GDS; its full `signoff run` ends SIGNOFF FAIL (22 checks pass, DRC and
-LVS among them; structure, crossings, IR, slack, clocks and electrical fail; `runs/top_route.rst`).
-After it, the configuration lists the two ignored address bits and the register block's two
-crossings, and feeds VSS on its straps: `--only structure` and `--only crossings` then pass and `--only
-ir` reads 2.15% on VSS; the full run was not repeated. Every remaining miss is in `signoff/pending`.
+(27 checks; setup +8.0 ps at SS, hold +14.8 ps at FF), repeated on the flow of commit 54972e7 with the
+same figures. The top (eight partitions; die 462.564 x 419.088 um with a 32.4 um west strip) is
+routed to 0 router markers and streamed to GDS; its stages time the func and shift modes together.
+Its full `signoff run` (flow commit 1bfe8f7) passes 24 checks, DRC and LVS among them, and every
+shift-mode setup, hold and removal item; it misses func setup at 2 endpoints (-27.7 ps), output hold
+of `vox_` outputs in shift (-4.4 ps at SS on 7, -14.0 ps at FF on 136 of 238), port skew at SS, clock-pin slew at TT and slew on 80
+pins (`runs/top_route.rst`). IR passed `--only ir` with the staggered 25 um bump plan (1.56% VDD,
+1.44% VSS); the full run had read the 50 um plan (2.19%). Every remaining miss is in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,18 +36,18 @@ setup and FF for hold, with 5% OCV, 10% on the SRAMs, and 30 ps setup and 10 ps 
 | Function | bit-exact against the reference model | 12 of 12 bench runs pass, every sum checked; gate-level runs pass from three random starts and all ones; coverage 98.9% of lines, 97.6% of branches; mutants 28 of 30 and 19 of 20 | partition sign-off, `runs/part_closure.rst` | 9f94a8c |
 | Throughput | 16 rays per cycle at two lanes per partition, at least 15.2 sustained | 7.816 at one lane per partition (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload, `make test-lanes` | d94a0cb |
 | Partition size | about 27,000 cells | 27,947 cells at synthesis (one lane); 39,505 instances after routing and the ECO | partition sign-off | 9f94a8c |
-| Top size | about 12,000 cells of its own | 16,398 cells at synthesis (partitions as black boxes); 17,156 instances placed, 20,577 routed | top sign-off, `runs/top_route.rst` | 7867ea1 |
+| Top size | about 12,000 cells of its own | 16,729 cells at synthesis (partitions as black boxes, one tie cell per constant pin); 17,172 instances placed, 21,738 routed | top sign-off, `runs/top_route.rst` | 1bfe8f7 |
 | clk_core, partition | 1.0 GHz at SS, 0.63 V, 100 C | setup +8.0 ps at SS, hold +14.8 ps at FF, both modes; SIGNOFF PASS | partition sign-off, `runs/part_closure.rst` | 2c82e22 |
-| clk_core, top | 1.0 GHz at SS | func: setup -57.5 ps at SS (39 endpoints, the worst a scan hop), +69.6 ps at TT, +122.3 ps at FF; hold +38.1 / +25.4 / +15.3 ps. shift: setup -8,544 ps at SS (scan enable, untimed in the flow), hold -35.9 ps (pending) | top sign-off | 7867ea1 |
-| Insertion delay, skew | at most 600 ps, 100 ps | partition alone 273.8 to 321.4 ps, skew 47.6 ps; top flat, routed, 298.2 to 457.1 ps, skew 158.9 ps (pending) | `make check-clock-tree` | 2c82e22, 7867ea1 |
-| SLVT share | at most 32% of instances | 5.3% partition, 5.7% top, 5.3% flat (routed) | `make check-slvt-share` | 7867ea1 |
+| clk_core, top | 1.0 GHz at SS | func: setup -27.7 ps at SS (2 endpoints), TT and FF met; hold met at every corner. shift: setup and hold met but output hold -4.4 / -6.6 / -14.0 ps at SS / TT / FF on 7, 49 and 136 `vox_` outputs (pending) | top sign-off | 1bfe8f7 |
+| Insertion delay, skew | at most 600 ps, 100 ps | partition alone 273.8 to 321.4 ps, skew 47.6 ps; top flat, routed, 319.7 to 456.4 ps, skew 136.7 ps (pending) | `make check-clock-tree` | 2c82e22, 1bfe8f7 |
+| SLVT share | at most 32% of instances | 5.3% partition, 4.5% top, 5.3% flat (routed) | `make check-slvt-share` | 1bfe8f7 |
 | Partition outline | 1:2 at 52% utilization | 96.66 x 193.32 um; 50.1% placed, 56.9% routed (pending) | `make check-outline` | 2c82e22 |
-| Top channels | at most 12 um | channels 10.908 um; the west strip 32.4 um (pending); die 462.564 x 419.088 um | `make check-outline` | 7867ea1 |
-| Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | no net above M6 in the partition, above M7 in the top, no supply above M9 (sign-off routing) | both sign-offs | 2c82e22, 7867ea1 |
-| IR drop | 3% in total (1.0% partition, 2.0% top) | partition 0.31% VDD, 0.29% VSS; top 2.19% VDD, 2.15% VSS (pending) | sign-off ir | 2c82e22, 7867ea1 |
-| RC correlation | within 5% per layer | partition: R +55.6% on M2, +16.1% on M3, +12.6% on M4, C +8.5% on M2; top: C +21.2% on M2, -17.8% on M5, -34.3% on M7 (pending) | `make check-rc-correlation` | 2c82e22, 7867ea1 |
-| Global-route WNS | within 15 ps of sign-off | partition -8.8 ps against +8.0 ps (16.8 ps, pending); top -71.9 ps against -8,544 ps (pending) | `make check-grt-correlation` | 2c82e22, 7867ea1 |
-| DRC, LVS | clean | partition and top: 0 deck markers on the windows that sign-off ran, 0 shorts, 0 opens (39,855 and 23,743 nets), 0 router markers | both sign-offs | 2c82e22, 7867ea1 |
+| Top channels | at most 12 um | channels 10.908 um; the west strip 32.4 um (pending); die 462.564 x 419.088 um | `make check-outline` | 1bfe8f7 |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | no net above M6 in the partition, above M7 in the top, no supply above M9 (sign-off routing) | both sign-offs | 2c82e22, 1bfe8f7 |
+| IR drop | 3% in total (1.0% partition, 2.0% top) | partition 0.31% VDD, 0.29% VSS; top 1.56% VDD, 1.44% VSS with bumps on a staggered 25 um grid (2.19% and 2.15% at a 50 um pitch) | sign-off ir (`--only ir` for the top) | 2c82e22, 1bfe8f7 |
+| RC correlation | within 5% per layer | partition: R +55.6% on M2, +16.1% on M3, +12.6% on M4, C +8.5% on M2; top: C +19.8% on M2, -18.3% on M5, -36.1% on M7 (pending) | `make check-rc-correlation` | 2c82e22, 1bfe8f7 |
+| Global-route WNS | within 15 ps of sign-off | partition -8.8 ps against +8.0 ps (16.8 ps, pending); top +2.3 ps against -27.7 ps (30.0 ps, pending) | `make check-grt-correlation` | 2c82e22, 1bfe8f7 |
+| DRC, LVS | clean | partition and top: 0 deck markers on the windows that sign-off ran, 0 shorts, 0 opens, 0 router markers | both sign-offs | 2c82e22, 1bfe8f7 |
 
 RTL freeze: the RTL is frozen at commit a7f010d (*tudela-wfbp specification*, RTL freeze). After it,
 an RTL change needs a reason from a report, a review or a failing test.
@@ -101,12 +102,16 @@ are the project's own checks (`make checks`, which writes `build/checks/summary.
   global-route WNS lies 16.0 ps from sign-off's against 15 ps.
 - The top: its 10.8 um west strip could not route the distributor, geometry sequencer and register
   block, so it was widened to 32.4 um against the specification's 12 um. It routes to 0 markers and
-  streams to GDS. Its sign-off fails on: the scan-enable path, which the flow never times since it
-  sets scan_en false (shift setup -8.5 ns); shift-mode hold and reset removal, which the flow does not
-  repair; func setup at 39 endpoints (-57.5 ps, the worst a scan hop through the partition's view); port skew of the east strip
-  (71.7 ps) and clock-pin slew in the west strip (78.4 ps); slew on a constant net (one tie cell for
-  275 pins); IR drop 2.19% on VDD and 2.15% on VSS. Each stands in `signoff/pending`.
-- Flat skew of the routed top is 158.9 ps against 100 ps.
+  streams to GDS. Its sign-off misses func setup at 2 endpoints (-27.7 ps, register-block
+  configuration into the geometry sequencer), output hold of `vox_` outputs in shift (their func
+  budget leaves no room for delay), port skew of the east strip at SS (59.8 ps), clock-pin slew at TT
+  (77.2 ps) and slew over 320 ps on 80 pins at SS. Each stands in `signoff/pending`.
+- In shift the SDC times `clk_core` and `clk_reg` as one timing set (the tester drives both in phase;
+  *tudela-wfbp specification*, Scan); the limits file's comment calls `clk_reg` asynchronous to
+  `clk_core` in both modes. With the clocks apart, the 4 ns input delay of `scan_en` on `clk_reg`
+  fell inside the 1 ns crossing bound of every `clk_core` flop, and a false path on those pairings
+  fails sign-off's `constrained` check.
+- Flat skew of the routed top is 136.7 ps against 100 ps.
 - The clock trunk (220 ps) and the partition's internal insertion (224 to 297 ps) exceed the
   specification's 200 and 240 ps; the top's register groups are held to latest arrivals of 360 to
   430 ps so that the `vox_` outputs meet their budget.
