@@ -181,7 +181,12 @@ set delays 0
 # 260 ps inside), later than the ports allow: vox_ data must leave the collector by 470 ps, and proj_ data holds for
 # 450 ps into the distributor. The groups follow the partitions up to these limits; the chain and result hops
 # between them take the difference out of their hold and setup slack.
-set group_limits {west 430 east 360 channel 430}
+# The east limit stands where the vox_ outputs keep their functional setup and also meet hold in shift, where they
+# count from the mean arrival at the port registers. At 360 ps (two delay steps; about 300 ps routed at SS) the
+# routed top kept 54 ps of vox_ setup at SS, but missed shift output hold by up to 14.0 ps at FF and the port
+# registers' 50 ps skew by 9.8 ps at SS (the top's sign-off at flow commit 1bfe8f7). Two more steps, about 22 ps
+# each at SS on the routed tree and 15 ps at FF, cover both and leave the vox_ outputs about 10 ps of setup.
+set group_limits {west 430 east 414 channel 430}
 while {1} {
     estimate_parasitics -placement
     set arrivals [dict create partitions [expr {[mean_arrival $partition_pins] + $insertion}]]

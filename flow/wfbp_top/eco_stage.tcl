@@ -293,6 +293,32 @@ proc eco_load {odb} {
     foreach mode {func shift} {
         foreach corner {SS TT FF} { lappend ::eco_scenes [mode_scene $mode $corner] }
     }
+
+    # Split every slow clock leaf instead of upsizing its driver
+    # The library stage upsizes a leaf driver that is not yet the largest clock buffer, and splits the leaf only
+    # at the largest. The top's slow leaves are long, not weak: the tree builder gave clknet_leaf_93 of clock_west_3
+    # 20 loads over 99.9 um (16 register-block flops at y 78 to 87 um, 4 distributor flops at 177 um), and its 4
+    # far pins read 81.0 ps at TT with the driver upsized to BUFx12f (the top's ECO at this commit's first try). With
+    # no clock buffer on the upsizing list, each slow leaf's far pins get a leaf buffer of their own beside them.
+    set ::tech(clock_buffers) {}
+
+    # One delay cell for each endpoint
+    # With six scenes, an endpoint under the hold margin in two of them came back twice, and the stage put two
+    # delay cells in front of u_regs/u_core.configuration[112] SI (the same first try); the pair's nets left a
+    # short on M2 with a register-block net beside them that twenty router passes kept. The search keeps each
+    # endpoint's worst path alone.
+    rename ::sta::find_timing_paths ::sta::find_timing_paths_each_scene
+    proc ::sta::find_timing_paths {args} {
+        set worst {}
+        foreach end [::sta::find_timing_paths_each_scene {*}$args] {
+            set pin [$end pin]
+            set slack [$end slack]
+            if {![dict exists $worst $pin] || $slack < [lindex [dict get $worst $pin] 0]} {
+                dict set worst $pin [list $slack $end]
+            }
+        }
+        return [lmap entry [lsort -real -index 0 [dict values $worst]] { lindex $entry 1 }]
+    }
 }
 proc eco_constraints {} {
     # load_modes read them, with the tree built

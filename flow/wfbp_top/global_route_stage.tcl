@@ -10,6 +10,13 @@ load_modes 4_cts.odb {SS FF}
 set_flow_options
 set block [ord::get_db_block]
 
+# Estimate wires with the RC calibrated on the routed top's extraction (rc.tcl, written by scripts/calibrate_rc.py)
+# With the technology's values, the routed top's M7 read 36% and M5 18% more capacitance than estimated, so repair
+# here left a register-block path at -27.7 ps that it estimated above zero, and 80 pins over the 320 ps slew limit
+# at SS (the top's sign-off at flow commit 1bfe8f7). The stages before keep the technology's values, to which the
+# clock tree's delay steps are set.
+source $::env(FLOW_DIR)/wfbp_top/rc.tcl
+
 # Put a cell between an input port and all that it drives
 # insert_buffer crashes on a port's net (SIGSEGV in makeNewInstName), so the cell is made in the database.
 proc buffer_input {port master name} {

@@ -57,10 +57,13 @@ set setup(macro_halo_um) 1.08
 set setup(tap_distance_um) 25
 
 # Clock tree
-# Leaf clusters as in the partition. The trunk and the branches to the partitions and the register groups get a
-# repeater about every 100 um, and their balance stops within 10 ps, about half a delay buffer.
-set setup(cts_cluster_size) 30
-set setup(cts_cluster_diameter_um) 50
+# Leaf clusters of 20 sinks within 30 um. The partition's 30 within 50 um drew leaves up to 66 um long in the
+# 32 um wide west strip, and 19 clock pins there read up to 77.2 ps of slew at TT against 60 ps (the top's sign-off
+# at flow commit 1bfe8f7; the routed ECO's upsizing of two leaf buffers took 83.8 ps to 77.2 ps). The trunk and the
+# branches to the partitions and the register groups get a repeater about every 100 um, and their balance stops
+# within 10 ps, about half a delay buffer.
+set setup(cts_cluster_size) 20
+set setup(cts_cluster_diameter_um) 30
 set setup(clock_trunk_step_um) 100
 set setup(clock_balance_ps) 10
 set setup(clock_delay_limit) 30
