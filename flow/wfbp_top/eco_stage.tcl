@@ -302,6 +302,29 @@ proc eco_load {odb} {
     # no clock buffer on the upsizing list, each slow leaf's far pins get a leaf buffer of their own beside them.
     set ::tech(clock_buffers) {}
 
+    # Hang each new leaf buffer on the leaf's parent net, as a sibling of the leaf
+    # Driven from the long leaf net, the far pins of clknet_leaf_93 came one buffer later than the rest and ended
+    # 62.0 ps after the mean arrival of the port registers at SS (u_distributor/sample_data[219] at 431.9 ps against
+    # 369.9 ps, four of 964 over the 50 ps limit, in the top's sign-off at flow commit af0c366). From the parent net
+    # they take the tree's own number of levels. The parent net's wires then go with the other changed nets.
+    rename ::insert_buffer ::eco_insert_buffer
+    proc ::insert_buffer {args} {
+        set result [::eco_insert_buffer {*}$args]
+        set name [lindex $args [expr {[lsearch -exact $args -buffer_name] + 1}]]
+        if {$name ne "eco_clock_split"} { return $result }
+        set load [lindex [lindex $args [expr {[lsearch -exact $args -load_pins] + 1}]] 0]
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]
+        set input [get_pins -of_objects $buffer -filter "direction == input"]
+        set leaf_net [get_nets -of_objects $input]
+        set leaf_cell [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
+        set parent [get_nets -of_objects [get_pins -of_objects $leaf_cell -filter "direction == input"]]
+        disconnect_pin $leaf_net $input
+        connect_pin $parent $input
+        lappend ::changed_nets [sta::sta_to_db_net $parent]
+        puts "eco: [get_full_name $buffer] hangs on [get_full_name $parent], the parent of [get_full_name $leaf_net]"
+        return $result
+    }
+
     # One delay cell for each endpoint
     # With six scenes, an endpoint under the hold margin in two of them came back twice, and the stage put two
     # delay cells in front of u_regs/u_core.configuration[112] SI (the same first try); the pair's nets left a

@@ -107,7 +107,10 @@ estimate_parasitics -placement
 # The scan hops from the south edge into the north row ran 300 um and more behind a single buffer: scan_in[26] reached
 # u_part3/scan_in[2] at 370 ps slew, with no limit at the partition's pin to call it a violation, and the hop missed
 # setup by 75 ps on global-route estimates (in sign-off at flow commit 7867ea1, -57.5 ps on such a hop).
-repair_design -max_wire_length $setup(max_wire_um)
+# Repair runs in each mode: in func, scan_en is held low, and repair passed over the scan enable's nets as constant
+# (part_reset_n[0] SE at 424.8 ps and wire5340 A at 514.5 ps, against 320 ps, in the top's sign-off and on this
+# stage's estimates at flow commit af0c366).
+in_each_mode { repair_design -max_wire_length $setup(max_wire_um) }
 
 # Leave the output ports out of hold repair
 # Repair works from the worst endpoint, and at an output port whose hold it could not mend without breaking the port's
@@ -130,9 +133,12 @@ set_global_routing_layer_adjustment M5-[lindex $tech(signal_layers,$level) 1] 0.
 global_route -congestion_report_file $out/reports/congestion.rpt -verbose
 
 # Repair with the global-route margin
-# Extraction after the trial route put 7 pins 20 to 36 ps over the 320 ps slew limit, so slew keeps a 15% margin.
+# Slew keeps a 45% margin. Long hops read up to 1.7 times their estimate in sign-off: the scan hop into
+# u_collector/u_buffer_b.head[56] SI, 218 ps here, 375 ps signed off, routed along the channel between the
+# partition rows on M2, and 56 pins at SS ended over 320 ps with a 15% margin (flow commit af0c366; the earlier
+# technology RC, with 15%, left 80).
 estimate_parasitics -global_routing
-repair_design -slew_margin 15 -max_wire_length $setup(max_wire_um)
+in_each_mode { repair_design -slew_margin 45 -max_wire_length $setup(max_wire_um) }
 repair_timing -setup -setup_margin $setup(grt_margin_ps)
 
 # Repair hold again for the paths that setup repair sped up
@@ -145,5 +151,9 @@ detailed_placement -max_displacement $setup(legalize_reach)
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts "global_route: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps on global-route estimates"
+in_each_mode {
+    puts "global_route: slew in [sta::cmd_mode_name] on global-route estimates"
+    report_check_types -max_slew -violators
+}
 
 write_stage 5_global_route
