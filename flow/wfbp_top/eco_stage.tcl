@@ -260,6 +260,129 @@ proc clear_supply_vias {report left} {
     return $supply_markers
 }
 
+# Split the long nets whose pins stand over a slew limit on extraction
+# Slew is read on the extracted parasitics in every scene. A long hop that the detailed route took along the channel
+# between the partition rows on M2 can read far more than global routing estimated: the scan hop from
+# u_collector/u_buffer_b.head[60] to u_distributor/end_even[12] ran 108 um from wire11717 (BUFx24) to wire7555 at
+# 350.6 ps against 320 ps, its one pin over the limit in the top's sign-off at flow commit 2fb9194. Each such net
+# gets a repeater halfway between its driver and the centre of its loads, moved off any hardened block to its
+# nearest side, where the fill makes way for it. Its old wires go, and global routing gives both halves guides.
+proc slew_scenes_ps {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set worst 0.0
+    foreach scene $::eco_scenes {
+        set scene_object [sta::find_scene $scene]
+        set worst [expr {max($worst, [$vertex slew_scenes_string rise $scene_object max 0 2], \
+            [$vertex slew_scenes_string fall $scene_object max 0 2])}]
+    }
+    return $worst
+}
+proc repair_slow_nets {limit_ps min_length_um cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set slow {}
+    foreach sta_net [get_nets *] {
+        set net [sta::sta_to_db_net $sta_net]
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] < $min_length_um * $dbu} continue
+        # Only the standard cells' pins carry the limit; a net with a port or a partition pin is left as it is
+        if {[llength [$net getBTerms]]} continue
+        set worst 0.0
+        set cells_only 1
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set cells_only 0; break }
+        }
+        if {!$cells_only} continue
+        foreach pin [get_pins -quiet -of_objects $sta_net] {
+            set worst [expr {max($worst, [slew_scenes_ps $pin])}]
+        }
+        if {$worst > $limit_ps} { lappend slow [list $net $worst] }
+    }
+    puts "eco: [llength $slow] long nets with a pin over $limit_ps ps"
+    set clear [expr {$::setup(macro_halo_um) + 0.5}]
+    set placed {}
+    foreach entry $slow {
+        lassign $entry net worst
+        set name [$net getName]
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {$driver eq "" || ![llength $loads]} {
+            error "eco: slow net $name has no cell driver or no cell load"
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set lx 0.0
+        set ly 0.0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            set lx [expr {$lx + $x / double([llength $loads])}]
+            set ly [expr {$ly + $y / double([llength $loads])}]
+        }
+        set x [expr {($dx + $lx) / 2.0 / $dbu}]
+        set y [expr {($dy + $ly) / 2.0 / $dbu}]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set b [$inst getBBox]
+            set x0 [expr {[$b xMin] / double($dbu) - $clear}]
+            set x1 [expr {[$b xMax] / double($dbu) + $clear}]
+            set y0 [expr {[$b yMin] / double($dbu) - $clear}]
+            set y1 [expr {[$b yMax] / double($dbu) + $clear}]
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+        }
+        set load_pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+        odb::dbWire_destroy [$net getWire]
+        insert_buffer -load_pins $load_pins -buffer_cell $cell -buffer_name eco_slew -net_name eco_slew_net \
+            -location [list $x $y]
+        set buffer [[[lindex $loads 0] getNet] getFirstOutput]
+        if {$buffer eq "NULL"} { error "eco: no repeater found on $name" }
+        set buffer [$buffer getInst]
+        lappend placed $buffer
+        puts "eco: [$buffer getName] ($cell) splits $name ([format %.1f $worst] ps) at ([format %.2f $x], [format %.2f $y])"
+    }
+    if {![llength $placed]} return
+
+    # Make room: the fill within a row above and below and 2 um beside each repeater goes
+    set fills {}
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach buffer $placed {
+        set b [$buffer getBBox]
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] getName] ni $::tech(fill)} continue
+            set f [$other getBBox]
+            if {[$f xMax] <= [$b xMin] - 2000 || [$f xMin] >= [$b xMax] + 2000} continue
+            if {[$f yMax] <= [$b yMin] - $row_height || [$f yMin] >= [$b yMax] + $row_height} continue
+            if {$other ni $fills} { lappend fills $other }
+        }
+    }
+    foreach fill $fills { odb::dbInst_destroy $fill }
+
+    # Legalize the repeaters alone, and fill the rows again
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || $inst in $placed} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    join_fences
+    detailed_placement -max_displacement $::setup(legalize_reach)
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach buffer $placed {
+        puts "eco: [$buffer getName] placed at [$buffer getLocation]"
+        foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    filler_placement -prefix ECO_SLEW_FILL_ $::tech(fill)
+    puts "eco: [llength $fills] fill cells made way for [llength $placed] repeaters"
+}
+
 # Take the marker nets' wires off once global routing has given the changed nets their guides
 # The nets keep the guides of the global-route stage, which the ECO keeps on every net without wires, so the
 # detailed route connects them again among the changed nets.
@@ -270,6 +393,8 @@ proc global_route {args} {
         # Markers whose stack stays, and those without a supply net, move their cell instead
         clear_supply_vias $::env(LEVEL_DIR)/reports/route_drc.rpt $::env(LEVEL_DIR)/reports/route_drc_left.rpt
         move_marker_cells $::env(LEVEL_DIR)/reports/route_drc_left.rpt
+        # Sign-off's slew limit is 320 ps; the new wires are extracted only after routing
+        repair_slow_nets 290 40 BUFx16f_ASAP7_75t_L
         return
     }
     if {"-end_incremental" in $args} {
@@ -301,6 +426,16 @@ proc eco_load {odb} {
     # far pins read 81.0 ps at TT with the driver upsized to BUFx12f (the top's ECO at this commit's first try). With
     # no clock buffer on the upsizing list, each slow leaf's far pins get a leaf buffer of their own beside them.
     set ::tech(clock_buffers) {}
+
+    # Report slew over the limit in each mode on the final extraction, before the stage is written
+    rename ::write_stage ::eco_write_stage
+    proc ::write_stage {args} {
+        in_each_mode {
+            puts "eco: slew in [sta::cmd_mode_name] on the routed extraction"
+            report_check_types -max_slew -violators
+        }
+        ::eco_write_stage {*}$args
+    }
 
     # Hang each new leaf buffer on the leaf's parent net, as a sibling of the leaf
     # Driven from the long leaf net, the far pins of clknet_leaf_93 came one buffer later than the rest and ended
