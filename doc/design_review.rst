@@ -95,9 +95,10 @@ First round
      - Pin timing for ``proj_`` and ``vox_``, port registers clocked by 360 ps, insertion 200 ps at the
        top and 240 ps in a partition.
      - Sign-off timing of ``wfbp_top`` in ``func`` at SS and FF, and the project's insertion and skew
-       script. On the routed top, ``func`` at SS misses setup at 2 endpoints (-27.7 ps, inside the
-       west strip), ``vox_`` outputs miss hold in ``shift`` (-4.4 ps at SS on 7, -14.0 ps at FF on 136), and port skew is
-       59.8 ps at SS against 50 ps (``signoff/pending``)
+       script. On the routed top (sign-off at flow commit a6b1d9f), ``func`` setup is +11.6 ps at
+       SS, ``vox_`` output setup +15.3 ps, ``vox_`` output hold in ``shift`` +8.3 ps at FF, and port
+       skew 22.3 ps at SS against 50 ps; the east strip is clocked later than the first 360 ps
+       figure for the ``shift`` hold and skew (*tudela-wfbp specification*, Clocking)
    * - O3
      - A fixed x-major walk near 90 degrees kept each word-parity bank pair busy 160 cycles in 256.
      - Moderate
@@ -122,8 +123,8 @@ First round
      - Moderate
      - 50 ps inside a partition including at most 20 ps of macro lead, 30 ps across partition pins and
        top registers, 20 ps reserve.
-     - The project's flat skew script on the routed design: 319.7 to 456.4 ps, skew 136.7 ps against
-       100 ps (``signoff/pending``)
+     - The project's flat skew script on the routed design (flow commit a6b1d9f): 366.2 to
+       456.7 ps, skew 90.5 ps against 100 ps (pass)
    * - B3
      - With three lanes, fixed turns gave a third lane a turn every third cycle, so throughput did not
        follow the lane count.

@@ -438,6 +438,10 @@ The filter block and the output DMA share the clock root without skew adjustment
 and ``vox_`` budgets count from the clock pin. A ``vox_`` output must leave its register by about
 470 ps after the pin edge, less clock to output and wire, so the port registers must be clocked by
 360 ps at SS with OCV. With the 100 ps skew cap every sink then lies between about 350 and 450 ps.
+The same registers have a lower bound: in ``shift`` the ``vox_`` outputs count from the mean clock
+arrival at the port registers, for hold as well, and every port register stands within 50 ps of
+that mean. The east strip's registers are therefore clocked about 45 ps later than that first
+figure, which leaves the ``vox_`` outputs about 10 to 20 ps of setup at SS.
 
 ===========================================  ============
 Budget                                       Value

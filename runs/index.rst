@@ -384,3 +384,33 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      - 0 markers; SIGNOFF FAIL, 24 passed; IR 1.56% with the 25 um bump plan (--only ir)
      - 153,166
      - top_route.rst
+   * - Top, calibrated RC, east clock two steps later, ECO splits slow leaves
+     - wfbp_top
+     - sign-off
+     - +15.8
+     - 0
+     - +3.9
+     - 0
+     - 0 markers; SIGNOFF FAIL, 25 passed: port skew 62.0 ps (four split-leaf registers), slew on 56 pins
+     - 153,177
+     - top_route.rst
+   * - Top, slew repair in both modes, split leaves on the parent net
+     - wfbp_top
+     - sign-off
+     - +11.6
+     - 0
+     - +8.3
+     - 0
+     - 0 markers; SIGNOFF FAIL, 25 passed: every slack and clock item met, slew on one pin (352.3 ps)
+     - 153,280
+     - top_route.rst
+   * - Top, ECO repeaters on long slow nets
+     - wfbp_top
+     - sign-off
+     - +11.6
+     - 0
+     - +8.3
+     - 0
+     - 0 markers; SIGNOFF OPEN, 28 passed, the lanes goal open
+     - 153,281
+     - top_route.rst

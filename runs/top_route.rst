@@ -386,3 +386,161 @@ database::
 
 Every item that fails there stands in ``signoff/pending``; the full run was not repeated with this
 configuration.
+
+Calibrated RC and the east strip's clock
+========================================
+
+Read from the sign-off at flow commit 1bfe8f7 and from its databases (scratch sessions, not in
+``runs/``):
+
+- **RC.** The routed top's M7 read 36.1% and M5 18.3% more capacitance than the technology's
+  estimation RC gave (``make check-rc-correlation``), so the global-route stage estimated the
+  register-block path (``u_regs/u_core.configuration[32]`` to ``u_geometry/angle[15]``: a 29.8 fF
+  hop behind a BUFx3, 114.6 ps) above zero and repaired nothing on it, and left 80 pins over the
+  320 ps slew limit. ``scripts/calibrate_rc.py`` writes ``flow/wfbp_top/rc.tcl`` from that
+  check's table (each layer's extracted ohms and femtofarads per micron; ``set_wire_rc -signal``
+  their length-weighted mean), and the top's global-route stage reads it; the stages before keep the
+  technology's values, to which the clock tree's delay steps are set.
+- **East strip.** The ``vox_`` outputs kept 54.1 ps of func setup at SS (``vox_tdata[100]``) but
+  missed hold in shift, where they count from the mean arrival: at FF the collector's registers
+  were clocked at 198.7 ps against the reference register's 237.9 ps, with 35.2 ps of clock-to-port
+  delay. The same 60 ps early arrival failed the port registers' skew at SS. Two more delay steps
+  (the group's limit 414 ps on the tree stage's estimate, from 360) give about 45 ps at SS.
+- **Clock-pin slew.** The 19 slow clock pins lay on two leaves of the west strip whose 25 loads
+  spanned up to 66 um; the leaf clusters go to 20 sinks within 30 um.
+
+Rebuilt top (flow commit af0c366, 8 threads, from synthesis; the partition unchanged):
+
+- Tree: four east delay steps (the east registers at 413.9 ps on the stage's estimate). The tree
+  repair stage, on placement estimates, read the ``vox_`` outputs at -171 ps and left them at
+  -23.0 ps after 1,535 resizes.
+- Global route, on the calibrated RC: WNS -46.9 ps at ``vox_tdata[125]`` (137 endpoints, all
+  ``vox_`` outputs), hold +18.0 ps. The clock nets read about twice their extracted load there
+  (``clock_trunk_0``: 24.5 fF against 10.7 fF), so the ``vox_`` outputs' launch clock stood about
+  60 ps late on the estimate; the register-block path was repaired.
+- Detailed route: 2 markers, M3 spacing to VSS at (28.868, 44.836), taken out with their supply
+  stack in the ECO.
+- Routed ECO, first try: on extraction, setup +15.8 ps, hold +1.8 ps, clock-pin slew 81.0 ps at TT
+  (4 distributor flops at the far end of ``clknet_leaf_93``, 99.9 um long: the tree builder had
+  put 16 register-block flops at y 78 to 87 um and 4 distributor flops at y 177 um on one leaf).
+  The stage upsized two leaf drivers and put two delay cells in front of one endpoint,
+  ``u_regs/u_core.configuration[112]`` SI: with six scenes, the endpoint came back once for each
+  scene in which it was under the margin. Their nets left a short on M2 with a register-block net
+  that twenty router passes kept (``eco: 1 router markers``); the stage stopped.
+- Second try: the top's ECO keeps each endpoint's worst path alone, and splits every slow leaf
+  (no clock buffer on its upsizing list). Two leaf splits, one delay cell, 0 router markers; setup
+  +15.8 ps, hold +1.8 ps, clock-pin slew 56.0 ps at TT. 21,792 instances, SLVT 3.8%.
+
+``signoff run signoff/wfbp_top.toml --record -j 10`` on that final database::
+
+    FAIL  slack        39 of 43 items passed, 70 s
+    OPEN  electrical   7 of 13 items passed, 70 s
+    FAIL  clocks       14 of 18 items passed, 303 s
+    PASS  ir           2 of 2 items passed, 686 s
+    PASS  lvs          7 of 7 items passed, 691 s
+    PASS  drc          3 of 3 items passed, 2383 s
+    SIGNOFF FAIL wfbp_top (not signed off): 25 passed; failed: slack, clocks; open: electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +15.8 ps and hold +3.9 ps: every slack item passes in both modes at every corner, and the
+slack group failed only on its pending rows, which had nothing left under them. The clock-pin
+slew passes. Still missing:
+
+- Port skew 62.0 ps at SS and 52.0 ps at TT: the four distributor flops that the ECO's split buffer
+  took off ``clknet_leaf_93`` (``u_distributor/sample_data[219]`` at 431.9 ps against a mean of
+  369.9 ps). Driven from the long leaf net, they came one buffer later than the rest of the tree.
+- Slew over 320 ps on 56 pins at SS and 28 at TT and FF: the scan enable's nets to the top's reset
+  flops (``part_reset_n[0]`` SE 424.8 ps; repair passed over them, since func holds ``scan_en``
+  low), and repeater hops of about 107 um along the channel between the partition rows on M2 (the
+  scan hop into ``u_collector/u_buffer_b.head[56]`` SI read 218 ps on the global-route estimate
+  and 375 ps signed off).
+- IR 1.56% VDD and 1.44% VSS, DRC 0, LVS 0 shorts and 0 opens, 456,110 um of wire, power 280 mW.
+
+The project's checks on that final database (``make -k checks``): flat clock tree 365.1 to
+460.7 ps, skew 95.6 ps (pass; was 136.7 ps); RC correlation of the top within 1.7% on every layer
+against its own estimation RC (pass); flat timing func SS +15.8 ps setup, shift FF hold -6.1 ps on
+``vox_`` outputs (fail: the flat mean arrival, taken over the partitions' registers as well, stands
+later than sign-off's); scan shift and SLVT (3.8% top, 5.2% flat) pass; outline fails as before.
+
+Slew in both modes, and the split leaves' parent
+================================================
+
+From the sign-off at flow commit af0c366:
+
+- **Slew.** Global routing's repair ran with the functional mode current, where ``scan_en`` is
+  held low, and passed over the scan enable's nets as constant; the stage's own estimate still read
+  514.5 ps at ``wire5340`` A and 463.7 ps at ``part_reset_n[0]`` SE when it ended. It now repairs in
+  each mode, with a 45% slew margin on the global-route estimate (the worst long hop read 1.7
+  times its estimate signed off).
+- **Port skew.** The ECO's split buffer, driven from the end of the long leaf net, added a level
+  for its four port registers. A split buffer now hangs on the leaf's parent net, as a sibling of
+  the leaf.
+
+Rebuilt from global route (flow commit 2fb9194, 8 threads): repair found 988 slew violations in
+shift and 86 in func on the second pass (770 and 9 buffers), and no pin over the limit in either
+mode on the stage's estimate at its end; WNS -46.9 ps (the ``vox_`` outputs, as before), hold
++17.4 ps, 22,377 instances. Detailed route: 1 marker (M3 spacing to VSS), cleared in the ECO with
+its supply stack. The ECO: two leaf splits on ``clknet_3_1_0_clock_west_3``, three delay cells
+(the split leaves' neighbours on the scan chain, hold -7.4 ps at worst before), 0 router markers;
+setup +11.6 ps, hold +12.1 ps over the six scenes, clock-pin slew 40.0 ps at TT.
+
+``signoff run signoff/wfbp_top.toml --record -j 10`` on that final database::
+
+    OPEN  electrical   7 of 13 items passed, 56 s
+    FAIL  slack        39 of 43 items passed, 57 s
+    FAIL  clocks       16 of 19 items passed, 303 s
+    PASS  ir           2 of 2 items passed, 514 s
+    PASS  lvs          7 of 7 items passed, 536 s
+    PASS  drc          3 of 3 items passed, 2066 s
+    SIGNOFF FAIL wfbp_top (not signed off): 25 passed; failed: slack, clocks; open: electrical, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +11.6 ps and hold +8.3 ps; slack and clocks failed only on pending rows with nothing left
+under them: port skew and clock-pin slew pass at every corner. Wire 456,755 um, power 280.0 mW. One pin stayed over the slew limit at every corner:
+``wire7555`` A at 352.3 ps, the end of a 108 um scan hop from ``wire11717`` (BUFx24) that the
+detailed route took along the channel between the partition rows on M2 (``u_collector`` to
+``u_distributor``, 116.3 ps of wire delay). The project's checks: flat clock tree 366.2 to
+456.7 ps, skew 90.5 ps (pass); RC correlation of the top within 2.9% (pass); flat timing shift FF
+hold -5.6 ps on ``vox_`` outputs (fail, as above); SLVT 4.3% top, 5.2% flat.
+
+The routed ECO now reads the slew of every long standard-cell net on extraction in all six scenes,
+and puts a repeater halfway between the driver and its loads on each net over 290 ps, moved off a
+partition to its nearest side (flow commit a6b1d9f). On the same route it split three nets
+(``net11714`` at 352.3 ps, ``net11707`` at 304.6 ps, and one in the west strip at 290.1 ps; the two
+hops' repeaters stand in the channel at (191.7, 213.3) um), routed to 0 markers, and read no pin
+over the limit in either mode; setup +11.6 ps, hold +12.1 ps. The stage was run once in a scratch
+folder on the same route with the committed script and 8 threads, and its database taken into the
+build; ``make wfbp_top-final`` then ran the final stage alone.
+
+Sign-off of the top at a6b1d9f
+==============================
+
+``signoff run signoff/wfbp_top.toml --record -j 10`` on the final database with the ECO's three
+repeaters::
+
+    PASS  electrical   13 of 13 items passed, 75 s
+    PASS  slack        39 of 39 items passed, 76 s
+    PASS  clocks       16 of 16 items passed, 231 s
+    PASS  ir           2 of 2 items passed, 555 s
+    PASS  lvs          7 of 7 items passed, 588 s
+    PASS  drc          3 of 3 items passed, 1945 s
+    OPEN  goals        0 of 1 items passed, 0 s
+    SIGNOFF OPEN wfbp_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+- Setup +11.6 / +112.3 / +163.0 ps at SS / TT / FF in func (``u_regs/u_core.configuration[32]``
+  to ``u_geometry/angle[15]``, the path that missed by 27.7 ps before); ``vox_`` output setup
+  +15.3 ps at SS. Shift setup +1,728.7 ps at SS (``scan_en`` to ``u_part7``).
+- Hold +40.5 / +24.4 / +14.0 ps in func; in shift +31.6 / +17.4 / +8.3 ps, the worst at FF on
+  ``vox_tdata[42]``. Removal +34.9 ps at FF.
+- Port skew 22.3 ps at SS (limit 50); clock-pin slew 40.0 ps at TT (limit 60); no pin over a slew
+  limit.
+- IR 1.56% VDD, 1.44% VSS; DRC 0 deck markers; LVS 0 shorts and 0 opens; 456,751 um of wire; power
+  280.0 mW (272.1 mW of it the partitions' own runs); 22,716 instances, 225,257 cells over all
+  levels.
+- Open: ``bench_rays_per_cycle`` 7.816 against 15.2, the locked goal written for two lanes per
+  partition (pending since the first synthesis).
+
+The project's checks on this database (``make -k checks``, then ``make check-grt-correlation``):
+scan shift (68 chains, 61,977 flops), flat clock tree (366.2 to 456.7 ps, skew 90.5 ps), SLVT (4.3%
+top, 5.2% flat) and the top's RC correlation (within 3.0%) pass; flat timing passes func at SS and
+FF and shift at SS, and misses shift hold at FF by 5.6 ps on ``vox_`` outputs; global-route WNS
+-46.9 ps against +11.6 ps (58.5 ps apart); the outline misses as before. Each miss stands in
+``signoff/pending``.

@@ -19,11 +19,10 @@ and east strips.
 (27 checks; setup +8.0 ps at SS, hold +14.8 ps at FF), repeated on the flow of commit 54972e7 with the
 same figures. The top (eight partitions; die 462.564 x 419.088 um with a 32.4 um west strip) is
 routed to 0 router markers and streamed to GDS; its stages time the func and shift modes together.
-Its full `signoff run` (flow commit 1bfe8f7) passes 24 checks, DRC and LVS among them, and every
-shift-mode setup, hold and removal item; it misses func setup at 2 endpoints (-27.7 ps), output hold
-of `vox_` outputs in shift (-4.4 ps at SS on 7, -14.0 ps at FF on 136 of 238), port skew at SS, clock-pin slew at TT and slew on 80
-pins (`runs/top_route.rst`). IR passed `--only ir` with the staggered 25 um bump plan (1.56% VDD,
-1.44% VSS); the full run had read the 50 um plan (2.19%). Every remaining miss is in `signoff/pending`.
+Its full `signoff run` (flow commit a6b1d9f) ends SIGNOFF OPEN: 28 checks pass, among them every
+slack, clock, electrical, IR, DRC and LVS item (setup +11.6 ps at SS, hold +8.3 ps at FF in shift,
+IR 1.56%), and the one open item is the locked throughput goal, which is written for two lanes per
+partition against the one lane built (`signoff/pending`, `runs/top_route.rst`).
 
 ## Targets and results
 
@@ -36,18 +35,18 @@ setup and FF for hold, with 5% OCV, 10% on the SRAMs, and 30 ps setup and 10 ps 
 | Function | bit-exact against the reference model | 12 of 12 bench runs pass, every sum checked; gate-level runs pass from three random starts and all ones; coverage 98.9% of lines, 97.6% of branches; mutants 28 of 30 and 19 of 20 | partition sign-off, `runs/part_closure.rst` | 9f94a8c |
 | Throughput | 16 rays per cycle at two lanes per partition, at least 15.2 sustained | 7.816 at one lane per partition (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload, `make test-lanes` | d94a0cb |
 | Partition size | about 27,000 cells | 27,947 cells at synthesis (one lane); 39,505 instances after routing and the ECO | partition sign-off | 9f94a8c |
-| Top size | about 12,000 cells of its own | 16,729 cells at synthesis (partitions as black boxes, one tie cell per constant pin); 17,172 instances placed, 21,738 routed | top sign-off, `runs/top_route.rst` | 1bfe8f7 |
+| Top size | about 12,000 cells of its own | 16,729 cells at synthesis (partitions as black boxes, one tie cell per constant pin); 22,716 instances routed with fill taken out (sign-off's count); 225,257 cells over all levels | top sign-off, `runs/top_route.rst` | a6b1d9f |
 | clk_core, partition | 1.0 GHz at SS, 0.63 V, 100 C | setup +8.0 ps at SS, hold +14.8 ps at FF, both modes; SIGNOFF PASS | partition sign-off, `runs/part_closure.rst` | 2c82e22 |
-| clk_core, top | 1.0 GHz at SS | func: setup -27.7 ps at SS (2 endpoints), TT and FF met; hold met at every corner. shift: setup and hold met but output hold -4.4 / -6.6 / -14.0 ps at SS / TT / FF on 7, 49 and 136 `vox_` outputs (pending) | top sign-off | 1bfe8f7 |
-| Insertion delay, skew | at most 600 ps, 100 ps | partition alone 273.8 to 321.4 ps, skew 47.6 ps; top flat, routed, 319.7 to 456.4 ps, skew 136.7 ps (pending) | `make check-clock-tree` | 2c82e22, 1bfe8f7 |
-| SLVT share | at most 32% of instances | 5.3% partition, 4.5% top, 5.3% flat (routed) | `make check-slvt-share` | 1bfe8f7 |
+| clk_core, top | 1.0 GHz at SS | func: setup +11.6 / +112.3 / +163.0 ps at SS / TT / FF, hold +40.5 / +24.4 / +14.0 ps; shift: setup +1,728.7 ps at SS, hold +31.6 / +17.4 / +8.3 ps (`vox_` output hold at FF); `vox_` output setup +15.3 ps at SS; port skew 22.3 ps at SS | top sign-off, `runs/top_route.rst` | a6b1d9f |
+| Insertion delay, skew | at most 600 ps, 100 ps | partition alone 273.8 to 321.4 ps, skew 47.6 ps; top flat, routed, 366.2 to 456.7 ps, skew 90.5 ps; clock-pin slew 40.0 ps at TT | `make check-clock-tree`, top sign-off | 2c82e22, a6b1d9f |
+| SLVT share | at most 32% of instances | 5.3% partition, 4.3% top, 5.2% flat (routed) | `make check-slvt-share` | a6b1d9f |
 | Partition outline | 1:2 at 52% utilization | 96.66 x 193.32 um; 50.1% placed, 56.9% routed (pending) | `make check-outline` | 2c82e22 |
-| Top channels | at most 12 um | channels 10.908 um; the west strip 32.4 um (pending); die 462.564 x 419.088 um | `make check-outline` | 1bfe8f7 |
-| Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | no net above M6 in the partition, above M7 in the top, no supply above M9 (sign-off routing) | both sign-offs | 2c82e22, 1bfe8f7 |
-| IR drop | 3% in total (1.0% partition, 2.0% top) | partition 0.31% VDD, 0.29% VSS; top 1.56% VDD, 1.44% VSS with bumps on a staggered 25 um grid (2.19% and 2.15% at a 50 um pitch) | sign-off ir (`--only ir` for the top) | 2c82e22, 1bfe8f7 |
-| RC correlation | within 5% per layer | partition: R +55.6% on M2, +16.1% on M3, +12.6% on M4, C +8.5% on M2; top: C +19.8% on M2, -18.3% on M5, -36.1% on M7 (pending) | `make check-rc-correlation` | 2c82e22, 1bfe8f7 |
-| Global-route WNS | within 15 ps of sign-off | partition -8.8 ps against +8.0 ps (16.8 ps, pending); top +2.3 ps against -27.7 ps (30.0 ps, pending) | `make check-grt-correlation` | 2c82e22, 1bfe8f7 |
-| DRC, LVS | clean | partition and top: 0 deck markers on the windows that sign-off ran, 0 shorts, 0 opens, 0 router markers | both sign-offs | 2c82e22, 1bfe8f7 |
+| Top channels | at most 12 um | channels 10.908 um; the west strip 32.4 um (pending); die 462.564 x 419.088 um | `make check-outline` | a6b1d9f |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | no net above M6 in the partition, above M7 in the top, no supply above M9 (sign-off routing) | both sign-offs | 2c82e22, a6b1d9f |
+| IR drop | 3% in total (1.0% partition, 2.0% top) | partition 0.31% VDD, 0.29% VSS; top 1.56% VDD, 1.44% VSS with bumps on a staggered 25 um grid (2.19% and 2.15% at a 50 um pitch) | sign-off ir | 2c82e22, a6b1d9f |
+| RC correlation | within 5% per layer | partition against the technology's RC: R +55.6% on M2, +16.1% on M3, +12.6% on M4, C +8.5% on M2 (pending); top against its calibrated RC: within 3.0% on every layer (was C -36.1% on M7 against the technology's) | `make check-rc-correlation` | 2c82e22, a6b1d9f |
+| Global-route WNS | within 15 ps of sign-off | partition -8.8 ps against +8.0 ps (16.8 ps, pending); top -46.9 ps against +11.6 ps (58.5 ps, pending) | `make check-grt-correlation` | 2c82e22, a6b1d9f |
+| DRC, LVS | clean | partition and top: 0 deck markers on the windows that sign-off ran, 0 shorts, 0 opens, 0 router markers | both sign-offs | 2c82e22, a6b1d9f |
 
 RTL freeze: the RTL is frozen at commit a7f010d (*tudela-wfbp specification*, RTL freeze). After it,
 an RTL change needs a reason from a report, a review or a failing test.
@@ -69,6 +68,7 @@ platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/asap7`. Sign-off 
 | `make checks`, `make checks-summary` | The project's own checks on the final databases (scan shift, flat timing, clock tree, SLVT share, outline, RC and global-route correlation), and their table in `build/checks/summary.txt` |
 | `make checks-faults` | Each of those checks on a deliberately bad input, which it must fail |
 | `make pictures PICTURE_STAGE=6_final` | The layout picture of each level into `runs/` |
+| `python3 scripts/calibrate_rc.py LOG build/tech/rc.tcl flow/wfbp_top/rc.tcl RUN` | Writes the top's estimation RC from the table of an RC correlation log (`build/checks/rc_correlation_wfbp_top.log`); RUN names the run in the file's header |
 
 Results go to `build/`, which is not part of the repository. The partition's stages run from
 synthesis through `5_eco` (routed ECO: hold delay cells, slow clock pins, and at the top the nets and cells at the router's last markers) to `6_final` and
@@ -98,20 +98,31 @@ are the project's own checks (`make checks`, which writes `build/checks/summary.
   partition; the lane count was set to one from the first synthesis, so it stands in the pending list
   with 7.816.
 - Partition utilization is 56.9% after routing against 52%, from the hold cells of the 25 ps margin.
-- The estimated wire resistance on M2 to M4 lies 13 to 56% above extraction, and the partition's
-  global-route WNS lies 16.0 ps from sign-off's against 15 ps.
+- The partition's estimated wire resistance on M2 to M4 lies 13 to 56% above extraction, and its
+  global-route WNS lies 16.8 ps from sign-off's against 15 ps. The top's global route reads an
+  estimation RC calibrated on the routed top's extraction (`flow/wfbp_top/rc.tcl`, written by
+  `scripts/calibrate_rc.py`), within 3% per layer on the next route; the partition keeps the
+  technology's values, since recalibrating them rebuilds it from placement.
+- The top's global-route WNS (-46.9 ps) lies 58.5 ps from sign-off's (+11.6 ps): global route
+  estimates the clock nets at about twice their extracted load, so the `vox_` outputs' launch clock
+  stands late there.
 - The top: its 10.8 um west strip could not route the distributor, geometry sequencer and register
-  block, so it was widened to 32.4 um against the specification's 12 um. It routes to 0 markers and
-  streams to GDS. Its sign-off misses func setup at 2 endpoints (-27.7 ps, register-block
-  configuration into the geometry sequencer), output hold of `vox_` outputs in shift (their func
-  budget leaves no room for delay), port skew of the east strip at SS (59.8 ps), clock-pin slew at TT
-  (77.2 ps) and slew over 320 ps on 80 pins at SS. Each stands in `signoff/pending`.
+  block, so it was widened to 32.4 um against the specification's 12 um.
+- Flat timing of the routed top (both netlists with their parasitics) misses hold in shift at FF by
+  5.6 ps on `vox_` outputs, which sign-off passes: the flat mean clock arrival, taken over the
+  partitions' registers as well, stands later than the one that sign-off reads through the
+  partition's timing view.
+- The top's routed ECO adds its own steps (supply stacks at router markers, repeaters on long slow
+  nets, leaf splits on the parent net, one delay cell per endpoint, a slew report) by wrapping
+  commands that the library's ECO stage calls (`global_route`, `insert_buffer`,
+  `sta::find_timing_paths`, `write_stage`) rather than through hooks of the library stage, since a
+  change there rebuilds the signed-off partition.
 - In shift the SDC times `clk_core` and `clk_reg` as one timing set (the tester drives both in phase;
   *tudela-wfbp specification*, Scan); the limits file's comment calls `clk_reg` asynchronous to
   `clk_core` in both modes. With the clocks apart, the 4 ns input delay of `scan_en` on `clk_reg`
   fell inside the 1 ns crossing bound of every `clk_core` flop, and a false path on those pairings
   fails sign-off's `constrained` check.
-- Flat skew of the routed top is 136.7 ps against 100 ps.
 - The clock trunk (220 ps) and the partition's internal insertion (224 to 297 ps) exceed the
-  specification's 200 and 240 ps; the top's register groups are held to latest arrivals of 360 to
-  430 ps so that the `vox_` outputs meet their budget.
+  specification's 200 and 240 ps; the top's register groups are held to latest arrivals of 414 to
+  430 ps on the tree stage's estimate, so that the `vox_` outputs meet their budget in func and
+  their hold and the port registers' skew in shift.
