@@ -31,3 +31,9 @@ uncertainty_ns = [0.010, 0.030]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline: a 1:2 rectangle at 52% utilization (macros counted) of the finished design with the frozen RTL at one
+# lane; the 96.66 x 193.32 um outline sized for that, with 1% room
+[[goal]]
+figure = "die_area_um2"
+max = 18870

@@ -27,7 +27,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
-# register clock, asynchronous to clk_core
+# register clock, 100 MHz; asynchronous to clk_core in func (in shift the tester drives both clocks at the shift rate)
 [[timing.clock]]
 name = "clk_reg"
 modes = ["func", "shift"]
@@ -76,7 +76,14 @@ load_ff = 10
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# 16 rays per cycle at two lanes per partition; at least 95% of it sustained in the workload
+# one ray per lane per cycle: one lane per partition (the lane count set from the first synthesis, within the
+# accepted 1 to 3) gives 8 rays per cycle; at least 95% of it sustained in the workload
 [[goal]]
 figure = "bench_rays_per_cycle"
-min = 15.2
+min = 7.6
+
+# outline: four columns by two rows of partitions, each at most 18,870 um2 (1:2, 97.13 x 194.27 um), with every
+# channel and edge strip at most 12 um: (4 x 97.13 + 5 x 12) x (2 x 194.27 + 3 x 12) um
+[[goal]]
+figure = "die_area_um2"
+max = 190400
