@@ -89,3 +89,49 @@ The six that remain change nothing that the ports show:
 For these six, copies of the RTL with the mutant in every lane were simulated over all twelve runs
 and every top output hashed in every cycle: five were identical to the plain RTL, and 101 moved only
 the end of a pass and the command timing by a few cycles. That is evidence, not a proof.
+
+Clock gates and BUSY
+====================
+
+The specification now states when each architectural clock gate closes (*tudela-wfbp*, Reset and
+clocking of the partitions): a lane's gate once the lane and its voxel accumulator are idle and no
+chain beat has arrived for three cycles, the normalizer's once no divide is offered or in flight, so
+every gate is closed when a pass or flush ends. The interface now says when BUSY falls and that its
+cycle is free (*tudela-wfbp interface*, Registers). BUSY is read through a synchronizer on the
+asynchronous ``clk_reg``, so a fixed core cycle would give you nothing to use, and a drain is complete
+only at every lane's ``vox_tlast``, which can come after BUSY has fallen.
+
+The sign-off bench cannot check the gate rule. An open gate changes no port, and the bench may not
+name a signal inside the design: a copy of the bench that counted the enable of
+``dut.u_part0.lane[0].u_clock_gate`` failed the ``design`` check::
+
+    FAIL  design       13 of 14 items passed, 4 s
+            fail bench/inside: 1 places where the bench reaches inside the design: tb/wfbp_tb.sv:201 dut.u_part0
+
+The bench is therefore unchanged, and survivors 107, 11 and 101 stay. Survivor 101 breaks the
+rule from the other side. Its accumulator reads idle with a result still in its first two stages,
+so the lane's gate closes on that result and holds it until the next chain beat opens the gate again.
+BUSY then falls four core cycles early, which the interface allows.
+
+``signoff run signoff/wfbp_part.toml -j 3 --only lock,design,bench,coverage,mutants`` and the same for
+``wfbp_top`` (``build/signoff/h1_part``, ``build/signoff/h1_top``), on the RTL and bench of commit
+80f317f, repeat the draw of the last full sign-off runs (``build/signoff/wfbp_part``,
+``build/signoff/wfbp_top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Last sign-off run
+     - These runs
+   * - wfbp_top
+     - 29 of 30, 17 of 20; survivors 30, 102, 107, 110
+     - 29 of 30, 17 of 20; survivors 30, 102, 107, 110
+   * - wfbp_part
+     - 28 of 30, 19 of 20; survivors 11, 23, 101
+     - 28 of 30, 19 of 20; survivors 11, 23, 101
+
+Survivor 110 (``high_phase`` stuck at 1 in the logic of ``depth_origin``), which the table of the
+survivors above does not list, writes ``depth_origin`` once more, one cycle early, from the sum
+before its high half is added. The correct write follows in the next cycle, before the header is
+valid, so no port shows it. A copy of the RTL with that extra write passed all twelve runs.

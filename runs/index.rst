@@ -414,3 +414,13 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      - 0 markers; SIGNOFF OPEN, 28 passed, the lanes goal open
      - 153,281
      - top_route.rst
+   * - Partition on the calibrated RC, flow's hold margin at global route (stopped in the routed ECO)
+     - wfbp_part
+     - routed ECO (stopped, DRT-1231)
+     - +15.0 at global route, +24.5 routed
+     - 0
+     - -12.5 routed, before the ECO
+     - 0
+     - 0 after detailed route
+     - 9,545 (52.8%)
+     - part_rebuild.rst

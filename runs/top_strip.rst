@@ -1,0 +1,238 @@
+=====================
+Top's west strip width
+=====================
+
+The west strip holds the distributor, the geometry sequencer and the register block. The specification
+allows at most 12 um between a partition and the die edge, and the strip stands at 32.4 um (three
+channel widths) since the first global route at 10.8 um overflowed 192,936 edges. The runs below look
+for the cause in the strip's nets and in the congestion map, and try the fixes at 10.8 um and at wider
+strips.
+
+How the runs were made
+======================
+
+Every run went from the floorplan through detailed placement with the stage scripts of a scratch copy
+of ``flow/`` (top flow commit a6b1d9f, the partition's views of 2c82e22, the top's synthesis netlist of
+the last landing, 4 threads). Global route was then run straight on ``3_place.odb``, without the clock
+tree, its repair and the global-route stage's buffering and hold repair: the layers and adjustments of
+the global-route stage (M2 0.45, M3 0.35, M4 0.15, M5 to M7 0.05), ``-allow_congestion``, and the
+clock nets left out (``-skip_large_fanout_nets 500``), since they have no tree yet. So that each try
+took seconds, every run was compared after two of the router's extra iterations, and the narrowest
+clean-looking width was then routed with up to 50. A full-iteration route of the 10.8 um floorplan
+stopped in the third extra iteration with GRT-0228 (an edge usage of 65,535).
+
+The congestion pictures (south at the bottom, horizontal overflow on the left, vertical on the right,
+partitions in grey and fences in blue) were drawn from the router's congestion report, which holds its
+first 20,000 markers only, so they show where the overflow lies, not how much there is.
+
+What crowds the strip
+=====================
+
+With the present floorplan the strip is stacked from the south as register block (0 to 92 um),
+distributor (92 to 327 um) and geometry sequencer (327 to 419 um), and the ``proj_`` pins spread over
+the whole west edge. The chain inputs of the two west partitions are fixed by the partition: 86 to
+122 um for ``u_part0`` and 297 to 333 um for ``u_part4``. The nets with a pin in the strip were counted
+where they cross a horizontal line (placement ``3_place.odb`` of the 10.8 um run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets crossing y = 240 um
+     - Count
+   * - Inside the distributor
+     - 295
+   * - Chain beats to both west partitions (through placement buffers)
+     - 228
+   * - Configuration from the register block to the geometry sequencer
+     - 176
+   * - ``proj_`` pins to the distributor
+     - 143
+   * - Others
+     - about 65
+
+Up to 907 nets cross one line, against about 500 vertical tracks in the strip after the reserves (M3
+185, M5 203, M7 about 130). Three things add to the load that the logic itself needs:
+
+- Synthesis merged the chain A and chain B registers, which always load the same values, so each of
+  the 283 chain bits is one net from one register to ``u_part0`` and ``u_part4``, 245 um apart. That
+  part is fixed by the two partitions' pins.
+- The configuration bus runs the whole length of the distributor from the south end to the geometry
+  sequencer at the north end, and the 256-bit header then runs back south to the chain registers.
+- The ``proj_`` pins are placed before any cell is, so their order and spread have nothing to do with
+  where the distributor's bit slices land.
+
+The congestion map showed one more cause: bands of horizontal overflow over the partitions of both
+rows. Those nets are scan hops of chain 66 between the west and the east strip. The chain takes the
+184 easternmost flops of the west strip and the 683 of the east strip, and ``order_chain`` splits its
+flops at the median x, which lies in the east strip, so the northbound half interleaves flops of both
+strips by height and hops 85 times across the die. No horizontal layer is free over a partition
+(M2 to M6 are blocked, and M8 carries power), so each hop must find a channel, through the strip's
+vertical tracks.
+
+M7 over the first column of partitions is free, but a net of the strip can reach it only on a
+horizontal layer over the partition, and there is none between M2 and M7. It helps only nets that
+leave the strip at a channel, so it was not tried.
+
+Attempts
+========
+
+Attempt 1: ``proj_`` pins beside the distributor
+------------------------------------------------
+
+The west pins were held to the middle fifth of the edge (168 to 251 um), level with the middle of the
+distributor, with the fences unchanged. The distributor's own nets and the configuration bus still
+cross the strip, and the overflow fell by 3% (picture ``top_strip_a1.png``).
+
+Attempt 2: fences by data flow
+------------------------------
+
+The geometry sequencer moved next to the register block (register block 0 to 84 um, geometry sequencer
+84 to 176 um, distributor 176 to 419 um), so that the configuration bus stays short and the header
+enters the distributor at its south end, and the ``proj_`` pins were held to 180 to 260 um, at the
+south end of the distributor, where the header and the samples meet. The worst crossing fell from 907 to
+745 nets (attempt 3's placement) and the overflow by 43%. The distributor's crop adder (``centre_plus``, a 30-bit ripple
+carry) then read -62.6 ps after placement, against +32.1 ps before.
+
+Attempt 3: scan chain turns at the gap between the strips
+---------------------------------------------------------
+
+On top of attempt 2, ``order_chain`` turns a chain at the widest gap in x between its flops when
+that gap is over 50 um, so chain 66 runs north through its flops of the west strip and south through the
+east strip: 7 changes of strip instead of 93. The horizontal overflow over the partitions went away,
+M2 fell from 40,742 to 7,327, and the total to 60,791 (picture ``top_strip_a3.png``). The vertical
+overflow that is left lies in the strip between the two partitions' chain inputs, where the chain beats
+and the distributor's own nets cross.
+
+.. list-table:: Overflow after two extra iterations, by layer
+   :header-rows: 1
+
+   * - Run
+     - Strip (um)
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+     - Placement WNS (ps)
+   * - Present floorplan
+     - 10.8
+     - 52,835
+     - 77,494
+     - 8,925
+     - 28,249
+     - 3,221
+     - 4,343
+     - 175,067
+     - +32.1
+   * - Present floorplan
+     - 11.664
+     - 37,822
+     - 70,837
+     - 6,302
+     - 22,258
+     - 2,912
+     - 3,163
+     - 143,294
+     -
+   * - Attempt 1, pins
+     - 10.8
+     - 43,262
+     - 79,998
+     - 7,262
+     - 30,291
+     - 3,557
+     - 5,620
+     - 169,990
+     - +14.4
+   * - Attempt 2, fences and pins
+     - 10.8
+     - 40,742
+     - 37,236
+     - 6,227
+     - 10,780
+     - 1,219
+     - 3,148
+     - 99,352
+     - -62.6
+   * - Attempt 3, fences, pins and scan order
+     - 10.8
+     - 7,327
+     - 36,228
+     - 2,151
+     - 10,196
+     - 1,045
+     - 3,844
+     - 60,791
+     - -62.6
+   * - Attempt 3
+     - 11.664
+     - 4,479
+     - 21,961
+     - 2,427
+     - 9,166
+     - 745
+     - 1,886
+     - 40,664
+     - -32.5
+   * - Attempt 3
+     - 13.824
+     - 213 (30 iterations)
+     - 314
+     - 225
+     - 189
+     - 32
+     - 168
+     - 1,141
+     - -43.8
+   * - Attempt 3
+     - 16.416
+     - 2,057
+     - 1,471
+     - 259
+     - 682
+     - 351
+     - 314
+     - 5,134
+     - +22.7
+   * - Attempt 3
+     - 21.6
+     - 1,698
+     - 3
+     - 679
+     - 3
+     - 169
+     - 1
+     - 2,553
+     - +40.7
+
+None of the attempts closes at 12 um or less.
+
+Narrowest strip that closes
+===========================
+
+With attempt 3's floorplan, 16.416 um is the narrowest strip tried that closes: the global route with up to
+50 extra iterations reached 0 overflow on every layer after 22 of them (3 minutes 55 seconds, 509,635 um
+of wire), on a die of 446.580 x 419.088 um (picture ``top_strip_16p416.png``, after two iterations).
+At 13.824 um, 1,141 edges were still over after 30 iterations (15 minutes), and at 11.664 um 40,664
+after two. Placement slack at 16.416 um was +22.7 ps, hold -6.2 ps before repair.
+
+Widths are multiples of 0.432 um, so that the partition columns stay on the M5 tracks and the site grid.
+The clock pins move with the columns, and at 11.664 um ``clk_reg`` landed on the VSS via stack of a
+channel strap, which the global placement stage's check stopped. The floorplan now keeps ``clk_core``
+3.7 to 8.0 um east of a VSS strap centre (2.7 um plus a multiple of 8.64 um), so that both pins stay
+clear of the stacks at any strip width.
+
+What was not done
+=================
+
+- No run went through the clock tree, the global-route stage's buffering and repair, detailed route or
+  sign-off. The chosen floorplan's slack after the tree and at global route is unknown, and the crop
+  adder's -62.6 ps (or less at the chosen width) must still be repaired there.
+- The bump plan of the sign-off configuration depends on the die width. ``scripts/bump_sources.py``
+  prints it for a die size, and reproduces the present list for the present die (462.564 x 419.088 um)
+  point by point; the configuration was not changed.
+- An RTL change was not needed for the cause found: keeping chain A and chain B registers apart would
+  only move the fan-out to the sample registers, and the 283 chain bits must cross the 175 um between the
+  two partitions' inputs either way.
