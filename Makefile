@@ -7,13 +7,14 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/views.mk
 
-.PHONY: all test cases model-test four-state bench early test-lanes signoff pictures
+.PHONY: all test cases model-test four-state clock-gates bench early test-lanes signoff pictures
 
 all: wfbp_top-final
 
 # What CI runs
-test: model-test four-state bench ci-flow check-floorplan check-floorplan-fault early
+test: model-test four-state clock-gates check-tech check-tech-fault bench ci-flow check-floorplan check-floorplan-fault early
 	@echo "test: every step passed"
 
 # Reference model and its cases
@@ -27,6 +28,11 @@ model-test:
 four-state:
 	tests/four_state/run.sh
 	tests/four_state/fault.sh
+
+# Architectural clock gates close while their units are idle, and the check fails on two planted faults
+clock-gates:
+	tests/clock_gates/run.sh
+	tests/clock_gates/fault.sh
 
 # Testbench, mutants and configuration at both levels
 bench:
@@ -42,6 +48,7 @@ early: build/wfbp_part/3_global_place.odb build/wfbp_top/synth.v
 # Every check runs; the target fails if any of them does
 signoff: wfbp_part-final wfbp_top-final
 	status=0; \
+	$(MAKE) views || status=1; \
 	$(SIGNOFF) run signoff/wfbp_part.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k checks || status=1; \

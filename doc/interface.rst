@@ -125,6 +125,13 @@ Bits    Name             Access  Meaning
 BUSY, HELD, CROP_ERROR, CORE_RESET and CMD_COUNT come from the core through synchronizers and lag it
 by up to three ``clk_reg`` cycles.
 
+BUSY rises when the core takes a START or FLUSH. It falls, with HELD set, once the last view of the
+pass has written every lane's last sum, and at the end of a flush once every lane has handed its last
+drain beat to the output path. The cycle in which it falls is free, so poll STATUS rather than count
+cycles. A command that is pending then is taken at once. BUSY can fall while the last beats of a
+drain are still on their way to ``vox_``, so a drain is complete only when every lane's packet has
+ended with ``vox_tlast``.
+
 Commands
 ========
 

@@ -394,6 +394,13 @@ crop fits for r up to 1.28.
 Reset and clocking of the partitions
 ------------------------------------
 
+Each partition has one architectural clock gate per lane, which clocks the lane and its voxel
+accumulator, and one for the normalizer. A lane's gate is closed whenever the lane and its voxel
+accumulator are idle (no view slot claimed, no flush pending, no ray, result or drain beat in flight)
+and no chain beat has reached the partition in the last three cycles, and the normalizer's gate
+whenever no divide is offered or in flight. Every gate is therefore closed once a pass or flush has
+ended (``STATUS.BUSY`` falls) and stays closed until the next command or core reset.
+
 The core reset reaches every partition as a synchronous input through a register pipeline of the
 same depth (two stages) for all eight, and the top's own logic uses the same depth. Every register
 resets synchronously except the reset synchronizers. Every architectural clock gate opens while its

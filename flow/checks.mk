@@ -109,3 +109,24 @@ checks-summary:
 checks-faults:
 	CHECK_STAGE=$(CHECK_STAGE) CHECK_LEVELS="$(CHECK_LEVELS)" TECH_DIR=$(TECH_DIR) OPENROAD="$(CHECK_OPENROAD)" \
 	    PYTHON=$(PYTHON) scripts/check_faults.sh
+
+# Technology set-up against the installed kit: it may only remove or tighten
+.PHONY: check-tech check-tech-fault
+check-tech: $(TECH_DIR)/tech.tcl
+	@mkdir -p $(CHECKS_DIR)
+	set -o pipefail; $(TCLSH) scripts/check_tech_setup.tcl $(KIT) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl \
+	    | tee $(CHECKS_DIR)/tech_setup.log
+
+# The set-up check must fail on a copy that adds a cell and a layer and loosens the SLVT cap, and name each fault
+TECH_FAULT := tests/cases/tech_setup
+check-tech-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@log=$(CHECKS_DIR)/tech_setup_fault.log; \
+	if $(TCLSH) scripts/check_tech_setup.tcl $(KIT) $(TECH_FAULT)/tech.tcl $(TECH_FAULT)/rc.tcl > $$log 2>&1; then \
+	    cat $$log; echo "check-tech-fault: the check passed a faulty set-up"; exit 1; \
+	fi; \
+	grep -E "FAIL" $$log; \
+	missed=""; \
+	for item in cells power_layers rc slvt_cap; do grep -q "^check_tech: FAIL $$item:" $$log || missed="$$missed $$item"; done; \
+	if [ -n "$$missed" ]; then echo "check-tech-fault: the check failed, but not on:$$missed"; exit 1; fi; \
+	echo "check-tech-fault: the check failed the faulty set-up on each planted fault, as it must"

@@ -1,0 +1,340 @@
+===========
+Integration
+===========
+
+``wfbp_top`` is one backprojector: a hard block of 462.564 x 419.088 um that takes projections on its
+west edge, sends voxel sums from its east edge and has its register, reset, scan and clock pins on its
+south edge. The reconstruction ASIC carries four of them. This guide gives what you need to place,
+connect, clock, power and test the block. The ports and registers are specified in the interface
+document (*tudela-wfbp interface*), and the block is not signed off yet (see Open items).
+
+Figures below come from the top's last full sign-off, ``signoff run signoff/wfbp_top.toml --record``
+on the final database of flow commit a6b1d9f (run record *Top: clock and route*, section Sign-off of
+the top at a6b1d9f), unless a row says otherwise. They will be replaced by the release run's. The
+SRAMs have a typical view only, which sign-off derates by 10%, so every timing figure of the block
+is an estimate to that extent.
+
+Port budgets
+============
+
+Every port is driven in sign-off by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF, with 30 ps setup
+and 10 ps hold uncertainty and 5% OCV. In ``func`` the projection and voxel streams count from the
+edge at the block's clock pin, and the other ports from the mean clock arrival at the block's
+registers. In ``shift`` every port counts from the mean arrival of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 10 26 22
+
+   * - Ports
+     - Dir
+     - Clock
+     - ``func``: max / min, from
+     - ``shift``: max / min
+   * - ``proj_valid``, ``proj_data``, ``proj_tag``
+     - in
+     - ``clk_core``
+     - 450 / 450 ps, clock pin
+     - 4 / 0 ns
+   * - ``proj_ready``
+     - out
+     - ``clk_core``
+     - 450 / 0 ps, clock pin
+     - 4 / 0 ns
+   * - ``vox_tready``
+     - in
+     - ``clk_core``
+     - 500 / 500 ps, clock pin
+     - 4 / 0 ns
+   * - ``vox_tvalid``, ``vox_tlast``, ``vox_tdata``, ``vox_tid``, ``vox_tuser``
+     - out
+     - ``clk_core``
+     - 500 / 0 ps, clock pin
+     - 4 / 0 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - in
+     - ``clk_reg``
+     - 4 / 0 ns, mean arrival
+     - 4 / 0 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - ``clk_reg``
+     - 4 / 0 ns, mean arrival
+     - 4 / 0 ns
+   * - ``scan_in[66:0]``, ``scan_out[66:0]``
+     - in, out
+     - ``clk_core``
+     - 400 / 0 ps, mean arrival
+     - 4 / 0 ns
+   * - ``scan_in[67]``, ``scan_out[67]``
+     - in, out
+     - ``clk_reg``
+     - 4 / 0 ns, mean arrival
+     - 4 / 0 ns
+   * - ``scan_en``
+     - in
+     - both
+     - held at 0
+     - 4 / 0 ns on each clock
+   * - ``scan_mode``
+     - in
+     -
+     - held at 0
+     - held at 1
+   * - ``rst_core_n``, ``rst_reg_n``
+     - in
+     - none
+     - at most 1 ns to the synchronizer, no hold check
+     - 4 / 0 ns, each on its own clock
+
+The input delays of the streams are both minimum and maximum, so your source's data must reach the
+block's pins exactly 450 ps (projections) or 500 ps (``vox_tready``) after the clock edge at the
+block's clock pin. The output delays leave your receiver 450 ps (``proj_ready``) and 500 ps
+(``vox_``) before the next edge, so the block drives these outputs valid by 550 and 500 ps after
+the edge. In the a6b1d9f sign-off
+the ``vox_`` outputs kept +15.3 ps of setup at SS, and the worst hold was +8.3 ps at FF in ``shift``,
+on ``vox_tdata[42]``. The SDC of each mode is delivered with the views.
+
+Clock
+=====
+
+``clk_core`` (1.0 GHz) and ``clk_reg`` (100 MHz, asynchronous to ``clk_core`` in ``func``) enter at
+the south edge, ``clk_core`` at x = 242.076 um and ``clk_reg`` at x = 239.676 um, both on M5. The
+block shares its clock root with the filter block, which drives ``proj_``, and with the output DMA,
+which takes ``vox_``, and none of the three adjusts its skew to the others. You must therefore
+deliver the ``clk_core`` edge to the block's pin at the same time as to the registers of the filter
+block and the DMA that face it, since the stream budgets count from that pin. Inside the block the
+port registers are clocked at these arrivals after the pin edge (sign-off's arrival at each
+register's clock pin, the middle of its early and late latency, read from
+``build/signoff/wfbp_top/timing/func/CORNER/sta.tsv`` and taken over the registers that each group's
+ports start or end at in the routed netlist; ``shift`` gives the same figures):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 20 19 19
+
+   * - Port group
+     - Registers
+     - SS min to max
+     - TT
+     - FF
+   * - ``proj_valid``, ``proj_data``, ``proj_tag``
+     - 276
+     - 360.1 to 375.8 ps
+     - 289.1 to 303.2 ps
+     - 252.6 to 266.9 ps
+   * - ``proj_ready``
+     - 1
+     - 363.3 ps
+     - 292.9 ps
+     - 256.9 ps
+   * - ``vox_`` outputs
+     - 136
+     - 346.1 to 355.4 ps
+     - 275.9 to 284.1 ps
+     - 239.4 to 247.3 ps
+   * - ``vox_tready``
+     - 683
+     - 342.6 to 355.4 ps
+     - 273.6 to 284.1 ps
+     - 237.3 to 247.6 ps
+   * - ``reg_`` inputs (``clk_reg``)
+     - 451
+     - 195.7 to 217.2 ps
+     - 158.2 to 179.6 ps
+     - 139.3 to 161.1 ps
+   * - ``reg_`` outputs (``clk_reg``)
+     - 33
+     - 195.7 to 200.5 ps
+     - 158.2 to 163.1 ps
+     - 139.3 to 144.3 ps
+
+The mean arrival that the other budgets count from was 364.9, 293.5 and 256.8 ps for ``clk_core``
+and 209.7, 172.2 and 153.6 ps for ``clk_reg`` at SS, TT and FF, and the port registers stood within
+22.3 ps of it at SS (limit 50 ps). Over every flop and SRAM of the flat routed block the insertion
+was 366.2 to 456.7 ps at SS with 90.5 ps of skew (``make check-clock-tree``, same database), against
+the specification's 600 ps and 100 ps.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and released synchronously
+to their own clock through a reset synchronizer each. The interface gives what each does alone and
+both together, and asks for no order between them. Each must stay asserted for at least 4
+``clk_reg`` cycles (40 ns, which is 40 ``clk_core`` cycles) with both clocks running, which covers the
+synchronizers, the two-stage reset pipeline to the partitions, the clock gates that open during reset
+and the synchronizer through which the other domain sees the reset. A port may be used in the first
+cycle of its clock after the release (*tudela-wfbp interface*, Resets). In ``shift``, ``scan_mode``
+takes the synchronizers out of the path, and the reset pins drive the synchronous resets directly as
+inputs at the shift rate.
+
+Scan
+====
+
+The block has 68 chains with 61,977 scan flops in all. Only the four flops of the two reset
+synchronizers are left off. Every stage of a chain inverts (the kit's scan flop has only an inverted
+output), so a chain of odd length returns its input inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - ``8p`` to ``8p + 7`` (partition p, 0 to 7)
+     - ``clk_core``
+     - 920, 923, 917, 924, 918, 923, 917, 920, in that order in every partition
+   * - 64, 65, 66
+     - ``clk_core``
+     - 869, 870, 870 (the top's own flops)
+   * - 67
+     - ``clk_reg``
+     - 472 (the register block)
+
+The chain order is in ``build/wfbp_top/reports/scan_chains.txt`` and, for the partition's chains,
+``build/wfbp_part/reports/scan_chains_tree.txt``. The scan shift simulation of the routed netlists
+(``build/checks/scan_shift_wfbp_top.log``, ``scan_shift_wfbp_part.log``, same database) shifted every
+pattern out after exactly its chain's length, with every flop in its listed place.
+
+To shift, hold ``scan_mode`` at 1 and ``scan_en`` at 1, and drive ``clk_core`` and ``clk_reg`` at
+100 MHz in phase, from one timing set, because the shift constraints time the paths between the two
+clocks as paths of one 10 ns period. ``scan_en`` opens every clock gate. Set ``scan_en`` to 0 for
+capture. The longest chain takes 924 shift cycles. In normal operation hold both ``scan_en`` and
+``scan_mode`` at 0.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, on its M9 mesh: straps 1.6 um wide at a 25 um
+pitch on M8 and M9, with each VSS strap 2 um west of a VDD strap. The specification's 3% static drop
+per rail is shared out, 1.0% inside a partition and 2.0% at the top, because the two add. Sign-off
+assumed 1.2 mW for each SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 10 30
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - ``wfbp_part``
+     - 0.31%
+     - 0.29%
+     - 1.0%
+     - partition sign-off, commit 2c82e22
+   * - ``wfbp_top``
+     - 1.56% (``u_part1``)
+     - 1.44% (``u_part1``)
+     - 2.0%
+     - top sign-off, commit a6b1d9f
+
+The top's figures rest on the bumps that ``signoff/wfbp_top.toml`` gives as power sources, so they
+hold only where the chip feeds each block at least as well:
+
+- bumps 16 um square on a staggered 25 um grid over the block
+- in each row VDD and VSS alternate every 25 um, and the next row, 25 um north, swaps them, so each
+  rail has a bump every 50 um along a row and its rows stand 25 um apart
+- each bump feeds its rail's M9 strap under it at three points 6 um apart
+
+With the bumps 50 um apart on both axes the top read 2.19% on VDD and 2.15% on VSS against 2%
+(sign-off at flow commit 1bfe8f7, *Top: clock and route*). The block drew 280.0 mW at TT on the
+testbench's workload, 272.1 mW of it in the partitions.
+
+Views
+=====
+
+``make views`` (``flow/views.mk``) writes each level's hand-off views from its finished database into
+``build/views/LEVEL/``. The top's timing models read the partition's views of the same corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``LEVEL.lef``
+     - Outline, pins and obstructions (abstract of the routed database)
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing models at SS, TT and FF, each written in a session of its own
+   * - ``LEVEL.v``
+     - Routed netlist
+   * - ``LEVEL.spef``
+     - Parasitics (the kit has one set of extraction rules)
+   * - ``LEVEL_func.sdc``, ``LEVEL_func_static.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, as sign-off reads them
+   * - ``LEVEL.sdc``
+     - The constraints from which the timing models were written
+   * - ``LEVEL.gds``
+     - Layout
+   * - ``SHA256SUMS``
+     - Checksums of the files above
+
+Placing four blocks
+===================
+
+The four blocks are identical, so each gets the same views. Every signal pin is on the die edge
+(``build/wfbp_top/6_final.def`` of the a6b1d9f run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 8 42
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``proj_``
+     - west
+     - M6
+     - y = 199.760 to 234.704 um
+   * - ``vox_``
+     - east
+     - M6
+     - y = 192.336 to 209.744 um
+   * - ``reg_``, ``rst_reg_n``, chains 64 to 67
+     - south
+     - M5
+     - x = 5.052 to 72.348 um, except ``scan_out[66]`` at x = 411.804 um
+   * - ``scan_en``
+     - south
+     - M5
+     - x = 81.852 um
+   * - ``scan_in``, ``scan_out`` of the partition chains
+     - south
+     - M5
+     - x = 80.028 to 423.804 um
+   * - ``rst_core_n``, ``scan_mode``
+     - south
+     - M5
+     - x = 231.228 and 231.324 um
+   * - ``clk_reg``, ``clk_core``
+     - south
+     - M5
+     - x = 239.676 and 242.076 um
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - the mesh over the whole block
+
+The north edge has no pins. Signals of the block route on M1 to M7 and its power mesh on M8 and M9,
+so the block leaves no layer free over its area: your signals pass between the blocks, not over
+them. The specification sets no halo between blocks. Leave room at the west, east and south edges for
+the wires that leave the pins on their own tracks, and place the blocks so that each stream's source
+and sink and each block's clock pin are reached within the budgets above.
+
+Open items
+==========
+
+The block is not signed off. The top's full sign-off at a6b1d9f ended SIGNOFF OPEN with 28 checks
+passed, its one open item the throughput goal as then written for two lanes per partition. These
+misses of the project's own checks stand in ``signoff/pending``:
+
+- the partition's utilization is 56.9% after routing against 52%
+- the partition's estimated R on M2 to M4 and C on M2 lie 8.5 to 55.6% from extraction, against 5%
+- global-route WNS lies 16.8 ps (partition) and 58.5 ps (top) from sign-off's, against 15 ps
+- the top's west strip is 32.4 um wide against the 12 um limit
+- flat timing of the routed top misses hold in ``shift`` at FF by 5.6 ps on ``vox_`` outputs, which
+  sign-off passes.
