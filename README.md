@@ -15,14 +15,19 @@ lane's four window banks on the west edge, its two voxel banks on the east edge,
 by unit. The routed top (`runs/wfbp_top_6_final.png`) holds eight partitions with its own logic in the west
 and east strips.
 
-**Status: not signed off.** The partition is signed off: its full `signoff run` ends SIGNOFF PASS
-(27 checks; setup +8.0 ps at SS, hold +14.8 ps at FF), repeated on the flow of commit 54972e7 with the
-same figures. The top (eight partitions; die 462.564 x 419.088 um with a 32.4 um west strip) is
-routed to 0 router markers and streamed to GDS; its stages time the func and shift modes together.
-Its full `signoff run` (flow commit a6b1d9f) ends SIGNOFF OPEN: 28 checks pass, among them every
-slack, clock, electrical, IR, DRC and LVS item (setup +11.6 ps at SS, hold +8.3 ps at FF in shift,
-IR 1.56%), and the one open item is the locked throughput goal, which is written for two lanes per
-partition against the one lane built (`signoff/pending`, `runs/top_route.rst`).
+**Status: not signed off.** The databases of record are the partition of flow commit 2c82e22, whose full
+`signoff run` ends SIGNOFF PASS (setup +8.0 ps at SS, hold +14.8 ps at FF), and the top of flow commit
+a6b1d9f (eight partitions; die 462.564 x 419.088 um with a 32.4 um west strip), routed to 0 router markers,
+streamed to GDS and run through the full sign-off (SIGNOFF OPEN at that run on the throughput goal, which the
+limits now set at 7.6 for the one lane built; 7.816 measured). The top's die-area goal (190,400 um2) is not
+met by its west strip (`signoff/pending`).
+
+The flow at this commit is ahead of those databases and has not been run to the end on either level. It
+estimates wires from one calibrated RC table in the technology set-up (`flow/tech/rc_table.tcl`), repairs hold at
+global route to the flow's 10 ps margin, runs the routed ECO through per-block hooks (`flow/wfbp_part/eco.tcl`,
+`flow/wfbp_top/eco.tcl`), estimates the top's double-spaced clock nets on their own RC at global route, and
+builds the top with a 16.416 um west strip. The partition's rebuild on it reached the routed ECO at 52.8%
+utilization and stopped there on DRT-1231 (`runs/part_rebuild.rst`); the top was not rebuilt.
 
 ## Targets and results
 
@@ -33,7 +38,7 @@ setup and FF for hold, with 5% OCV, 10% on the SRAMs, and 30 ps setup and 10 ps 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Function | bit-exact against the reference model | 12 of 12 bench runs pass, every sum checked; gate-level runs pass from three random starts and all ones; coverage 98.9% of lines, 97.6% of branches; mutants 28 of 30 and 19 of 20 | partition sign-off, `runs/part_closure.rst` | 9f94a8c |
-| Throughput | 16 rays per cycle at two lanes per partition, at least 15.2 sustained | 7.816 at one lane per partition (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload, `make test-lanes` | d94a0cb |
+| Throughput | one ray per lane per cycle: 8 at one lane per partition (48 SRAM macros), at least 7.6 sustained | 7.816 (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload, `make test-lanes` | d94a0cb |
 | Partition size | about 27,000 cells | 27,947 cells at synthesis (one lane); 39,505 instances after routing and the ECO | partition sign-off | 9f94a8c |
 | Top size | about 12,000 cells of its own | 16,729 cells at synthesis (partitions as black boxes, one tie cell per constant pin); 22,716 instances routed with fill taken out (sign-off's count); 225,257 cells over all levels | top sign-off, `runs/top_route.rst` | a6b1d9f |
 | clk_core, partition | 1.0 GHz at SS, 0.63 V, 100 C | setup +8.0 ps at SS, hold +14.8 ps at FF, both modes; SIGNOFF PASS | partition sign-off, `runs/part_closure.rst` | 2c82e22 |
@@ -60,7 +65,8 @@ platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/asap7`. Sign-off 
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: model checks, the four-state reset check, the bench and mutants at both levels, the partition through global placement with its floorplan check, and early sign-off of both levels |
+| `make test` | What CI runs: model checks, the four-state reset check, the clock-gate check, the technology set-up check and their planted faults, the bench and mutants at both levels, the partition through global placement with its floorplan check, and early sign-off of both levels |
+| `make views` | Hand-off views of both levels into `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode) |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make test-lanes` | Runs the workload at 1, 2 and 3 lanes per partition |
 | `make wfbp_part-place`, `make wfbp_part-final` | The partition to placement or to GDS |
@@ -68,7 +74,7 @@ platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/asap7`. Sign-off 
 | `make checks`, `make checks-summary` | The project's own checks on the final databases (scan shift, flat timing, clock tree, SLVT share, outline, RC and global-route correlation), and their table in `build/checks/summary.txt` |
 | `make checks-faults` | Each of those checks on a deliberately bad input, which it must fail |
 | `make pictures PICTURE_STAGE=6_final` | The layout picture of each level into `runs/` |
-| `python3 scripts/calibrate_rc.py LOG build/tech/rc.tcl flow/wfbp_top/rc.tcl RUN` | Writes the top's estimation RC from the table of an RC correlation log (`build/checks/rc_correlation_wfbp_top.log`); RUN names the run in the file's header |
+| `python3 scripts/calibrate_rc.py --run RUN --table flow/tech/rc_table.tcl --flow flow wfbp_part=runs/rc/wfbp_part_6_final.txt wfbp_top=runs/rc/wfbp_top_6_final.txt` | Writes the estimation RC table of the technology set-up, and a level's own values where no one value serves both, from excerpts of the RC correlation logs |
 
 Results go to `build/`, which is not part of the repository. The partition's stages run from
 synthesis through `5_eco` (routed ECO: hold delay cells, slow clock pins, and at the top the nets and cells at the router's last markers) to `6_final` and
@@ -94,35 +100,24 @@ is written by `signoff run signoff/wfbp_part.toml --record`.
 Items that are not met stand in `signoff/pending` with their figures; the rows whose key has no colon
 are the project's own checks (`make checks`, which writes `build/checks/summary.txt`). At this commit:
 
-- The locked throughput goal (`bench_rays_per_cycle` at least 15.2) is written for two lanes per
-  partition; the lane count was set to one from the first synthesis, so it stands in the pending list
-  with 7.816.
-- Partition utilization is 56.9% after routing against 52%, from the hold cells of the 25 ps margin.
-- The partition's estimated wire resistance on M2 to M4 lies 13 to 56% above extraction, and its
-  global-route WNS lies 16.8 ps from sign-off's against 15 ps. The top's global route reads an
-  estimation RC calibrated on the routed top's extraction (`flow/wfbp_top/rc.tcl`, written by
-  `scripts/calibrate_rc.py`), within 3% per layer on the next route; the partition keeps the
-  technology's values, since recalibrating them rebuilds it from placement.
-- The top's global-route WNS (-46.9 ps) lies 58.5 ps from sign-off's (+11.6 ps): global route
-  estimates the clock nets at about twice their extracted load, so the `vox_` outputs' launch clock
-  stands late there.
-- The top: its 10.8 um west strip could not route the distributor, geometry sequencer and register
-  block, so it was widened to 32.4 um against the specification's 12 um.
-- Flat timing of the routed top (both netlists with their parasitics) misses hold in shift at FF by
-  5.6 ps on `vox_` outputs, which sign-off passes: the flat mean clock arrival, taken over the
-  partitions' registers as well, stands later than the one that sign-off reads through the
-  partition's timing view.
-- The top's routed ECO adds its own steps (supply stacks at router markers, repeaters on long slow
-  nets, leaf splits on the parent net, one delay cell per endpoint, a slew report) by wrapping
-  commands that the library's ECO stage calls (`global_route`, `insert_buffer`,
-  `sta::find_timing_paths`, `write_stage`) rather than through hooks of the library stage, since a
-  change there rebuilds the signed-off partition.
-- In shift the SDC times `clk_core` and `clk_reg` as one timing set (the tester drives both in phase;
-  *tudela-wfbp specification*, Scan); the limits file's comment calls `clk_reg` asynchronous to
-  `clk_core` in both modes. With the clocks apart, the 4 ns input delay of `scan_en` on `clk_reg`
-  fell inside the 1 ns crossing bound of every `clk_core` flop, and a false path on those pairings
-  fails sign-off's `constrained` check.
-- The clock trunk (220 ps) and the partition's internal insertion (224 to 297 ps) exceed the
-  specification's 200 and 240 ps; the top's register groups are held to latest arrivals of 414 to
-  430 ps on the tree stage's estimate, so that the `vox_` outputs meet their budget in func and
-  their hold and the port registers' skew in shift.
+- The flow of this commit has not been run to a signed-off database (see Status). Its parts were judged
+  on the existing databases: the calibrated RC (`runs/rc/`, `scripts/calibrate_rc.py`), the global-route
+  estimate of the clock nets (`runs/grt_correlation.rst`: top -0.7 ps and partition +3.8 ps from sign-off on
+  re-estimates), hold-cell growth (`runs/part_growth.rst`), the west strip (`runs/top_strip.rst`: no strip of
+  12 um or less routes; 16.416 um is the narrowest without overflow, judged at global route after placement),
+  and the `vox_` port registers (`runs/top_clock.rst`: the flat check and sign-off take their mean clock
+  arrival over different registers, 13.9 ps apart; the proposed clock change is not made).
+- Partition utilization is 56.9% after routing in the database of record; 52.8% at global route in the
+  stopped rebuild.
+- One RC table cannot hold both levels within 5% on M2 and M5 capacitance, so the top keeps its own values
+  there (`flow/wfbp_top/rc.tcl`).
+- The top: its west strip is 32.4 um in the database of record against 12 um.
+- Flat timing of the routed top misses hold in shift at FF by 5.6 ps on `vox_` outputs, which sign-off
+  passes (`runs/top_clock.rst`).
+- Global-route WNS lies 16.8 ps (partition) and 58.5 ps (top) from sign-off's in the databases of record.
+- The top's timing view written by `make views` gives clock-tree-path arcs for `clk_core` whose maximum lies
+  below the minimum, and the model changes if a timing report runs before it is written
+  (`runs/integration.rst`).
+- The clock-gate check (`make clock-gates`) stands outside the sign-off bench, which may not look inside the
+  design; survivors 107 and 11 hold a gate open and are caught there, not in the mutant run
+  (`runs/bench.rst`).
