@@ -32,10 +32,11 @@ endef
 
 # Technology
 $(TECH_DIR)/inputs: flow-force
-	@$(STAMP) $@ $(FLOW_DIR)/tech/make_tech.tcl kit=$(KIT) $(KIT)/lef/fakeram_256x64.lef $(KIT)/lib/NLDM/fakeram_256x64.lib
+	@$(STAMP) $@ $(FLOW_DIR)/tech/make_tech.tcl $(FLOW_DIR)/tech/rc_table.tcl kit=$(KIT) $(KIT)/lef/fakeram_256x64.lef \
+	    $(KIT)/lib/NLDM/fakeram_256x64.lib
 
 $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl &: $(TECH_DIR)/inputs
-	$(TCLSH) $(FLOW_DIR)/tech/make_tech.tcl $(KIT) $(TECH_DIR)
+	$(TCLSH) $(FLOW_DIR)/tech/make_tech.tcl $(KIT) $(TECH_DIR) $(FLOW_DIR)/tech/rc_table.tcl
 
 tech: $(TECH_DIR)/tech.tcl
 
@@ -76,7 +77,8 @@ $(call stage_rule,$(1),4_cts,cts_repair,4_1_tree)
 # A level may estimate wires from global routing on with an RC of its own, calibrated on an earlier extraction
 $(call stage_rule,$(1),5_global_route,global_route,4_cts,$$(wildcard $(FLOW_DIR)/$(1)/rc.tcl))
 $(call stage_rule,$(1),5_route,detail_route,5_global_route)
-$(call stage_rule,$(1),5_eco,eco,5_route)
+# A level's own ECO steps (flow/LEVEL/eco.tcl) hook into the library's ECO stage
+$(call stage_rule,$(1),5_eco,eco,5_route,$$(wildcard $(FLOW_DIR)/$(1)/eco.tcl))
 $(call stage_rule,$(1),6_final,finish,5_eco)
 
 # Worst paths of a stage, STAGE=3_place by default

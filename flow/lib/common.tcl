@@ -74,6 +74,27 @@ proc repair_hold {} {
     set_dont_use $tech(dont_use)
 }
 
+# Put a cell between an input port and all that it drives
+# insert_buffer crashes on a port's net (SIGSEGV in makeNewInstName), so the cell is made in the database.
+proc buffer_input {port master name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set net [$bterm getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $cell setLocation [$box xCenter] [$box yCenter]
+    $cell setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $net }
+        if {[$iterm isOutputSignal]} { $iterm connect $buffered }
+    }
+}
+
 # Write the stage's database and a timing summary
 proc write_stage {name} {
     global out

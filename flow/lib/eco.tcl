@@ -2,11 +2,32 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $flow_dir/lib/supply.tcl
 
+# Read the level's own ECO steps
+# flow/LEVEL/eco.tcl may set eco() options and define hooks, each called at its step when it exists:
+#   eco_load ODB          read the views, the database and the constraints, and set eco_scenes
+#   eco_constraints       read the constraints once the parasitics are in
+#   eco_after_start       own changes, once incremental global routing has started
+#   eco_clock_split CELL  after a slow leaf's far pins got a leaf buffer of their own
+#   eco_before_end        before incremental global routing ends
+#   eco_before_write      before the stage is written
+set eco(hold_margin_ps) $setup(hold_margin_ps)
+set eco(clock_slew_limit_ps) 50
+set eco(upsize_clock_leaves) 1
+if {[file exists $flow_dir/$level/eco.tcl]} {
+    source $flow_dir/$level/eco.tcl
+}
+proc eco_hook {name args} {
+    if {[llength [info procs ::$name]]} {
+        puts "eco: $name"
+        ::$name {*}$args
+    }
+}
+
 # Read cells and macros at the three sign-off corners
 # Sign-off judges clock-pin slew at TT, which the other stages never load. A level that defines eco_load reads its
 # database and constraints itself, and names its timing scenes in eco_scenes.
 if {[llength [info procs eco_load]]} {
-    eco_load 5_route.odb
+    eco_hook eco_load 5_route.odb
 } else {
     suppress_message STA 1212
     suppress_message STA 1140
@@ -52,7 +73,7 @@ extract 5_route $out/5_route.odb
 # whose ports differ between the modes (the top) defines eco_constraints and times both modes as scenes.
 set ::clock_tree_built 1
 if {[llength [info procs eco_constraints]]} {
-    eco_constraints
+    eco_hook eco_constraints
 } else {
     read_constraints 1
     set_false_path -setup -from [get_ports scan_en]
@@ -83,11 +104,93 @@ report_eco "before"
 
 # Margins
 # Sign-off's limit on clock-pin slew at TT is 60 ps in this kit; pins above 50 ps are mended, since the new wires
-# are extracted only after routing. Hold keeps the flow's margin, which also covers the few ps by which a block's
-# hold reads worse in flat timing at the top. A delay cell goes in only where setup keeps that margin too.
-set clock_slew_limit_ps 50
-set hold_margin_ps $setup(hold_margin_ps)
-set setup_floor_ps $setup(hold_margin_ps)
+# are extracted only after routing. Hold keeps the flow's margin unless the level sets its own. A delay cell goes in
+# only where setup keeps that margin too.
+set clock_slew_limit_ps $eco(clock_slew_limit_ps)
+set hold_margin_ps $eco(hold_margin_ps)
+set setup_floor_ps $eco(hold_margin_ps)
+
+# A location in um moved out of any hardened block, beyond its halo
+# A delay cell in front of a partition's input pin would otherwise stand over the partition, where no row is free,
+# and the legalizer found no site for it within its reach (DPL-0036 on the first top ECO).
+proc outside_blocks {x y} {
+    global block setup
+    set dbu [$block getDbUnitsPerMicron]
+    set clear [expr {$setup(macro_halo_um) + 0.5}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / double($dbu) - $clear}]
+        set x1 [expr {[$box xMax] / double($dbu) + $clear}]
+        set y0 [expr {[$box yMin] / double($dbu) - $clear}]
+        set y1 [expr {[$box yMax] / double($dbu) + $clear}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+}
+
+# Make room for new and resized cells, legalize them alone and fill the rows again
+# Fill goes only beside the cells: filling the whole block again met the old wires everywhere (414,920 markers at
+# half of the router's first pass). The window reaches a row above and below and 2 um beyond the cell at each side.
+# A level with fences puts each new cell into the fence where it lies (the top's strips): the legalizer keeps cells
+# without a group out of every fence, and all 263 of a first top ECO failed to legalize so.
+proc place_new_cells {cells prefix} {
+    global block tech setup
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set removed_area 0
+    set removed 0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - 2000}]
+        set x1 [expr {[$box xMax] + 2000}]
+        set y0 [expr {[$box yMin] - $row_height}]
+        set y1 [expr {[$box yMax] + $row_height}]
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] getName] ni $tech(fill)} continue
+            set fill [$other getBBox]
+            if {[$fill xMax] <= $x0 || [$fill xMin] >= $x1 || [$fill yMax] <= $y0 || [$fill yMin] >= $y1} continue
+            set removed_area [expr {$removed_area + [$fill getDX] * [$fill getDY]}]
+            odb::dbInst_destroy $other
+            incr removed
+        }
+    }
+    puts "eco: $removed fill cells taken out ([format %.3f [expr {$removed_area / 1e6}]] um2)"
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || $inst in $cells} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    if {[llength [info procs ::join_fences]]} {
+        join_fences
+    }
+    if {[info exists setup(legalize_reach)]} {
+        detailed_placement -max_displacement $setup(legalize_reach)
+    } else {
+        detailed_placement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $cells {
+        puts "eco: [$inst getName] placed at [$inst getLocation]"
+    }
+
+    filler_placement -prefix $prefix $tech(fill)
+    set refilled 0
+    set refilled_area 0
+    foreach inst [$block getInsts] {
+        if {![string match $prefix* [$inst getName]]} continue
+        incr refilled
+        set refilled_area [expr {$refilled_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    }
+    puts "eco: $refilled fill cells put back ([format %.3f [expr {$refilled_area / 1e6}]] um2)"
+    return [list $removed_area $refilled_area]
+}
 
 # Take the rule off the clock nets during incremental global routing
 # With the rule, the clock nets' loaded guides read as about 200 times a cell's capacity and global routing stopped
@@ -114,12 +217,13 @@ proc cell_area {fill_masters} {
     return $area
 }
 set fill_masters $tech(fill)
+eco_hook eco_after_start
 set area_before [cell_area $fill_masters]
 
 # Mend the slow clock pins
 # An upsized leaf buffer helps only where the leaf is short. At the largest buffer the slow pins take a buffer of
 # their own beside them, which also takes their wire off the leaf net.
-set clock_sizes [concat $tech(clock_buffers) $tech(clock_root)]
+set clock_sizes [expr {$eco(upsize_clock_leaves) ? [concat $tech(clock_buffers) $tech(clock_root)] : {}}]
 set new_cells {}
 set changed_nets {}
 set slow_nets {}
@@ -158,6 +262,7 @@ dict for {name pins} $slow_nets {
     insert_buffer -load_pins $pins -buffer_cell $tech(clock_leaf) -buffer_name eco_clock_split \
         -net_name eco_clock_split_net -location [list $x $y]
     set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]
+    eco_hook eco_clock_split [$buffer getName]
     lappend new_cells $buffer
     foreach entry $ruled {
         if {[lindex $entry 0] eq $db_net} { lappend ruled [list [[$buffer findITerm Y] getNet] [lindex $entry 1]] }
@@ -167,35 +272,24 @@ dict for {name pins} $slow_nets {
 }
 puts "eco: [dict size $slow_nets] clock nets mended, $split by a new buffer"
 
-# Find the hold endpoints under the margin
-# Path ends die at the first netlist change, so only names and slacks are kept.
-set ends {}
+# Find the hold endpoints under the margin, each once at its worst
+# Path ends die at the first netlist change, so only names and slacks are kept. With several scenes an endpoint
+# can come back once for each, and two delay cells in front of one pin left a short on M2 that twenty router passes
+# kept (the top's ECO at flow commit af0c366).
+set worst_hold {}
 foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $hold_margin_ps] {
-    lappend ends [list [get_full_name [$end pin]] [format %.1f [sta::time_sta_ui [$end slack]]]]
-}
-puts "eco: [llength $ends] hold endpoints under $hold_margin_ps ps"
-
-# A location in um moved out of any hardened block, beyond its halo
-# A delay cell in front of a partition's input pin would otherwise stand over the partition, where no row is free,
-# and the legalizer found no site for it within its reach (DPL-0036 on the first top ECO).
-proc outside_blocks {x y} {
-    global block setup
-    set dbu [$block getDbUnitsPerMicron]
-    set clear [expr {$setup(macro_halo_um) + 0.5}]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] / double($dbu) - $clear}]
-        set x1 [expr {[$box xMax] / double($dbu) + $clear}]
-        set y0 [expr {[$box yMin] / double($dbu) - $clear}]
-        set y1 [expr {[$box yMax] / double($dbu) + $clear}]
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    set name [get_full_name [$end pin]]
+    set slack [sta::time_sta_ui [$end slack]]
+    if {![dict exists $worst_hold $name] || $slack < [dict get $worst_hold $name]} {
+        dict set worst_hold $name $slack
     }
-    return [list $x $y]
 }
+set ends {}
+dict for {name slack} $worst_hold {
+    lappend ends [list $name [format %.1f $slack]]
+}
+set ends [lsort -real -index 1 $ends]
+puts "eco: [llength $ends] hold endpoints under $hold_margin_ps ps"
 
 # Put a delay cell in front of each, the smallest that reaches the margin
 set delay_cells [lsearch -all -inline $tech(hold_buffers) HB*]
@@ -246,66 +340,11 @@ foreach end $ends {
 }
 puts "eco: $mended delay cells inserted"
 
-# Take out the fill beside each new or resized cell
-# Only there: filling the whole block again met the old wires everywhere (414,920 markers at half of the router's
-# first pass). The window reaches a row above and below and 2 um beyond the cell at each side.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set removed_area 0
-set removed 0
-foreach inst $new_cells {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - 2000}]
-    set x1 [expr {[$box xMax] + 2000}]
-    set y0 [expr {[$box yMin] - $row_height}]
-    set y1 [expr {[$box yMax] + $row_height}]
-    foreach other [$block getInsts] {
-        if {[[$other getMaster] getName] ni $fill_masters} continue
-        set fill [$other getBBox]
-        if {[$fill xMax] <= $x0 || [$fill xMin] >= $x1 || [$fill yMax] <= $y0 || [$fill yMin] >= $y1} continue
-        set removed_area [expr {$removed_area + [$fill getDX] * [$fill getDY]}]
-        odb::dbInst_destroy $other
-        incr removed
-    }
-}
-puts "eco: $removed fill cells taken out ([format %.3f [expr {$removed_area / 1e6}]] um2)"
-
-# Legalize the new and resized cells alone
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $new_cells} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-# A level with fences puts each new cell into the fence where it lies (the top's strips): the legalizer keeps cells
-# without a group out of every fence, and all 263 of a first top ECO failed to legalize so.
-if {[llength [info procs join_fences]]} {
-    join_fences
-}
-if {[info exists setup(legalize_reach)]} {
-    detailed_placement -max_displacement $setup(legalize_reach)
-} else {
-    detailed_placement
-}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-foreach inst $new_cells {
-    puts "eco: [$inst getName] placed at [$inst getLocation]"
-}
-
-# Fill the gaps again
-filler_placement -prefix ECO_FILL_ $fill_masters
+# Place the new and resized cells, and check that the fill closes the rows again
+lassign [place_new_cells $new_cells ECO_FILL_] removed_area refilled_area
 check_placement -verbose
-set refilled 0
-set refilled_area 0
-foreach inst [$block getInsts] {
-    if {![string match ECO_FILL_* [$inst getName]]} continue
-    incr refilled
-    set refilled_area [expr {$refilled_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
-}
 set area_after [cell_area $fill_masters]
-puts "eco: $refilled fill cells put back ([format %.3f [expr {$refilled_area / 1e6}]] um2); new cells take [format %.3f [expr {($area_after - $area_before) / 1e6}]] um2"
+puts "eco: new cells take [format %.3f [expr {($area_after - $area_before) / 1e6}]] um2"
 if {$removed_area != $refilled_area + ($area_after - $area_before)} {
     error "eco: the fill does not close the rows again"
 }
@@ -317,6 +356,7 @@ foreach net $changed_nets {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: wires of [llength $changed_nets] nets destroyed"
+eco_hook eco_before_end
 global_route -end_incremental
 foreach entry $ruled {
     [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
@@ -343,8 +383,13 @@ while {[catch {
 } message]} {
     incr attempts
     if {![string match *DRT-1231* $message] || $attempts > 2} { error $message }
+    # The error text names no pin, so the pins come from the stage's own log
+    set handle [open $out/logs/5_eco.log]
+    set names [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $handle]]
+    close $handle
     set blocked {}
-    foreach {all name} [regexp -all -inline {(\S+)/\S+} $message] {
+    foreach {all name} $names {
+        set name [string map {\\ ""} $name]
         set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
         foreach iterm [$inst getITerms] {
@@ -382,4 +427,5 @@ foreach item [slow_clock_pins $clock_slew_limit_ps] {
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 
+eco_hook eco_before_write
 write_stage 5_eco

@@ -2,6 +2,11 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 load_stage 4_cts.odb
 set_flow_options
+
+# Read the level's own estimation RC over the shared table, where it has one (scripts/calibrate_rc.py)
+if {[file exists $flow_dir/$level/rc.tcl]} {
+    source $flow_dir/$level/rc.tcl
+}
 set ::clock_tree_built 1
 
 # Read the constraints with scan_en free for hold
@@ -11,27 +16,6 @@ read_constraints 1
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-# Put a cell between an input port and all that it drives
-# insert_buffer crashes on a port's net (SIGSEGV in makeNewInstName), so the cell is made in the database.
-proc buffer_input {port master name} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $port]
-    set box [$bterm getBBox]
-    set net [$bterm getNet]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $cell setLocation [$box xCenter] [$box yCenter]
-    $cell setPlacementStatus PLACED
-    set buffered [odb::dbNet_create $block ${name}_net]
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $buffered
-    }
-    foreach iterm [$cell getITerms] {
-        if {[$iterm isInputSignal]} { $iterm connect $net }
-        if {[$iterm isOutputSignal]} { $iterm connect $buffered }
-    }
-}
 
 # Delay the scan enable at its port
 # Its hold into every scan flop's enable sat within 20 ps of zero (the trial sign-off: -16.8 ps at FF), and repair
@@ -58,13 +42,13 @@ foreach port [get_ports * -filter "direction == input"] {
     puts "global_route: buffered input [get_name $port]"
 }
 
-# Repair hold on placement estimates, with a wider margin
-# Extraction after the trial route put 116 hold endpoints below this stage's old 10 ps margin, the worst 22 ps below
-# its estimate (+10 ps here, -11.8 ps extracted), so hold keeps 25 ps from here. Repair on global-route estimates
-# reroutes each change: the first of its passes over 7,950 endpoints had not ended after 15 minutes, against about
-# two minutes on placement estimates.
+# Repair hold on placement estimates, at the flow's margin
+# Repair on global-route estimates reroutes each change, and its first pass over 7,950 endpoints had not ended after
+# 15 minutes, so this repair reads the placement estimate. A 25 ps margin here gave 7,776 endpoints to repair and
+# took the partition from 52.9% to 56.9% utilization (flow commit 2c82e22), nearly all of them scan hops and flops
+# that extraction put well above zero; the few endpoints that extraction puts lower are mended on extraction in
+# the routed ECO (runs/part_growth.rst).
 estimate_parasitics -placement
-set setup(hold_margin_ps) 25
 repair_hold
 detailed_placement
 

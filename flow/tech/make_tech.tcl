@@ -1,9 +1,9 @@
 # ASAP7 technology setup
 
 # Read arguments
-lassign $argv kit out
-if {$kit eq "" || $out eq ""} {
-    puts stderr "usage: tclsh make_tech.tcl KIT_DIR OUT_DIR"
+lassign $argv kit out rc_table
+if {$kit eq "" || $out eq "" || $rc_table eq ""} {
+    puts stderr "usage: tclsh make_tech.tcl KIT_DIR OUT_DIR RC_TABLE"
     exit 2
 }
 file mkdir $out/lef $out/lib
@@ -155,29 +155,39 @@ puts $handle "set tech(power_layers) {M8 M9}"
 close $handle
 
 # Write the estimation RC
-# Signal figures are the kit's correlation to extraction. M8 and M9 get the extraction rules' resistance so that
-# the drop analysis runs (PSM-0021), and clock wires are estimated on M5 and M6, where the tree is routed.
+# Routing layers take the calibrated table (rc_table.tcl, written by scripts/calibrate_rc.py from the extraction of
+# both routed levels); M1 keeps the kit's figures, and M8 and M9 get the extraction rules' resistance so that the
+# drop analysis runs (PSM-0021). Clock wires are estimated on M5 and M6, where the tree is routed.
 puts "make_tech: $out/rc.tcl"
-set handle [open $out/rc.tcl w]
-puts $handle "# Estimation RC written by make_tech.tcl"
-set rc {
-    M1 7.04175E-02 1e-10
-    M2 4.62311E-02 1.84542E-01
-    M3 3.63251E-02 1.53955E-01
-    M4 2.03083E-02 1.89434E-01
-    M5 1.93005E-02 1.71593E-01
-    M6 1.18619E-02 1.76146E-01
-    M7 1.25311E-02 1.47030E-01
-    M8 8.4E-03 1.47030E-01
-    M9 8.9E-03 1.47030E-01
+source $rc_table
+set rc [dict create \
+    M1 {7.04175E-02 1e-10} \
+    M2 {4.62311E-02 1.84542E-01} \
+    M3 {3.63251E-02 1.53955E-01} \
+    M4 {2.03083E-02 1.89434E-01} \
+    M5 {1.93005E-02 1.71593E-01} \
+    M6 {1.18619E-02 1.76146E-01} \
+    M7 {1.25311E-02 1.47030E-01} \
+    M8 {8.4E-03 1.47030E-01} \
+    M9 {8.9E-03 1.47030E-01}]
+foreach {layer resistance capacitance} $rc_calibrated {
+    if {![dict exists $rc $layer] || $layer in {M1 M8 M9}} {
+        puts stderr "make_tech: the calibrated table names $layer, which is not a signal routing layer"
+        exit 1
+    }
+    dict set rc $layer [list $resistance $capacitance]
 }
-foreach {layer resistance capacitance} $rc {
+set handle [open $out/rc.tcl w]
+puts $handle "# Estimation RC written by make_tech.tcl from the kit's figures and [file tail $rc_table]"
+dict for {layer values} $rc {
+    lassign $values resistance capacitance
     puts $handle "set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance"
 }
 foreach {via resistance} {V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-02 V6 8.20E-03 V7 8.20E-03 V8 6.30E-03} {
     puts $handle "set_layer_rc -via $via -resistance $resistance"
 }
-puts $handle "set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01"
+lassign $rc_signal resistance capacitance
+puts $handle "set_wire_rc -signal -resistance $resistance -capacitance $capacitance"
 puts $handle "set_wire_rc -clock -layers {M5 M6}"
 close $handle
 

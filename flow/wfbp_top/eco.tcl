@@ -1,8 +1,7 @@
-# wfbp_top routed ECO stage
-# The library's ECO stage, which reroutes only the nets that it changes, and also the nets on which the detailed
-# route left a marker. The top's route ended with one (an M3 spacing marker beside the east strap's via stack)
-# after twenty passes, and the ECO stage stops on any marker that its own route leaves. The partition's route ends
-# clean, so it runs the library stage alone.
+# wfbp_top ECO steps
+# The library's ECO stage reroutes only the nets that it changes; the top also reroutes the nets on which the
+# detailed route left a marker. The top's route ended with one (an M3 spacing marker beside the east strap's via
+# stack) after twenty passes, and the ECO stage stops on any marker that its own route leaves.
 
 # Nets named in the detailed route's marker report
 proc marker_nets {report} {
@@ -300,7 +299,6 @@ proc repair_slow_nets {limit_ps min_length_um cell} {
         if {$worst > $limit_ps} { lappend slow [list $net $worst] }
     }
     puts "eco: [llength $slow] long nets with a pin over $limit_ps ps"
-    set clear [expr {$::setup(macro_halo_um) + 0.5}]
     set placed {}
     foreach entry $slow {
         lassign $entry net worst
@@ -321,20 +319,7 @@ proc repair_slow_nets {limit_ps min_length_um cell} {
             set lx [expr {$lx + $x / double([llength $loads])}]
             set ly [expr {$ly + $y / double([llength $loads])}]
         }
-        set x [expr {($dx + $lx) / 2.0 / $dbu}]
-        set y [expr {($dy + $ly) / 2.0 / $dbu}]
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock]} continue
-            set b [$inst getBBox]
-            set x0 [expr {[$b xMin] / double($dbu) - $clear}]
-            set x1 [expr {[$b xMax] / double($dbu) + $clear}]
-            set y0 [expr {[$b yMin] / double($dbu) - $clear}]
-            set y1 [expr {[$b yMax] / double($dbu) + $clear}]
-            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-                [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-            lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-        }
+        lassign [outside_blocks [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]] x y
         set load_pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
         odb::dbWire_destroy [$net getWire]
         insert_buffer -load_pins $load_pins -buffer_cell $cell -buffer_name eco_slew -net_name eco_slew_net \
@@ -347,66 +332,36 @@ proc repair_slow_nets {limit_ps min_length_um cell} {
     }
     if {![llength $placed]} return
 
-    # Make room: the fill within a row above and below and 2 um beside each repeater goes
-    set fills {}
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    # Make room, legalize the repeaters alone and fill the rows again
+    place_new_cells $placed ECO_SLEW_FILL_
     foreach buffer $placed {
-        set b [$buffer getBBox]
-        foreach other [$block getInsts] {
-            if {[[$other getMaster] getName] ni $::tech(fill)} continue
-            set f [$other getBBox]
-            if {[$f xMax] <= [$b xMin] - 2000 || [$f xMin] >= [$b xMax] + 2000} continue
-            if {[$f yMax] <= [$b yMin] - $row_height || [$f yMin] >= [$b yMax] + $row_height} continue
-            if {$other ni $fills} { lappend fills $other }
-        }
-    }
-    foreach fill $fills { odb::dbInst_destroy $fill }
-
-    # Legalize the repeaters alone, and fill the rows again
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || $inst in $placed} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    join_fences
-    detailed_placement -max_displacement $::setup(legalize_reach)
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    foreach buffer $placed {
-        puts "eco: [$buffer getName] placed at [$buffer getLocation]"
         foreach iterm [$buffer getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
     }
-    filler_placement -prefix ECO_SLEW_FILL_ $::tech(fill)
-    puts "eco: [llength $fills] fill cells made way for [llength $placed] repeaters"
 }
 
-# Take the marker nets' wires off once global routing has given the changed nets their guides
+# Clear the router's markers and split the slow long nets, once incremental global routing has started
+# Markers whose stack stays, and those without a supply net, move their cell instead. Sign-off's slew limit is
+# 320 ps; the new wires are extracted only after routing.
+proc eco_after_start {} {
+    clear_supply_vias $::env(LEVEL_DIR)/reports/route_drc.rpt $::env(LEVEL_DIR)/reports/route_drc_left.rpt
+    move_marker_cells $::env(LEVEL_DIR)/reports/route_drc_left.rpt
+    repair_slow_nets 290 40 BUFx16f_ASAP7_75t_L
+}
+
+# Take the marker nets' wires off before global routing gives the changed nets their guides
 # The nets keep the guides of the global-route stage, which the ECO keeps on every net without wires, so the
 # detailed route connects them again among the changed nets.
-rename global_route eco_global_route
-proc global_route {args} {
-    if {"-start_incremental" in $args} {
-        eco_global_route {*}$args
-        # Markers whose stack stays, and those without a supply net, move their cell instead
-        clear_supply_vias $::env(LEVEL_DIR)/reports/route_drc.rpt $::env(LEVEL_DIR)/reports/route_drc_left.rpt
-        move_marker_cells $::env(LEVEL_DIR)/reports/route_drc_left.rpt
-        # Sign-off's slew limit is 320 ps; the new wires are extracted only after routing
-        repair_slow_nets 290 40 BUFx16f_ASAP7_75t_L
-        return
-    }
-    if {"-end_incremental" in $args} {
-        foreach net [marker_nets $::env(LEVEL_DIR)/reports/route_drc.rpt] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            puts "eco: wires of [$net getName] destroyed, a marker net of the detailed route"
+proc eco_before_end {} {
+    foreach net [marker_nets $::env(LEVEL_DIR)/reports/route_drc.rpt] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
+        puts "eco: wires of [$net getName] destroyed, a marker net of the detailed route"
     }
-    eco_global_route {*}$args
 }
 
 # Time both sign-off modes at the three corners (modes.tcl); the library stage reads the functional mode alone
@@ -418,68 +373,40 @@ proc eco_load {odb} {
     foreach mode {func shift} {
         foreach corner {SS TT FF} { lappend ::eco_scenes [mode_scene $mode $corner] }
     }
-
-    # Split every slow clock leaf instead of upsizing its driver
-    # The library stage upsizes a leaf driver that is not yet the largest clock buffer, and splits the leaf only
-    # at the largest. The top's slow leaves are long, not weak: the tree builder gave clknet_leaf_93 of clock_west_3
-    # 20 loads over 99.9 um (16 register-block flops at y 78 to 87 um, 4 distributor flops at 177 um), and its 4
-    # far pins read 81.0 ps at TT with the driver upsized to BUFx12f (the top's ECO at this commit's first try). With
-    # no clock buffer on the upsizing list, each slow leaf's far pins get a leaf buffer of their own beside them.
-    set ::tech(clock_buffers) {}
-
-    # Report slew over the limit in each mode on the final extraction, before the stage is written
-    rename ::write_stage ::eco_write_stage
-    proc ::write_stage {args} {
-        in_each_mode {
-            puts "eco: slew in [sta::cmd_mode_name] on the routed extraction"
-            report_check_types -max_slew -violators
-        }
-        ::eco_write_stage {*}$args
-    }
-
-    # Hang each new leaf buffer on the leaf's parent net, as a sibling of the leaf
-    # Driven from the long leaf net, the far pins of clknet_leaf_93 came one buffer later than the rest and ended
-    # 62.0 ps after the mean arrival of the port registers at SS (u_distributor/sample_data[219] at 431.9 ps against
-    # 369.9 ps, four of 964 over the 50 ps limit, in the top's sign-off at flow commit af0c366). From the parent net
-    # they take the tree's own number of levels. The parent net's wires then go with the other changed nets.
-    rename ::insert_buffer ::eco_insert_buffer
-    proc ::insert_buffer {args} {
-        set result [::eco_insert_buffer {*}$args]
-        set name [lindex $args [expr {[lsearch -exact $args -buffer_name] + 1}]]
-        if {$name ne "eco_clock_split"} { return $result }
-        set load [lindex [lindex $args [expr {[lsearch -exact $args -load_pins] + 1}]] 0]
-        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]
-        set input [get_pins -of_objects $buffer -filter "direction == input"]
-        set leaf_net [get_nets -of_objects $input]
-        set leaf_cell [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
-        set parent [get_nets -of_objects [get_pins -of_objects $leaf_cell -filter "direction == input"]]
-        disconnect_pin $leaf_net $input
-        connect_pin $parent $input
-        lappend ::changed_nets [sta::sta_to_db_net $parent]
-        puts "eco: [get_full_name $buffer] hangs on [get_full_name $parent], the parent of [get_full_name $leaf_net]"
-        return $result
-    }
-
-    # One delay cell for each endpoint
-    # With six scenes, an endpoint under the hold margin in two of them came back twice, and the stage put two
-    # delay cells in front of u_regs/u_core.configuration[112] SI (the same first try); the pair's nets left a
-    # short on M2 with a register-block net beside them that twenty router passes kept. The search keeps each
-    # endpoint's worst path alone.
-    rename ::sta::find_timing_paths ::sta::find_timing_paths_each_scene
-    proc ::sta::find_timing_paths {args} {
-        set worst {}
-        foreach end [::sta::find_timing_paths_each_scene {*}$args] {
-            set pin [$end pin]
-            set slack [$end slack]
-            if {![dict exists $worst $pin] || $slack < [lindex [dict get $worst $pin] 0]} {
-                dict set worst $pin [list $slack $end]
-            }
-        }
-        return [lmap entry [lsort -real -index 0 [dict values $worst]] { lindex $entry 1 }]
-    }
 }
 proc eco_constraints {} {
     # load_modes read them, with the tree built
 }
 
-source $::env(FLOW_DIR)/lib/eco.tcl
+# Split every slow clock leaf instead of upsizing its driver
+# The library stage upsizes a leaf driver that is not yet the largest clock buffer, and splits the leaf only at the
+# largest. The top's slow leaves are long, not weak: the tree builder gave clknet_leaf_93 of clock_west_3 20 loads
+# over 99.9 um (16 register-block flops at y 78 to 87 um, 4 distributor flops at 177 um), and its 4 far pins read
+# 81.0 ps at TT with the driver upsized to BUFx12f (the top's ECO at flow commit af0c366's first try). Without
+# upsizing, each slow leaf's far pins get a leaf buffer of their own beside them.
+set eco(upsize_clock_leaves) 0
+
+# Hang each new leaf buffer on the leaf's parent net, as a sibling of the leaf
+# Driven from the long leaf net, the far pins of clknet_leaf_93 came one buffer later than the rest and ended
+# 62.0 ps after the mean arrival of the port registers at SS (u_distributor/sample_data[219] at 431.9 ps against
+# 369.9 ps, four of 964 over the 50 ps limit, in the top's sign-off at flow commit af0c366). From the parent net
+# they take the tree's own number of levels. The parent net's wires then go with the other changed nets.
+proc eco_clock_split {name} {
+    set buffer [get_cells $name]
+    set input [get_pins -of_objects $buffer -filter "direction == input"]
+    set leaf_net [get_nets -of_objects $input]
+    set leaf_cell [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
+    set parent [get_nets -of_objects [get_pins -of_objects $leaf_cell -filter "direction == input"]]
+    disconnect_pin $leaf_net $input
+    connect_pin $parent $input
+    lappend ::changed_nets [sta::sta_to_db_net $parent]
+    puts "eco: [get_full_name $buffer] hangs on [get_full_name $parent], the parent of [get_full_name $leaf_net]"
+}
+
+# Report slew over the limit in each mode on the final extraction, before the stage is written
+proc eco_before_write {} {
+    in_each_mode {
+        puts "eco: slew in [sta::cmd_mode_name] on the routed extraction"
+        report_check_types -max_slew -violators
+    }
+}

@@ -10,33 +10,11 @@ load_modes 4_cts.odb {SS FF}
 set_flow_options
 set block [ord::get_db_block]
 
-# Estimate wires with the RC calibrated on the routed top's extraction (rc.tcl, written by scripts/calibrate_rc.py)
-# With the technology's values, the routed top's M7 read 36% and M5 18% more capacitance than estimated, so repair
-# here left a register-block path at -27.7 ps that it estimated above zero, and 80 pins over the 320 ps slew limit
-# at SS (the top's sign-off at flow commit 1bfe8f7). The stages before keep the technology's values, to which the
-# clock tree's delay steps are set.
+# Read the top's own estimation RC over the shared table (rc.tcl, written by scripts/calibrate_rc.py)
+# On M2 and M5 no one value lies within 4% of both levels' extraction: the top's M5 carries the long clock trunks and
+# its M2 the sparse channel wiring. The stages before read the shared table alone, on which the clock tree's delay
+# steps are set.
 source $::env(FLOW_DIR)/wfbp_top/rc.tcl
-
-# Put a cell between an input port and all that it drives
-# insert_buffer crashes on a port's net (SIGSEGV in makeNewInstName), so the cell is made in the database.
-proc buffer_input {port master name} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $port]
-    set box [$bterm getBBox]
-    set net [$bterm getNet]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $cell setLocation [$box xCenter] [$box yCenter]
-    $cell setPlacementStatus PLACED
-    set buffered [odb::dbNet_create $block ${name}_net]
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $buffered
-    }
-    foreach iterm [$cell getITerms] {
-        if {[$iterm isInputSignal]} { $iterm connect $net }
-        if {[$iterm isOutputSignal]} { $iterm connect $buffered }
-    }
-}
 
 # Delay the scan enable at its port
 # Its hold into every scan flop's enable sat within 20 ps of zero (the trial sign-off: -16.8 ps at FF), and repair
@@ -44,6 +22,33 @@ proc buffer_input {port master name} {
 # its setup is timed at the shift rate.
 buffer_input scan_en HB4xp67_ASAP7_75t_L scan_en_delay_1
 buffer_input scan_en HB4xp67_ASAP7_75t_L scan_en_delay_0
+
+# Estimate the double-spaced clock nets again with their own wire RC
+# estimate_parasitics -global_routing gives every segment its layer's RC and ignores the net's routing rule. The
+# layer RC fits default-rule nets, which have neighbours on the next track; the double-spaced trunk and branch nets
+# have almost none, and the routed top extracted their 26 nets at 109.1 fF against 203.2 fF estimated, which put the
+# vox_ registers' clock 65 ps late at global route (runs/grt_correlation.rst). Those nets are estimated again from
+# their Steiner trees with the fitted RC of setup(clock_rule_rc); leaf nets, which reach registers or partition
+# pins, keep the global-route estimate.
+proc estimate_clock_rule_nets {} {
+    global setup
+    lassign $setup(clock_rule_rc) h_res h_cap v_res v_cap
+    set_wire_rc -clock -h_resistance $h_res -h_capacitance $h_cap -v_resistance $v_res -v_capacitance $v_cap
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] eq "NULL"} continue
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ([$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]])} { set leaf 1 }
+        }
+        if {$leaf} continue
+        est::estimate_parasitic_net [get_nets [$net getName]]
+        incr count
+    }
+    set_wire_rc -clock -layers {M5 M6}
+    puts "global_route: $count double-spaced clock nets estimated on their own wire RC"
+}
 
 # Buffer the inputs that meet logic directly
 # Repair took out the buffers on three inputs of the trial route (chain_in_valid, res_in_valid, res_out_ready).
@@ -138,6 +143,7 @@ global_route -congestion_report_file $out/reports/congestion.rpt -verbose
 # partition rows on M2, and 56 pins at SS ended over 320 ps with a 15% margin (flow commit af0c366; the earlier
 # technology RC, with 15%, left 80).
 estimate_parasitics -global_routing
+estimate_clock_rule_nets
 in_each_mode { repair_design -slew_margin 45 -max_wire_length $setup(max_wire_um) }
 repair_timing -setup -setup_margin $setup(grt_margin_ps)
 
@@ -150,6 +156,7 @@ join_fences
 detailed_placement -max_displacement $setup(legalize_reach)
 global_route -end_incremental
 estimate_parasitics -global_routing
+estimate_clock_rule_nets
 puts "global_route: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps on global-route estimates"
 in_each_mode {
     puts "global_route: slew in [sta::cmd_mode_name] on global-route estimates"

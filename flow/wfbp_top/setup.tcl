@@ -51,8 +51,9 @@ set setup(scan_keep) {u_reset_core.stage* u_reset_reg.stage*}
 # Floorplan
 # Channels and the other borders stay under the specification's 12 um; 10.8 um keeps them on the row and site grid.
 set setup(channel_um) 10.8
-# The west strip's 11,687 cells overflowed 192,936 edges at one width, so it takes three, over the 12 um limit.
-set setup(west_strip_um) [expr {3 * $setup(channel_um)}]
+# The west strip is the narrowest on the 0.432 um column grid that global routes without overflow (runs/top_strip.rst),
+# still over the 12 um limit: the 283 chain bits to both west partitions and the distributor's own nets cross it.
+set setup(west_strip_um) 16.416
 set setup(macro_halo_um) 1.08
 set setup(tap_distance_um) 25
 
@@ -118,3 +119,8 @@ set setup(hold_margin_ps) 10
 # Longest net between repeaters from global routing on, in um
 set setup(max_wire_um) 200
 set setup(place_density) 0.55
+
+# Wire RC of the double-spaced clock nets from global routing on: M6 and M5 R and C per um, horizontal then vertical
+# The routed top's trunk and branch nets extracted at 0.105 fF/um on M6 and 0.086 on M5 (flow commit a6b1d9f,
+# runs/grt_correlation.rst), against the layer figures of default-rule nets.
+set setup(clock_rule_rc) {1.18801E-02 1.05E-01 1.89935E-02 8.6E-02}

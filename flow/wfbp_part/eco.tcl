@@ -1,0 +1,24 @@
+# wfbp_part ECO steps
+
+# Margins
+# Hold keeps the flow's 10 ps on extraction. It also covers the 4 to 6 ps by which hold inside a partition reads
+# worse in flat timing at the top than alone, which the partition's own sign-off does not see.
+set eco(hold_margin_ps) $setup(hold_margin_ps)
+set eco(clock_slew_limit_ps) 50
+
+# List the cells that the ECO added, by kind
+proc eco_before_write {} {
+    global out
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(eco_hold|eco_clock_split)} $name -> kind]} continue
+        dict incr counts "$kind [[$inst getMaster] getName]"
+    }
+    set handle [open $out/reports/eco_cells.txt w]
+    dict for {key count} $counts {
+        puts $handle "$key $count"
+        puts "eco: added $key $count"
+    }
+    close $handle
+}
