@@ -9,12 +9,12 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
 
-.PHONY: all test cases model-test four-state clock-gates bench early test-lanes signoff pictures
+.PHONY: all test cases model-test four-state clock-gates check-bumps check-bumps-fault bench early test-lanes signoff pictures
 
 all: wfbp_top-final
 
 # What CI runs
-test: model-test four-state clock-gates check-tech check-tech-fault bench ci-flow check-floorplan check-floorplan-fault early
+test: model-test four-state clock-gates check-tech check-tech-fault check-bumps check-bumps-fault bench ci-flow check-floorplan check-floorplan-fault early
 	@echo "test: every step passed"
 
 # Reference model and its cases
@@ -33,6 +33,19 @@ four-state:
 clock-gates:
 	tests/clock_gates/run.sh
 	tests/clock_gates/fault.sh
+
+# The top's bump source points in the sign-off configuration against the script that generates them for the die
+TOP_DIE_UM ?= 446.58 419.088
+check-bumps:
+	$(PYTHON) scripts/bump_sources.py $(TOP_DIE_UM) --check signoff/wfbp_top.toml
+
+# The same check on a copy with one point moved by 1 um must fail
+check-bumps-fault:
+	@mkdir -p build/checks
+	sed '0,/\["M9", 7.54, 28.50\]/s//["M9", 8.54, 28.50]/' signoff/wfbp_top.toml > build/checks/bumps_fault.toml
+	@if $(PYTHON) scripts/bump_sources.py $(TOP_DIE_UM) --check build/checks/bumps_fault.toml; then \
+	    echo "check-bumps-fault: a moved bump point was not caught"; exit 1; \
+	else echo "check-bumps-fault: the moved point was caught, as it should be"; fi
 
 # Testbench, mutants and configuration at both levels
 bench:

@@ -389,9 +389,10 @@ while {[catch {
     close $handle
     set blocked {}
     foreach {all name} $names {
-        set name [string map {\\ ""} $name]
+        # The database keeps the escapes that the log shows (lane\[0\].u_lane/...); a name without them is tried next
         set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
+        if {$inst eq "NULL"} { error "eco: DRT-1231 names $name, which the database lacks" }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { lappend blocked $net }
