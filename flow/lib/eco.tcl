@@ -10,9 +10,12 @@ source $flow_dir/lib/supply.tcl
 #   eco_clock_split CELL  after a slow leaf's far pins got a leaf buffer of their own
 #   eco_before_end        before incremental global routing ends
 #   eco_before_write      before the stage is written
+# Options: eco(hold_margin_ps), eco(clock_slew_limit_ps), eco(upsize_clock_leaves), and eco(clear_guides), which
+# routes with the changed nets' guides alone first (1) or keeps every guide (0).
 set eco(hold_margin_ps) $setup(hold_margin_ps)
 set eco(clock_slew_limit_ps) 50
 set eco(upsize_clock_leaves) 1
+set eco(clear_guides) 1
 if {[file exists $flow_dir/$level/eco.tcl]} {
     source $flow_dir/$level/eco.tcl
 }
@@ -363,26 +366,86 @@ foreach entry $ruled {
 }
 connect_supplies
 
-# Keep guides on the changed nets alone
+# Keep guides on the changed nets alone, or on every net
 # With the guides of every net in place, the router assigned tracks for the whole block again (169,490 wires against
-# 476 with the changed nets' guides alone).
-set cleared 0
+# 476 with the changed nets' guides alone). Without guides, though, the router can neither rip up a neighbour that a
+# new wire meets nor find its pins: on the partition's 228 delay cells it stopped on DRT-1231 (a scan-enable pin of
+# an untouched flop, whose net had lost its guides) in three attempts and then left 1,418 markers. A level sets
+# eco(clear_guides) 0 to keep every guide; otherwise a route that stops or leaves markers is run again with all of
+# them put back.
+proc save_guides {nets} {
+    set saved {}
+    foreach net $nets {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isConnectedToTerm]]
+        }
+        if {[llength $guides]} { dict set saved $net $guides }
+    }
+    return $saved
+}
+proc restore_guides {saved} {
+    set restored 0
+    dict for {net guides} $saved {
+        if {[llength [$net getGuides]]} continue
+        foreach entry $guides {
+            lassign $entry layer via_layer x0 y0 x1 y1 congested connected
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $guide setIsConnectedToTerm $connected
+        }
+        incr restored
+    }
+    puts "eco: guides put back on $restored nets"
+}
+set routed_nets {}
 foreach net [$block getNets] {
     if {$net in $changed_nets || [$net getWire] eq "NULL"} continue
-    $net clearGuides
-    incr cleared
+    lappend routed_nets $net
 }
-puts "eco: guides taken off $cleared routed nets"
+set saved_guides [expr {$eco(clear_guides) ? [save_guides $routed_nets] : {}}]
+if {$eco(clear_guides)} {
+    foreach net $routed_nets { $net clearGuides }
+    puts "eco: guides taken off [llength $routed_nets] routed nets"
+} else {
+    puts "eco: guides kept on [llength $routed_nets] routed nets"
+}
 
-# Route, and again on a pin without access point
+# Route; again on a pin without access point, and with every guide once the changed nets' guides alone fail
 # Detailed routing of an ECO can stop with DRT-1231 on nets that were not touched. Their wires then go as well.
+proc route_eco {} {
+    global out
+    set handle [open $out/reports/eco_drc.rpt w]
+    close $handle
+    if {[catch {
+        detailed_route -output_drc $out/reports/eco_drc.rpt -output_maze $out/reports/eco_maze.log -verbose 1 \
+            -droute_end_iter 20
+    } message]} {
+        return $message
+    }
+    set markers 0
+    set handle [open $out/reports/eco_drc.rpt]
+    while {[gets $handle line] >= 0} {
+        if {[string match "*violation type*" $line]} { incr markers }
+    }
+    close $handle
+    puts "eco: $markers router markers"
+    return [expr {$markers ? "markers $markers" : ""}]
+}
 set attempts 0
-while {[catch {
-    detailed_route -output_drc $out/reports/eco_drc.rpt -output_maze $out/reports/eco_maze.log -verbose 1 \
-        -droute_end_iter 20
-} message]} {
+set all_guides [expr {!$eco(clear_guides)}]
+while {[set message [route_eco]] ne ""} {
     incr attempts
-    if {![string match *DRT-1231* $message] || $attempts > 2} { error $message }
+    if {$attempts > 3} { error "eco: routing failed after $attempts attempts: $message" }
+    if {!$all_guides} {
+        # Put every guide back and route again from the stage's database state
+        puts "eco: route with the changed nets' guides alone failed ($message); every guide goes back"
+        restore_guides $saved_guides
+        set all_guides 1
+        continue
+    }
+    if {![string match *DRT-1231* $message]} { error "eco: $message" }
     # The error text names no pin, so the pins come from the stage's own log
     set handle [open $out/logs/5_eco.log]
     set names [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $handle]]
@@ -398,24 +461,28 @@ while {[catch {
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { lappend blocked $net }
         }
     }
-    if {![llength $blocked]} { error $message }
+    if {![llength $blocked]} { error "eco: $message" }
     foreach net $blocked {
         odb::dbWire_destroy [$net getWire]
         puts "eco: wires of [$net getName] destroyed after DRT-1231"
     }
 }
 
-# Check the markers and the supplies
-set markers 0
-set handle [open $out/reports/eco_drc.rpt]
-while {[gets $handle line] >= 0} {
-    if {[string match "*violation type*" $line]} { incr markers }
+# Every signal net with two or more pins keeps wires
+set open 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr open
+        if {$open <= 10} { puts "eco: net [$net getName] has no wires" }
+    }
 }
-close $handle
-puts "eco: $markers router markers"
-if {$markers} {
-    error "eco: the router left $markers markers"
+if {$open} {
+    error "eco: $open nets have no wires after routing"
 }
+
+# Check the supplies
 check_supplies
 
 # Time the result on new parasitics

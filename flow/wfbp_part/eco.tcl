@@ -6,6 +6,12 @@
 set eco(hold_margin_ps) $setup(hold_margin_ps)
 set eco(clock_slew_limit_ps) 50
 
+# Route with every guide kept
+# The ECO puts a delay cell at about 230 endpoints spread over the whole partition. With the guides of the changed
+# nets alone, the router met untouched neighbours that it could not rip up: DRT-1231 three times, then 1,418 markers
+# (this flow's first partition ECO).
+set eco(clear_guides) 0
+
 # List the cells that the ECO added, by kind
 proc eco_before_write {} {
     global out
