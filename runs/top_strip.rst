@@ -224,12 +224,38 @@ channel strap, which the global placement stage's check stopped. The floorplan n
 3.7 to 8.0 um east of a VSS strap centre (2.7 um plus a multiple of 8.64 um), so that both pins stay
 clear of the stacks at any strip width.
 
+The 16.416 um strip, built and routed
+=====================================
+
+The flow at flow commit a8e6d2f built the top with attempt 3's floorplan and a 16.416 um strip from
+synthesis through detailed route (8 threads). Figures from its stage reports and the ECO's extraction::
+
+    4_cts            setup -24.6 ps   hold +9.9 ps   82.0%   18,907 instances
+    global route     0 overflow on every layer; setup -47.6 ps, TNS -80.6 ps, hold +22.8 ps
+                     (repair left 4 endpoints, the crop adder's centre_plus registers among them)
+    5_route          0 router markers
+    extraction       setup -183.2 ps (func, SS), hold +0.2 ps
+
+The worst paths on extraction are the chain outputs of the distributor into the north-row partition
+``u_part4`` (``chain_in_data[171]`` -183.2 ps, ``[182]`` -182.9 ps, ``[167]`` -152.1 ps, eleven under
+-40 ps) and ``scan_out[3]`` (-65.2 ps). The worst path runs through eight repeaters at (14.3, 87.5),
+(40.8, 9.5), (116.6, 54.8), (116.6, 166.1), (19.0, 207.4), (114.3, 225.7), (114.3, 336.7) and
+(63.0, 410.1) um: with the strip full, its nets take the channel between the first and second columns,
+cross back in the middle channel, and most of each 100 um hop lies on M2 and M3 (the guides of the last
+net: 104 um on M3, 58 um on M2, 10 um on M4), each hop 36 to 68 ps of wire with 110 to 207 ps of slew.
+The ECO repairs hold, not setup, so the run was stopped there. The same top at 32.4 um read +10.9 ps
+before its ECO (flow commit a6b1d9f).
+
+The flow therefore builds the top with the 32.4 um strip and the floorplan and scan order of flow commit
+a6b1d9f again. A narrower strip needs the north-row partitions' chain inputs reached without the
+channels, for example by mirroring the north row so that its chain pins face the middle channel, or
+repeaters fenced in the strip on M4 and above; neither was tried.
+
 What was not done
 =================
 
-- No run went through the clock tree, the global-route stage's buffering and repair, detailed route or
-  sign-off. The chosen floorplan's slack after the tree and at global route is unknown, and the crop
-  adder's -62.6 ps (or less at the chosen width) must still be repaired there.
+- Attempts 1 to 3 were judged at global route after placement only; the 16.416 um strip alone went on
+  through detailed route (above).
 - The bump plan of the sign-off configuration depends on the die width. ``scripts/bump_sources.py``
   prints it for a die size, and reproduces the present list for the present die (462.564 x 419.088 um)
   point by point; the configuration was not changed.

@@ -11,11 +11,13 @@ source $flow_dir/lib/supply.tcl
 #   eco_before_end        before incremental global routing ends
 #   eco_before_write      before the stage is written
 # Options: eco(hold_margin_ps), eco(clock_slew_limit_ps), eco(upsize_clock_leaves), and eco(clear_guides), which
-# routes with the changed nets' guides alone first (1) or keeps every guide (0).
+# routes with the changed nets' guides alone first (1) or keeps every guide (0), and eco(full_route), which takes every
+# signal wire out and routes the whole level again from its guides (1).
 set eco(hold_margin_ps) $setup(hold_margin_ps)
 set eco(clock_slew_limit_ps) 50
 set eco(upsize_clock_leaves) 1
 set eco(clear_guides) 1
+set eco(full_route) 0
 if {[file exists $flow_dir/$level/eco.tcl]} {
     source $flow_dir/$level/eco.tcl
 }
@@ -372,7 +374,9 @@ connect_supplies
 # new wire meets nor find its pins: on the partition's 228 delay cells it stopped on DRT-1231 (a scan-enable pin of
 # an untouched flop, whose net had lost its guides) in three attempts and then left 1,418 markers. A level sets
 # eco(clear_guides) 0 to keep every guide; otherwise a route that stops or leaves markers is run again with all of
-# them put back.
+# them put back. With every guide kept, the same ECO stopped on DRT-1231 twice and then left 1,272 markers near the
+# new cells that 16 more passes did not clear, so a route that fails with every guide is run once more with every
+# signal wire taken out (eco(full_route) does that from the start).
 proc save_guides {nets} {
     set saved {}
     foreach net $nets {
@@ -433,19 +437,41 @@ proc route_eco {} {
     puts "eco: $markers router markers"
     return [expr {$markers ? "markers $markers" : ""}]
 }
+proc destroy_signal_wires {} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+    puts "eco: wires of all $destroyed signal nets destroyed, routing from the guides"
+}
 set attempts 0
 set all_guides [expr {!$eco(clear_guides)}]
+set full_route 0
+if {$eco(full_route)} {
+    destroy_signal_wires
+    set full_route 1
+}
 while {[set message [route_eco]] ne ""} {
     incr attempts
-    if {$attempts > 3} { error "eco: routing failed after $attempts attempts: $message" }
+    if {$full_route} { error "eco: routing from the guides failed: $message" }
     if {!$all_guides} {
-        # Put every guide back and route again from the stage's database state
+        # Put every guide back and route again
         puts "eco: route with the changed nets' guides alone failed ($message); every guide goes back"
         restore_guides $saved_guides
         set all_guides 1
         continue
     }
-    if {![string match *DRT-1231* $message]} { error "eco: $message" }
+    if {$attempts > 2 || ![string match *DRT-1231* $message]} {
+        # Markers that the router can't clear among the old wires, or a second pin without access point: every
+        # signal wire goes, and the router starts again from the guides
+        destroy_signal_wires
+        set full_route 1
+        continue
+    }
     # The error text names no pin, so the pins come from the stage's own log
     set handle [open $out/logs/5_eco.log]
     set names [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $handle]]

@@ -11,6 +11,9 @@ set eco(clock_slew_limit_ps) 50
 # nets alone, the router met untouched neighbours that it could not rip up: DRT-1231 three times, then 1,418 markers
 # (this flow's first partition ECO).
 set eco(clear_guides) 0
+# With every guide kept, the route stopped on DRT-1231 twice and then left 1,272 markers near the new cells, stuck
+# from its fourth pass on. The partition's routed ECO therefore routes every signal net again from its guides.
+set eco(full_route) 1
 
 # List the cells that the ECO added, by kind
 proc eco_before_write {} {
