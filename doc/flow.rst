@@ -92,10 +92,14 @@ early, and its finished views (``build/wfbp_part/views/``), which the top's floo
 
 The ECO stage (``flow/lib/eco.tcl``) is the same for both levels. It extracts the routed database,
 times it at SS, TT and FF, sizes up or splits clock leaves whose pins are slow at TT, puts a delay
-cell before each hold endpoint under the margin where setup can spare it, and routes only the
-changed nets. A level adds its own steps in ``flow/LEVEL/eco.tcl``, which the stage reads first. It
-may set the stage's options (``eco(hold_margin_ps)``, ``eco(clock_slew_limit_ps)``,
-``eco(upsize_clock_leaves)``) and define any of its hooks, each called at its step when it exists:
+cell before each hold endpoint under the margin where setup can spare it, and routes the changed
+nets. By default only the changed nets keep their guides. If that route stops or leaves markers, it
+runs again with every guide put back, and if that fails too, once more with every signal wire taken
+out, from the guides; after routing, every net with two or more pins must have wires. A level adds its
+own steps in ``flow/LEVEL/eco.tcl``, which the stage reads first. It may set the stage's options
+(``eco(hold_margin_ps)``, ``eco(clock_slew_limit_ps)``, ``eco(upsize_clock_leaves)``,
+``eco(clear_guides)``, ``eco(full_route)``) and define any of its hooks, each called at its step when
+it exists:
 
 =========================  ===========================================================================
 Hook                       Called
@@ -108,7 +112,10 @@ Hook                       Called
 ``eco_before_write``       before the stage is written
 =========================  ===========================================================================
 
-The partition's ``eco.tcl`` keeps the flow's margins and lists the cells that the ECO added. The
+The partition's ``eco.tcl`` keeps the flow's margins, routes the whole partition again from its
+guides (``eco(full_route)``: with about 230 delay cells spread over it, a route of the changed nets
+stopped on DRT-1231 at untouched flops and then left about 1,300 markers beside the new cells that its
+later passes did not clear), and lists the cells that the ECO added. The
 top's reads both modes at three corners, moves the cells at the detailed route's markers off the
 supply straps or takes the supply via stack out there, splits long nets over the slew limit, splits
 slow clock leaves without upsizing and hangs each split on the leaf's parent net.

@@ -299,8 +299,16 @@ proc repair_slow_nets {limit_ps min_length_um cell} {
         if {$worst > $limit_ps} { lappend slow [list $net $worst] }
     }
     puts "eco: [llength $slow] long nets with a pin over $limit_ps ps"
+    split_nets $slow $cell ps
+}
+
+# Put a repeater halfway between each net's driver and the centre of its loads
+# entries holds {net figure}; the figure, in the unit given, goes into the log.
+proc split_nets {entries cell unit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set placed {}
-    foreach entry $slow {
+    foreach entry $entries {
         lassign $entry net worst
         set name [$net getName]
         set driver ""
@@ -309,7 +317,7 @@ proc repair_slow_nets {limit_ps min_length_um cell} {
             if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
         }
         if {$driver eq "" || ![llength $loads]} {
-            error "eco: slow net $name has no cell driver or no cell load"
+            error "eco: net $name has no cell driver or no load to split"
         }
         lassign [$driver getAvgXY] found dx dy
         set lx 0.0
@@ -321,14 +329,14 @@ proc repair_slow_nets {limit_ps min_length_um cell} {
         }
         lassign [outside_blocks [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]] x y
         set load_pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         insert_buffer -load_pins $load_pins -buffer_cell $cell -buffer_name eco_slew -net_name eco_slew_net \
             -location [list $x $y]
         set buffer [[[lindex $loads 0] getNet] getFirstOutput]
         if {$buffer eq "NULL"} { error "eco: no repeater found on $name" }
         set buffer [$buffer getInst]
         lappend placed $buffer
-        puts "eco: [$buffer getName] ($cell) splits $name ([format %.1f $worst] ps) at ([format %.2f $x], [format %.2f $y])"
+        puts "eco: [$buffer getName] ($cell) splits $name ([format %.1f $worst] $unit) at ([format %.2f $x], [format %.2f $y])"
     }
     if {![llength $placed]} return
 
@@ -342,13 +350,98 @@ proc repair_slow_nets {limit_ps min_length_um cell} {
     }
 }
 
-# Clear the router's markers and split the slow long nets, once incremental global routing has started
+# Split the long wires of the paths under a setup margin on extraction
+# Global routing estimated the top at -1.7 ps; extracted, it read -63.2 ps (func, SS) at the top of flow commit
+# 83166a5: the scan inputs into u_part3 and u_part7 and a geometry register ran through repeaters 90 um apart along
+# the channel between the third and fourth columns on M3, and between the partition rows on M2. Each net on such a
+# path whose wire takes more than min_wire_ps (the arrival at the load pin less that at the driver pin, in any scene)
+# and whose pins span more than min_length_um, with a cell as its driver, gets a repeater halfway along it. The new
+# wires are extracted only after routing.
+proc split_setup_nets {margin_ps min_wire_ps min_length_um cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    # The path's pins reach back through the launch clock's tree, whose wires stay as they are
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins] { dict set clock_pins [get_full_name $pin] 1 }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk_core clk_reg}} {
+                dict set clock_pins [$inst getName]/[[$iterm getMTerm] getName] 1
+            }
+        }
+    }
+    set found {}
+    set ends 0
+    # Path ends die at the next timing query, so the pins' names are kept first. Each mode is searched as the
+    # current one.
+    set paths {}
+    in_each_mode {
+        foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin_ps] {
+            lappend paths [lmap pin [[$end path] pins] { get_full_name $pin }]
+        }
+    }
+    foreach names $paths {
+        incr ends
+        for {set index 0} {$index < [llength $names] - 1} {incr index} {
+            if {[dict exists $clock_pins [lindex $names $index]]} break
+            set load [get_pins -quiet [lindex $names $index]]
+            set driver [get_pins -quiet [lindex $names $index+1]]
+            if {$load eq "" || $driver eq ""} continue
+            if {[get_property $load direction] ne "input" || [get_property $driver direction] ne "output"} continue
+            set wire_ps [expr {max([get_property $load arrival_max_rise] - [get_property $driver arrival_max_rise], \
+                [get_property $load arrival_max_fall] - [get_property $driver arrival_max_fall])}]
+            if {$wire_ps < $min_wire_ps} continue
+            set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+            if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net getNonDefaultRule] ne "NULL"} continue
+            set box [$net getTermBBox]
+            if {[$box dx] + [$box dy] < $min_length_um * $dbu} continue
+            if {![dict exists $found $net] || [dict get $found $net] < $wire_ps} { dict set found $net $wire_ps }
+        }
+    }
+    set entries {}
+    dict for {net wire_ps} $found { lappend entries [list $net $wire_ps] }
+    puts "eco: $ends setup endpoints under $margin_ps ps, [llength $entries] nets with over $min_wire_ps ps of wire on their paths"
+    split_nets $entries $cell "ps of wire"
+}
+
+# Size the cells of paths under the setup margin on extraction
+# Sizing and threshold swaps keep every net, so the extracted parasitics stay valid for the nets that they time;
+# no buffer is added or removed and no gate cloned. The resized cells are legalized alone, and the full route of
+# the stage (eco(full_route)) connects them again.
+proc repair_setup_by_sizing {margin_ps} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] { dict set before $inst [[$inst getMaster] getName] }
+    repair_timing -setup -setup_margin $margin_ps -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+        -skip_pin_swap -max_passes 50
+    set resized {}
+    dict for {inst master} $before {
+        if {[[$inst getMaster] getName] ne $master} { lappend resized $inst }
+    }
+    puts "eco: $margin_ps ps setup margin: [llength $resized] cells resized"
+    if {![llength $resized]} return
+    set growth 0
+    foreach inst $resized {
+        set old [[ord::get_db] findMaster [dict get $before $inst]]
+        set growth [expr {$growth + ([[$inst getMaster] getWidth] - [$old getWidth]) * [$old getHeight]}]
+    }
+    lassign [place_new_cells $resized ECO_SIZE_FILL_] removed_area refilled_area
+    if {$removed_area != $refilled_area + $growth} {
+        error "eco: the fill does not close the rows again after sizing"
+    }
+}
+
+# Clear the router's markers, split the slow long nets and the long wires of paths under the setup margin, once
+# incremental global routing has started
 # Markers whose stack stays, and those without a supply net, move their cell instead. Sign-off's slew limit is
 # 320 ps; the new wires are extracted only after routing.
 proc eco_after_start {} {
     clear_supply_vias $::env(LEVEL_DIR)/reports/route_drc.rpt $::env(LEVEL_DIR)/reports/route_drc_left.rpt
     move_marker_cells $::env(LEVEL_DIR)/reports/route_drc_left.rpt
     repair_slow_nets 290 40 BUFx16f_ASAP7_75t_L
+    split_setup_nets 10 30 40 BUFx16f_ASAP7_75t_L
+    repair_setup_by_sizing 5
 }
 
 # Take the marker nets' wires off before global routing gives the changed nets their guides
@@ -385,6 +478,12 @@ proc eco_constraints {} {
 # 81.0 ps at TT with the driver upsized to BUFx12f (the top's ECO at flow commit af0c366's first try). Without
 # upsizing, each slow leaf's far pins get a leaf buffer of their own beside them.
 set eco(upsize_clock_leaves) 0
+
+# Route every signal net again from its guides
+# With the changed nets' guides alone, the router stopped on DRT-1231 at the scan-enable pin of an untouched flop
+# (u_distributor/centre_plus[2]), and a second detailed route in the same session after it crashed (signal 11,
+# flow commit 83166a5). From the guides, the partition's ECO routed through its first passes without it.
+set eco(full_route) 1
 
 # Hang each new leaf buffer on the leaf's parent net, as a sibling of the leaf
 # Driven from the long leaf net, the far pins of clknet_leaf_93 came one buffer later than the rest and ended
