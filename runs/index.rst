@@ -424,3 +424,33 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      - 0 after detailed route
      - 9,545 (52.8%)
      - part_rebuild.rst
+   * - Top, 16.416 um west strip (attempt 3's floorplan), routed
+     - wfbp_top
+     - detailed route; ECO stopped
+     - -47.6 at global route, -183.2 routed
+     - -80.6 at global route
+     - +0.2 routed
+     - 0
+     - 0 after detailed route
+     - 153,361
+     - top_strip.rst
+   * - Partition on the calibrated RC, ECO routed from the guides
+     - wfbp_part
+     - sign-off
+     - +22.3
+     - 0
+     - +5.8
+     - 0
+     - 0 markers; SIGNOFF FAIL, 27 passed: one clock pin at 61.3 ps against 60 at TT
+     - 9,559 (52.9%)
+     - part_rebuild.rst
+   * - Top, 32.4 um strip, clock nets estimated on their own RC (ECO route left markers)
+     - wfbp_top
+     - routed ECO (stopped, 6 markers)
+     - -1.7 at global route, -10.2 routed
+     - -1.7 at global route
+     - +2.1 routed, before the ECO
+     - 0
+     - 8 after detailed route, 6 after the ECO's route, all on one net
+     - 153,307
+     - top_rebuild.rst

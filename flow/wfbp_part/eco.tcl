@@ -6,6 +6,11 @@
 set eco(hold_margin_ps) $setup(hold_margin_ps)
 set eco(clock_slew_limit_ps) 50
 
+# Give a slow leaf's far pins a leaf buffer of their own instead of upsizing the leaf's driver
+# Upsized from BUFx12f to BUFx16f, clknet_leaf_43 of lane_clk_regs (26 pins over 78 um) still read 61.3 ps at its
+# far pin after the ECO's route, against sign-off's 60 ps at TT (this flow's first partition sign-off).
+set eco(upsize_clock_leaves) 0
+
 # Route with every guide kept
 # The ECO puts a delay cell at about 230 endpoints spread over the whole partition. With the guides of the changed
 # nets alone, the router met untouched neighbours that it could not rip up: DRT-1231 three times, then 1,418 markers
