@@ -454,3 +454,13 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      - 8 after detailed route, 6 after the ECO's route, all on one net
      - 153,307
      - top_rebuild.rst
+   * - Partition, ECO splits the slow clock leaf
+     - wfbp_part
+     - sign-off
+     - +16.0
+     - 0
+     - +7.3
+     - 0
+     - 0 markers; SIGNOFF PASS, 28 passed
+     - 9,559 (52.9%)
+     - part_rebuild.rst

@@ -99,5 +99,31 @@ its driver from BUFx12f to BUFx16f, which took the pin only from 62.2 to 61.3 ps
 again afterwards. ``flow/wfbp_part/eco.tcl`` now sets ``eco(upsize_clock_leaves) 0``, so that a slow leaf's far
 pins get a leaf buffer of their own, and the ECO was run again; its result follows below.
 
-Global-route correlation: +15.0 ps at global route against +22.3 ps at sign-off, 7.3 ps apart, inside
-15 ps, on the first sign-off.
+Second ECO and sign-off
+=======================
+
+The ECO again, with ``eco(upsize_clock_leaves) 0`` (flow commit 3205a6b): before its changes, setup +24.5 ps
+and hold -12.5 ps on extraction, one clock pin at 62.2 ps at TT. ``eco_clock_split8852`` (BUFx8) took 4 loads
+off ``clknet_leaf_43_lane[0].lane_clk_regs``; 228 delay cells went in; the route from the guides ended with
+0 markers. After it, on extraction: setup +16.0 ps, hold +6.3 ps, clock-pin slew 48.1 ps at TT. The final
+database: 32,524 instances, 52.9% utilization.
+
+``signoff run signoff/wfbp_part.toml --record``::
+
+    figures: ... die_area_um2=18686 cell_area_um2=5278.1 power_mw=33.773 period_ns=1 setup_slack_ns=0.015958
+             hold_slack_ns=0.007285 timed_endpoints=38733 exceptions=1 excepted_endpoints=0
+    SIGNOFF PASS wfbp_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+From its report: IR drop 0.32%, clock skew 68.4 ps, port skew 46.2 ps, clock-pin slew 48.1 ps. Mutant
+survivors 11, 23 and 101, as before.
+
+The project's checks on this database (``CHECK_LEVELS=wfbp_part``)::
+
+    CHECK PASS outline partition 96.66 x 193.32 um H/W 2.000 at 52.9% at 6_final
+    CHECK PASS slvt_share wfbp_part 6.6% against 32% at 6_final
+    CHECK PASS rc_correlation wfbp_part at 6_final: M2 R -0.0% C +0.6%, M3 R +0.0% C +0.4%, M4 R -0.0% C -0.2%,
+               M5 R -0.0% C +2.1%, M6 R -0.0% C -3.6% against 5.0%
+    CHECK PASS grt_correlation wfbp_part -1.0 ps against 15 ps
+
+``doc/correlation.rst`` holds the partition's record by stage, written by ``scripts/stage_record.py``. The
+scan-shift, flat-timing and clock-tree checks need the top as well and were not run on this partition.

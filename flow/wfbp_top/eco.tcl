@@ -484,6 +484,8 @@ set eco(upsize_clock_leaves) 0
 # (u_distributor/centre_plus[2]), and a second detailed route in the same session after it crashed (signal 11,
 # flow commit 83166a5). From the guides, the partition's ECO routed through its first passes without it.
 set eco(full_route) 1
+# Every net keeps its guides for that route.
+set eco(clear_guides) 0
 
 # Hang each new leaf buffer on the leaf's parent net, as a sibling of the leaf
 # Driven from the long leaf net, the far pins of clknet_leaf_93 came one buffer later than the rest and ended
