@@ -286,20 +286,25 @@ The global-route margin is the one that the correlation record tests: the specif
 route WNS to lie within 15 ps of sign-off's, so a stage that repairs to +15 ps on its estimate ends
 at zero or better once extracted. ``make check-grt-correlation`` compares the two, and
 ``make check-rc-correlation`` compares the estimated R and C of every layer with extraction. The
-last record (``build/checks``, on the partition of flow commit 2c82e22 and the top of flow commit
-a6b1d9f):
+records (``build/checks``): the partition of flow commit 3205a6b, built on the calibrated table, and
+the tops of flow commit a6b1d9f (before the calibrated table and the clock-net estimate) and of this
+flow (``runs/top_rebuild.rst``), which has no sign-off:
 
-=============  ==============  =========  ========  =============================================
-Level          Global route    Sign-off   Apart     Estimated RC against extraction
-=============  ==============  =========  ========  =============================================
-``wfbp_part``  -8.8 ps         +8.0 ps    16.8 ps   R +55.6% on M2, +16.1% on M3, +12.6% on M4,
-                                                    C +8.5% on M2, against the kit's RC
-``wfbp_top``   -46.9 ps        +11.6 ps   58.5 ps   within 3.0% on every layer, against its own RC
-=============  ==============  =========  ========  =============================================
+=====================  ==============  ==============  ========  =====================================
+Level                  Global route    Sign-off        Apart     Estimated RC against extraction
+=====================  ==============  ==============  ========  =====================================
+``wfbp_part`` 3205a6b  +15.0 ps        +16.0 ps        1.0 ps    R within 0.1%, C within 3.6% on M2
+                                                                 to M6, against the calibrated table
+``wfbp_part`` 2c82e22  -8.8 ps         +8.0 ps         16.8 ps   R +55.6% on M2, +16.1% on M3, +12.6%
+                                                                 on M4, C +8.5% on M2, kit's RC
+``wfbp_top`` a6b1d9f   -46.9 ps        +11.6 ps        58.5 ps   within 3.0%, against its own RC
+``wfbp_top`` 43c2def   -1.7 ps         not run         n/a       not measured; -10.2 ps on extraction
+                                                                 before the ECO
+=====================  ==============  ==============  ========  =====================================
 
-Both levels read worse at global route than at sign-off, so the margin errs on the safe side and
-costs repair cells rather than slack. In the partition the estimate's wire resistance on M2 to M4
-lies above extraction. At the top the estimate counts the clock nets at about twice their extracted
-load (``clock_trunk_0`` 24.5 fF against 10.7 fF), so the ``vox_`` outputs' launch clock stands about
-60 ps late there. Both misses stand in ``signoff/pending``. Note that a calibrated RC table changes
-the record only after both levels are rebuilt on it.
+On the partition the calibrated table took the estimate's resistance on M2 to M4 down to extraction,
+and the flow's 10 ps hold margin at global route took the growth from 56.9% to 52.9%. At the top of
+flow commit a6b1d9f the estimate counted the clock nets at about twice their extracted load
+(``clock_trunk_0`` 24.5 fF against 10.7 fF), so the ``vox_`` outputs' launch clock stood about 60 ps
+late at global route; the global-route stage now estimates the double-spaced clock nets on their own
+RC (``setup(clock_rule_rc)``), and the rebuilt top read -1.7 ps there.

@@ -1,6 +1,6 @@
-=====================
+======================
 Top's west strip width
-=====================
+======================
 
 The west strip holds the distributor, the geometry sequencer and the register block. The specification
 allows at most 12 um between a partition and the die edge, and the strip stands at 32.4 um (three
