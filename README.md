@@ -16,7 +16,8 @@ strip, the collector in the east strip. The routed partition's picture is `runs/
 
 **Status: the partition signs off; the top is not signed off.**
 
-- Partition (`wfbp_part`), flow of this commit: full `signoff run` ends SIGNOFF PASS (setup +16.0 ps at SS, hold +7.3 ps at FF, 52.9%
+- Partition (`wfbp_part`), flow commit 3205a6b (its flow files are unchanged since): full `signoff run` ends
+  SIGNOFF PASS (setup +16.0 ps at SS, hold +7.3 ps at FF, 52.9%
   utilization, 18,686 um2), `runs/part_rebuild.rst`.
 - Top (`wfbp_top`): the flow of this commit builds it through detailed route (0 overflow, setup -1.7 ps at
   global route against -46.9 ps before the clock nets got their own estimate), but its routed ECO leaves
