@@ -129,6 +129,68 @@ repair_hold
 join_fences
 detailed_placement -max_displacement $setup(legalize_reach)
 
+# Keep M7 off the partitions' west and east edges, where their M6 pins stand
+# A partition's M6 pins are 69 nm deep, with its obstruction behind them, and M7 over a partition is the top's. The
+# detailed route of chain_data[1979] (flow commit 43c2def) came down from M7 onto u_part4/chain_in_data[187] by a
+# via whose M6 landing reached 22 nm into the obstruction, and climbed to M7 over the unconnected res_in_ready pin:
+# 8 markers on that net after the route, 6 after the ECO's route from the guides. Without M7 over the pin edges,
+# an M6 pin is reached along its own track from outside the partition. The keep-out spans the pins and one M7
+# pitch beside them on either side, and stops at the M7 supply straps, which block their tracks already.
+proc keep_m7_off_pin_edges {} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer M7]
+    set pitch [$layer getPitch]
+    # The M7 supply straps' x spans, where the keep-out stops: a strap blocks its tracks already
+    set straps {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7"} continue
+                lappend straps [list [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+    if {[llength $straps] == 0} { error "global_route: no M7 supply straps found" }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "wfbp_part"} continue
+        set box [$inst getBBox]
+        set depth 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[[$shape getTechLayer] getName] ne "M6"} continue
+                    set depth [expr {max($depth, [$shape xMax] - [$shape xMin])}]
+                }
+            }
+        }
+        if {$depth == 0} { error "global_route: [$inst getName] has no M6 pins" }
+        set reach [expr {$depth + 2 * $pitch}]
+        set spans [list [list [expr {[$box xMin] - $pitch}] [expr {[$box xMin] + $reach}]] \
+                       [list [expr {[$box xMax] - $reach}] [expr {[$box xMax] + $pitch}]]]
+        foreach strap $straps {
+            lassign $strap s0 s1
+            set cut {}
+            foreach span $spans {
+                lassign $span x0 x1
+                if {$s1 <= $x0 || $s0 >= $x1} { lappend cut $span; continue }
+                if {$s0 > $x0} { lappend cut [list $x0 $s0] }
+                if {$s1 < $x1} { lappend cut [list $s1 $x1] }
+            }
+            set spans $cut
+        }
+        foreach span $spans {
+            lassign $span x0 x1
+            odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
+            incr count
+        }
+    }
+    puts "global_route: $count M7 keep-outs over the partitions' M6 pin edges"
+}
+keep_m7_off_pin_edges
+
 # Route with reserved capacity on the crowded lower layers
 # M5 and M6 keep only 5%: the ports leave on M6 at the east edge, where 15% left 47 edges over capacity.
 set_global_routing_layer_adjustment M2 0.45
