@@ -12,14 +12,21 @@ source $flow_dir/lib/supply.tcl
 #   eco_before_write      before the stage is written
 # Options: eco(hold_margin_ps), eco(clock_slew_limit_ps), eco(upsize_clock_leaves), and eco(clear_guides), which
 # routes with the changed nets' guides alone first (1) or keeps every guide (0), and eco(full_route), which takes every
-# signal wire out and routes the whole level again from its guides (1).
+# signal wire out and routes the whole level again from its guides (1), and eco(route_end_iter), the detailed
+# router's last pass.
 set eco(hold_margin_ps) $setup(hold_margin_ps)
 set eco(clock_slew_limit_ps) 50
 set eco(upsize_clock_leaves) 1
 set eco(clear_guides) 1
 set eco(full_route) 0
+set eco(route_end_iter) 20
 if {[file exists $flow_dir/$level/eco.tcl]} {
     source $flow_dir/$level/eco.tcl
+}
+# Routing every net again needs every net's guides: with the changed nets' guides alone, the others would keep neither
+# wires nor guides
+if {$eco(full_route) && $eco(clear_guides)} {
+    error "eco: eco(full_route) 1 needs eco(clear_guides) 0"
 }
 proc eco_hook {name args} {
     if {[llength [info procs ::$name]]} {
@@ -424,7 +431,7 @@ proc route_eco {} {
     close $handle
     if {[catch {
         detailed_route -output_drc $out/reports/eco_drc.rpt -output_maze $out/reports/eco_maze.log -verbose 1 \
-            -droute_end_iter 20
+            -droute_end_iter $::eco(route_end_iter)
     } message]} {
         return $message
     }
