@@ -435,13 +435,15 @@ proc repair_setup_by_sizing {margin_ps} {
 # Clear the router's markers, split the slow long nets and the long wires of paths under the setup margin, once
 # incremental global routing has started
 # Markers whose stack stays, and those without a supply net, move their cell instead. Sign-off's slew limit is
-# 320 ps; the new wires are extracted only after routing.
+# 320 ps; the new wires are extracted only after routing. Sizing keeps 15 ps: after the route from the guides, the
+# two endpoints that sizing left at 5 ps read -5.4 and -2.2 ps (u_distributor/centre_plus[27] and [29], the top's ECO
+# at flow commit 875c1da, -1.8 ps before it), since every wire is routed again.
 proc eco_after_start {} {
     clear_supply_vias $::env(LEVEL_DIR)/reports/route_drc.rpt $::env(LEVEL_DIR)/reports/route_drc_left.rpt
     move_marker_cells $::env(LEVEL_DIR)/reports/route_drc_left.rpt
     repair_slow_nets 290 40 BUFx16f_ASAP7_75t_L
     split_setup_nets 10 30 40 BUFx16f_ASAP7_75t_L
-    repair_setup_by_sizing 5
+    repair_setup_by_sizing 15
 }
 
 # Take the marker nets' wires off before global routing gives the changed nets their guides
@@ -486,13 +488,25 @@ set eco(upsize_clock_leaves) 0
 set eco(full_route) 1
 # Every net keeps its guides for that route.
 set eco(clear_guides) 0
+# Give that route up to 40 passes
+# With the M7 keep-out at the partitions' pin edges (flow commit 875c1da), the route from the guides came down from
+# 16 markers at its 17th pass to 11, 4 and 1 at its 20th, the stage's former last, and stopped with one M3 spacing
+# marker between a scan-enable wire and the VSS via stack under the east strip's M7 strap. The router ends at the
+# first pass without markers, so more passes cost nothing on a clean route.
+set eco(route_end_iter) 40
 
 # Hang each new leaf buffer on the leaf's parent net, as a sibling of the leaf
 # Driven from the long leaf net, the far pins of clknet_leaf_93 came one buffer later than the rest and ended
 # 62.0 ps after the mean arrival of the port registers at SS (u_distributor/sample_data[219] at 431.9 ps against
 # 369.9 ps, four of 964 over the 50 ps limit, in the top's sign-off at flow commit af0c366). From the parent net
 # they take the tree's own number of levels. The parent net's wires then go with the other changed nets.
+# The slow pins of one leaf can lie far apart: the tree builder gave leaves of clock_west_3 loads in the register
+# block (y 84 to 87 um) and in the distributor (y 200 to 212 um), and one buffer at their centre left them at 81.6 ps
+# at TT (the top's ECO at flow commit 875c1da, 57 pins over 50 ps). The loads are therefore cut into groups no
+# taller or wider than eco(clock_group_um), each with a leaf buffer of its own at its centre on the parent net.
+set eco(clock_group_um) 25
 proc eco_clock_split {name} {
+    global tech
     set buffer [get_cells $name]
     set input [get_pins -of_objects $buffer -filter "direction == input"]
     set leaf_net [get_nets -of_objects $input]
@@ -502,10 +516,111 @@ proc eco_clock_split {name} {
     connect_pin $parent $input
     lappend ::changed_nets [sta::sta_to_db_net $parent]
     puts "eco: [get_full_name $buffer] hangs on [get_full_name $parent], the parent of [get_full_name $leaf_net]"
+
+    # Group the buffer's loads by position, sorted by y and then cut where a group would grow too tall or wide
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    }
+    set limit $::eco(clock_group_um)
+    set groups {}
+    set group {}
+    foreach load [lsort -real -index 2 $loads] {
+        lassign $load pin x y
+        if {[llength $group]} {
+            set xs [concat [lmap item $group { lindex $item 1 }] $x]
+            set ys [concat [lmap item $group { lindex $item 2 }] $y]
+            if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $limit \
+                    || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $limit} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $load
+    }
+    lappend groups $group
+    if {[llength $groups] == 1} return
+
+    # The first group keeps the buffer, moved to its centre; each other group takes a new leaf buffer on the parent
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set index 0
+    foreach group $groups {
+        set x 0.0
+        set y 0.0
+        foreach item $group {
+            set x [expr {$x + [lindex $item 1] / [llength $group]}]
+            set y [expr {$y + [lindex $item 2] / [llength $group]}]
+        }
+        if {$index == 0} {
+            [sta::sta_to_db_inst $buffer] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            puts "eco: [get_full_name $buffer] keeps [llength $group] loads and moves to ($x, $y)"
+        } else {
+            set pins [lmap item $group { lindex $item 0 }]
+            insert_buffer -load_pins $pins -buffer_cell $tech(clock_leaf) -buffer_name eco_clock_group \
+                -net_name eco_clock_group_net -location [list $x $y]
+            set new [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
+                -filter "direction == output"]]
+            set new_input [get_pins -of_objects $new -filter "direction == input"]
+            disconnect_pin [get_nets -of_objects $new_input] $new_input
+            connect_pin $parent $new_input
+            lappend ::new_cells [sta::sta_to_db_inst $new]
+            lappend ::changed_nets [sta::sta_to_db_net [get_nets -of_objects $output]]
+            puts "eco: [get_full_name $new] ($tech(clock_leaf)) takes [llength $group] loads at ($x, $y) on [get_full_name $parent]"
+        }
+        incr index
+    }
 }
 
-# Report slew over the limit in each mode on the final extraction, before the stage is written
+# Swap the logic cells of paths under the setup margin to SLVT on the routed extraction
+# ASAP7's threshold flavours share one footprint and one pin layout, so a swap keeps every wire and needs no route;
+# the extracted parasitics stay valid. Registers keep their flavour, so that no launch gets earlier for hold. With
+# the clock groups of eco_clock_split, sign-off of the top's ECO at flow commit 875c1da and this file's sizing
+# missed setup by 8.6 ps on u_geometry/row_position0[15] (from u_regs/u_core.configuration[127], whose leaf the
+# groups slowed) and by 2.7 ps on u_part7/scan_in[0], after the route from the guides. The ECO's own reading of a
+# port path differs from sign-off's by up to 10 ps, since its reference register for the port budgets was chosen
+# before the ECO, hence the margin.
+proc swap_setup_paths_to_slvt {margin_ps rounds} {
+    set db [ord::get_db]
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths {}
+        in_each_mode {
+            foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $margin_ps] {
+                lappend paths [lmap pin [[$end path] pins] { get_full_name $pin }]
+            }
+        }
+        set swaps {}
+        foreach names $paths {
+            foreach name $names {
+                set pin [get_pins -quiet $name]
+                if {$pin eq ""} continue
+                set cell [get_cells -of_objects $pin]
+                set inst [sta::sta_to_db_inst $cell]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
+                if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} fast]} continue
+                if {[$db findMaster $fast] eq "NULL"} continue
+                dict set swaps [get_full_name $cell] $fast
+            }
+        }
+        puts "eco: SLVT round $round: [llength $paths] setup paths under $margin_ps ps, [dict size $swaps] cells to swap"
+        if {![dict size $swaps]} break
+        dict for {name fast} $swaps {
+            replace_cell [get_cells $name] $fast
+        }
+        incr total [dict size $swaps]
+    }
+    puts "eco: $total cells swapped to SLVT; setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+        hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
+
+# Swap the setup paths' logic to SLVT, then report slew over the limit in each mode on the final extraction,
+# before the stage is written
 proc eco_before_write {} {
+    swap_setup_paths_to_slvt 15 3
     in_each_mode {
         puts "eco: slew in [sta::cmd_mode_name] on the routed extraction"
         report_check_types -max_slew -violators
