@@ -81,14 +81,14 @@ check-outline:
 	set -o pipefail; LEVELS="$(CHECK_LEVELS)" $(CHECK_ENV) $(CHECK_OPENROAD) scripts/outline.tcl | tee $(CHECKS_DIR)/outline.log
 
 # Estimated against extracted RC per layer
-# A level with an estimation RC of its own (flow/LEVEL/rc.tcl, which its global-route stage reads) is compared
-# against that file; the others against the technology's.
+# A level with estimation RC values of its own (flow/LEVEL/rc.tcl, which its global-route stage reads over the
+# shared table) is compared against the shared table with those values over it; the others against the table alone.
 check-rc-correlation:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; for level in $(CHECK_LEVELS); do \
-	    rc=$(TECH_DIR)/rc.tcl; if [ -f $(FLOW_DIR)/$$level/rc.tcl ]; then rc=$(FLOW_DIR)/$$level/rc.tcl; fi; \
+	    rc=$(TECH_DIR)/rc.tcl; if [ -f $(FLOW_DIR)/$$level/rc.tcl ]; then rc="$$rc $(FLOW_DIR)/$$level/rc.tcl"; fi; \
 	    echo "rc_correlation: $$level against $$rc"; \
-	    LEVEL=$$level RC_FILE=$$rc $(CHECK_ENV) $(CHECK_OPENROAD) scripts/rc_correlation.tcl > $(CHECKS_DIR)/rc_correlation_$$level.log 2>&1; \
+	    LEVEL=$$level RC_FILE="$$rc" $(CHECK_ENV) $(CHECK_OPENROAD) scripts/rc_correlation.tcl > $(CHECKS_DIR)/rc_correlation_$$level.log 2>&1; \
 	    grep -v "^\[\|^Warning" $(CHECKS_DIR)/rc_correlation_$$level.log | tail -14; \
 	    grep -q "^CHECK PASS" $(CHECKS_DIR)/rc_correlation_$$level.log || status=1; \
 	done; exit $$status

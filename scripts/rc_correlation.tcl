@@ -18,16 +18,21 @@ proc fail {text} {
 }
 
 # Read the estimation RC
-# Only the set_layer_rc lines are taken, in kilohms and femtofarads per micron.
-if {![file exists $rc_file]} { fail "no estimation RC file $rc_file" }
-set handle [open $rc_file]
-foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
-        dict set estimate $layer [list $r $c]
+# Only the set_layer_rc lines are taken, in kilohms and femtofarads per micron. RC_FILE may name several files, read
+# in order, a later one's layers over an earlier one's, as a level reads its own values over the shared table.
+foreach file $rc_file {
+    if {![file exists $file]} { fail "no estimation RC file $file" }
+    set handle [open $file]
+    set found 0
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
+            dict set estimate $layer [list $r $c]
+            incr found
+        }
     }
+    close $handle
+    if {!$found} { fail "$file has no set_layer_rc line for a layer" }
 }
-close $handle
-if {![info exists estimate]} { fail "$rc_file has no set_layer_rc line for a layer" }
 
 # Read the routed database
 set database $build/$level/$stage.odb
