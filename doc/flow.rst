@@ -98,8 +98,9 @@ runs again with every guide put back, and if that fails too, once more with ever
 out, from the guides; after routing, every net with two or more pins must have wires. A level adds its
 own steps in ``flow/LEVEL/eco.tcl``, which the stage reads first. It may set the stage's options
 (``eco(hold_margin_ps)``, ``eco(clock_slew_limit_ps)``, ``eco(upsize_clock_leaves)``,
-``eco(clear_guides)``, ``eco(full_route)``) and define any of its hooks, each called at its step when
-it exists:
+``eco(clear_guides)``, ``eco(full_route)``, ``eco(route_end_iter)``, the detailed router's last pass, 20
+unless set) and define any of its hooks, each called at its step when it exists. A full route needs every
+net's guides, so ``eco(full_route) 1`` with ``eco(clear_guides) 1`` stops the stage.
 
 =========================  ===========================================================================
 Hook                       Called
@@ -117,8 +118,17 @@ guides (``eco(full_route)``: with about 230 delay cells spread over it, a route 
 stopped on DRT-1231 at untouched flops and then left about 1,300 markers beside the new cells that its
 later passes did not clear), and lists the cells that the ECO added. The
 top's reads both modes at three corners, moves the cells at the detailed route's markers off the
-supply straps or takes the supply via stack out there, splits long nets over the slew limit, splits
-slow clock leaves without upsizing and hangs each split on the leaf's parent net.
+supply straps or takes the supply via stack out there, splits long nets over the slew limit and long
+wires on paths under the setup margin, sizes cells on paths under 15 ps, splits slow clock leaves without
+upsizing and hangs each split on the leaf's parent net, cut into groups of at most 25 um so that no leaf
+buffer drives loads far apart. It routes every net again from the guides with up to 40 passes, and
+after the route swaps the logic cells of paths under 15 ps to SLVT on the new extraction: ASAP7's
+threshold flavours share one footprint and pin layout, so the swap changes no wire (92 cells in the
+top of flow commit 1a8ed51).
+
+The top's global-route stage keeps M7 off the partitions' west and east edges, where their M6 pins
+stand, before it routes: the detailed router otherwise came down from M7 onto an edge pin with a via
+whose M6 pad reached into the partition's obstruction (``runs/top_rebuild.rst``).
 
 Per-block files
 ===============

@@ -464,3 +464,33 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      - 0 markers; SIGNOFF PASS, 28 passed
      - 9,559 (52.9%)
      - part_rebuild.rst
+   * - Top, M7 keep-out at the partitions' pin edges, routed from global route
+     - wfbp_top
+     - detailed route; ECO stopped (1 marker after 20 passes)
+     - -1.8 at global route, -1.8 on extraction before the ECO
+     - -1.8 at global route
+     - +0.4 on extraction before the ECO
+     - 0
+     - 0 after detailed route
+     - 153,314
+     - top_rebuild.rst
+   * - Top, ECO with 40 router passes (trial sign-off)
+     - wfbp_top
+     - trial sign-off
+     - -5.4
+     - -8.9
+     - +6.3
+     - 0
+     - 0 markers; SIGNOFF FAIL on slack and clocks (81.6 ps clock-pin slew at TT)
+     - 153,318
+     - top_rebuild.rst
+   * - Top, clock groups, SLVT swap on the routed extraction
+     - wfbp_top
+     - sign-off
+     - +13.8
+     - 0
+     - +6.8
+     - 0
+     - 0 markers; SIGNOFF OPEN, 28 passed, the die-area goal pending
+     - 153,319
+     - top_rebuild.rst

@@ -9,6 +9,33 @@ voxel stream, ``reg_req``, ``reg_ack`` and ``reg_rdata`` are brought out as a sl
 68 scan chains run through the blocks in turn. ``tests/integration/run.sh`` times the wrapper with
 OpenSTA and places it with OpenROAD from the top's views alone.
 
+Run on the signed-off databases
+==============================
+
+``make views`` and ``make integration`` were run on the databases of the top's sign-off: the top of flow
+commit 1a8ed51 and the partition of flow commit 3205a6b. The partition's views took 88 s on 4 threads and
+its three timing views are byte-identical to ``build/wfbp_part/views``, which the top's sign-off read; the
+top's took 84 s on 2 threads, each timing view 26 to 27 s. The top's sessions report hold slacks of +39.96,
++25.57 and +16.54 ps at SS, TT and FF (``func`` without the held scan enable, so their setup figure is on
+``scan_en``, as before), and 670 drivers without parasitics (drivers without loads). The four-block run
+(``build/integration/timing.log``, ``place.log``)::
+
+    wfbp_top_ss arcs: min clock tree path 2, max clock tree path 2, Reg Clk to Q 238, hold 388, setup 390
+    projection inputs: setup +449.8 ps at SS (u_wfbp0/proj_tag[14]), hold +248.1 ps at FF
+    proj_ready outputs: setup +87.7 ps at SS (proj_ready[0]), hold +287.1 ps at FF
+    vox_tready inputs: setup +342.8 ps at SS, hold +314.0 ps at FF
+    vox_ outputs: setup +44.2 ps at SS (vox_tdata[184]), hold +269.8 ps at FF (vox_tdata[217])
+    TIMING PASS: every group is constrained, and the pin-budgeted ports of the four blocks meet setup at SS
+    and hold at FF
+    wfbp_top abstract 462.564 x 419.088 um, 634 pins; die 1905.336 x 441.768 um, blocks 10.800 um apart
+    PLACEMENT PASS: four wfbp_top blocks placed side by side, inside the die and clear of each other's halos
+    INTEGRATION PASS: four wfbp_top blocks read back from build/views/wfbp_top, timed and placed
+
+The register, scan and scan-hop groups are reported and not judged, as in the earlier run below (register
+inputs -86.3 ps and scan inputs -252.9 ps of hold here). The clock-tree-path arcs of these views were not
+read against each other this time. The sections below describe the earlier run on the databases of flow
+commits a6b1d9f and 2c82e22.
+
 The run
 =======
 

@@ -10,24 +10,23 @@ six SRAM macros.
 
 ![Routed top: eight partitions in two rows, the top's own logic in the west and east strips](runs/wfbp_top_6_final.png)
 
-The routed top of flow commit a6b1d9f (`runs/wfbp_top_6_final.png`, from `make pictures PICTURE_STAGE=6_final`):
+The routed top of flow commit 1a8ed51 (`runs/wfbp_top_6_final.png`, from `make pictures PICTURE_STAGE=6_final`):
 eight partitions in two rows of four, the register block, geometry sequencer and distributor in the west
 strip, the collector in the east strip. The routed partition's picture is `runs/wfbp_part_6_final.png`.
 
-**Status: the partition signs off; the top is not signed off.**
+**Status: the partition signs off (SIGNOFF PASS); the top passes every sign-off check but one goal that stands
+pending (SIGNOFF OPEN: its die area, set by the 32.4 um west strip).**
 
-- Partition (`wfbp_part`), flow commit 3205a6b (its flow files are unchanged since): full `signoff run` ends
-  SIGNOFF PASS (setup +16.0 ps at SS, hold +7.3 ps at FF, 52.9%
-  utilization, 18,686 um2), `runs/part_rebuild.rst`.
-- Top (`wfbp_top`): the flow of this commit builds it through detailed route (0 overflow, setup -1.7 ps at
-  global route against -46.9 ps before the clock nets got their own estimate), but its routed ECO leaves
-  6 router markers on one net at an edge pin of `u_part4` (`runs/top_rebuild.rst`), so it has no final
-  database or sign-off. The top's database of record is that of flow commit a6b1d9f (32.4 um west strip,
-  routed, 0 markers; its last full sign-off ended SIGNOFF OPEN on the throughput goal, which the limits now
-  set at 7.6, with 7.816 measured; its die area, 193,855 um2, misses the 190,400 um2 goal). That top was
-  built against the partition of flow commit 2c82e22, not the one signed off here.
-- The west strip stays at 32.4 um: a 16.416 um strip routed without overflow but read -183.2 ps of setup on
-  extraction (`runs/top_strip.rst`).
+- Partition (`wfbp_part`), flow commit 3205a6b: full `signoff run` ends SIGNOFF PASS (setup +16.0 ps at SS,
+  hold +7.3 ps at FF, 52.9% utilization, 18,686 um2), `runs/part_rebuild.rst`. The ECO library changed since
+  (flow commit a9e1f34); the partition's ECO run again with it wrote a byte-identical `5_eco.odb`.
+- Top (`wfbp_top`), flow commit 1a8ed51, built on that partition's views and GDS: full `signoff run --record`
+  ends SIGNOFF OPEN. Every check passes (setup +13.8 ps at SS, hold +6.8 ps at FF, clock-pin slew 48.5 ps at
+  TT, DRC, LVS, IR); the one open item is the die-area goal, 193,855 um2 against 190,400 um2, which the west
+  strip of 32.4 um against 12 um sets (`runs/top_rebuild.rst`, `runs/top_strip.rst`).
+- The project's own checks on both levels at that commit pass for scan shift, SLVT share, the partition's
+  outline and RC correlation at both levels, and fail for flat timing, flat clock skew, the top's channel
+  width and the top's global-route correlation (15.6 ps against 15); each stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -40,18 +39,18 @@ setup and FF for hold, with 5% OCV, 10% on the SRAMs, and 30 ps setup and 10 ps 
 | Function | bit-exact against the reference model | 12 of 12 bench runs pass, every sum checked; gate-level runs pass from three random starts and all ones; coverage 98.9% of lines, 97.6% of branches; mutants 28 of 30 and 19 of 20 | partition sign-off, `runs/part_closure.rst` | 9f94a8c |
 | Throughput | one ray per lane per cycle: 8 at one lane per partition (48 SRAM macros), at least 7.6 sustained | 7.816 (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload, `make test-lanes` | d94a0cb |
 | Partition size | about 27,000 cells | 27,947 cells at synthesis (one lane); 32,524 instances after routing and the ECO | partition sign-off, `runs/part_rebuild.rst` | 3205a6b |
-| Top size | about 12,000 cells of its own | 16,729 cells at synthesis (partitions as black boxes, one tie cell per constant pin); 22,716 instances routed with fill taken out (sign-off's count); 225,257 cells over all levels | top sign-off, `runs/top_route.rst` | a6b1d9f |
+| Top size | about 12,000 cells of its own | 16,729 cells at synthesis (partitions as black boxes, one tie cell per constant pin); 22,595 instances routed (the flow's count, fill taken out) | top sign-off, `runs/top_rebuild.rst` | 1a8ed51 |
 | clk_core, partition | 1.0 GHz at SS, 0.63 V, 100 C | setup +16.0 ps at SS, hold +7.3 ps at FF, both modes; clock-pin slew 48.1 ps at TT; SIGNOFF PASS | partition sign-off, `runs/part_rebuild.rst` | 3205a6b |
-| clk_core, top | 1.0 GHz at SS | func: setup +11.6 / +112.3 / +163.0 ps at SS / TT / FF, hold +40.5 / +24.4 / +14.0 ps; shift: setup +1,728.7 ps at SS, hold +31.6 / +17.4 / +8.3 ps (`vox_` output hold at FF); `vox_` output setup +15.3 ps at SS; port skew 22.3 ps at SS | top sign-off, `runs/top_route.rst` | a6b1d9f |
-| Insertion delay, skew | at most 600 ps, 100 ps | partition: sign-off's clock skew 68.4 ps, port skew 46.2 ps (3205a6b; the insertion check needs the top and was not run); top flat (a6b1d9f with the partition of 2c82e22), routed, 366.2 to 456.7 ps, skew 90.5 ps; clock-pin slew 40.0 ps at TT | `make check-clock-tree`, top sign-off | 2c82e22, a6b1d9f |
-| SLVT share | at most 32% of instances | 6.6% partition (3205a6b); 4.3% top, 5.2% flat (a6b1d9f, routed) | `make check-slvt-share` | 3205a6b, a6b1d9f |
+| clk_core, top | 1.0 GHz at SS | func: setup +15.8 / +136.2 / +193.7 ps at SS / TT / FF (registers), `vox_` output setup +13.8 ps at SS; hold +40.0 / +25.6 / +18.0 ps; shift: setup +2,392.9 ps at SS, hold +18.0 ps at FF, `vox_` output hold +6.8 ps at FF; port skew 26.7 ps at SS; clock-pin slew 48.5 ps at TT | top sign-off, `runs/top_rebuild.rst` | 1a8ed51 |
+| Insertion delay, skew | at most 600 ps, 100 ps | partition: sign-off's clock skew 68.4 ps, port skew 46.2 ps (3205a6b); top flat (1a8ed51 with the partition of 3205a6b), routed: insertion 367.8 to 484.5 ps, skew 116.7 ps (pending: 80.0 ps inside each partition); top sign-off's port skew 26.7 ps | `make check-clock-tree`, both sign-offs | 3205a6b, 1a8ed51 |
+| SLVT share | at most 32% of instances | 6.6% partition, 4.4% top, 6.4% flat | `make check-slvt-share` | 3205a6b, 1a8ed51 |
 | Partition outline | 1:2 at 52% utilization | 96.66 x 193.32 um; 50.2% placed, 52.9% routed | `make check-outline` | 3205a6b |
-| Top channels | at most 12 um | channels 10.908 um; the west strip 32.4 um (pending); die 462.564 x 419.088 um | `make check-outline` | a6b1d9f |
-| Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | no net above M6 in the partition, above M7 in the top, no supply above M9 (sign-off routing) | both sign-offs | 2c82e22, a6b1d9f |
-| IR drop | 3% in total (1.0% partition, 2.0% top) | partition 0.32% (3205a6b); top 1.56% VDD, 1.44% VSS with bumps on a staggered 25 um grid (2.19% and 2.15% at a 50 um pitch) | sign-off ir | 3205a6b, a6b1d9f |
-| RC correlation | within 5% per layer | partition against the calibrated table: R within 0.1%, C within 3.6% on M2 to M6 (3,838 nets over 20 um); top against its calibrated RC: within 3.0% (a6b1d9f; not measured on this flow's top) | `make check-rc-correlation` | 3205a6b, a6b1d9f |
-| Global-route WNS | within 15 ps of sign-off | partition +15.0 ps against +16.0 ps (1.0 ps); top -1.7 ps at global route on this flow, no sign-off (against -10.2 ps on extraction before the ECO); -46.9 ps against +11.6 ps at a6b1d9f | `make check-grt-correlation`, `doc/correlation.rst` | 3205a6b, a6b1d9f |
-| DRC, LVS | clean | partition (3205a6b) and top (a6b1d9f): 0 deck markers on the windows that sign-off ran, 0 shorts, 0 opens, 0 router markers | both sign-offs | 3205a6b, a6b1d9f |
+| Top channels | at most 12 um | channels 10.908 um; the west strip 32.4 um (pending); die 462.564 x 419.088 um | `make check-outline` | 1a8ed51 |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | no net above M6 in the partition, above M7 in the top, no supply above M9 (sign-off routing) | both sign-offs | 3205a6b, 1a8ed51 |
+| IR drop | 3% in total (1.0% partition, 2.0% top) | partition 0.32% (3205a6b); top 1.55% VDD, 1.43% VSS (1a8ed51), with bumps on a staggered 25 um grid | sign-off ir | 3205a6b, 1a8ed51 |
+| RC correlation | within 5% per layer | partition against the shared table: R within 0.1%, C within 3.6% on M2 to M6 (3,838 nets over 20 um); top against the shared table with its own M2 and M5 values: R within 0.01%, C within 2.8% on M2 to M7 (5,422 nets) | `make check-rc-correlation` | 3205a6b, 1a8ed51 |
+| Global-route WNS | within 15 ps of sign-off | partition +15.0 ps against +16.0 ps (1.0 ps); top -1.8 ps against +13.8 ps (15.6 ps, pending: the routed ECO's SLVT swap gained 22.4 ps after the route) | `make check-grt-correlation`, `doc/correlation.rst` | 3205a6b, 1a8ed51 |
+| DRC, LVS | clean | partition (3205a6b) and top (1a8ed51): 0 deck markers on the windows that sign-off ran, 0 shorts, 0 opens, 0 router markers | both sign-offs | 3205a6b, 1a8ed51 |
 
 RTL freeze: the RTL is frozen at commit a7f010d (*tudela-wfbp specification*, RTL freeze). After it,
 an RTL change needs a reason from a report, a review or a failing test.
@@ -100,25 +99,25 @@ is written by `signoff run signoff/wfbp_part.toml --record`.
 Items that are not met stand in `signoff/pending` with their figures; the rows whose key has no colon
 are the project's own checks (`make checks`, which writes `build/checks/summary.txt`). At this commit:
 
-- The top of this flow has no signed-off database: its routed ECO leaves 6 router markers on
-  `chain_data[1979]` at the M6 edge pins of `u_part4` (`runs/top_rebuild.rst`). The top's figures in the
-  table come from flow commit a6b1d9f, built against the partition of flow commit 2c82e22.
-- The west strip is 32.4 um against 12 um, and the top's die area 193,855 um2 against 190,400 um2. Four
-  attempts narrowed it (`runs/top_strip.rst`); the narrowest that global-routes, 16.416 um, misses setup by
-  183.2 ps once routed, on the distributor's chain outputs into the north-row partitions.
-- Flat timing of the routed top (a6b1d9f) misses hold in shift at FF by 5.6 ps on `vox_` outputs, which
-  sign-off passes (`runs/top_clock.rst`); the proposed `vox_` register group with its own tap is not made.
-- The top's global-route correlation and per-layer RC correlation were not measured on this flow (it has no
-  final database); the partition meets both (1.0 ps, and 3.6% at worst). `doc/correlation.rst` holds the
-  partition's record only. The scan-shift, flat-timing and clock-tree checks need both levels and were not
-  run on this partition.
+- The west strip is 32.4 um against 12 um, and the top's die area 193,855 um2 against 190,400 um2, the one
+  item that keeps the top's sign-off OPEN. Four attempts narrowed it (`runs/top_strip.rst`); the narrowest
+  that global-routes, 16.416 um, misses setup by 183.2 ps once routed, on the distributor's chain outputs
+  into the north-row partitions.
+- Flat timing of the routed top (1a8ed51) misses func setup at SS by 34.4 ps (`scan_in[60]` into `u_part7`)
+  and shift hold at FF by 3.9 ps (`vox_` outputs), which sign-off passes. Both port budgets count from the
+  register nearest the mean clock arrival, which flat timing takes over the partitions' registers as well
+  (`runs/top_clock.rst`); the proposed `vox_` register group with a clock of its own is not made.
+- Flat clock skew is 116.7 ps against 100 ps: inside each rebuilt partition the sinks span 80.0 ps (budget
+  50) and the latest stands 316.1 ps after the partition's clock pin (budget 240). Each level's sign-off
+  clock checks pass.
+- The top's global-route WNS (-1.8 ps) lies 15.6 ps from sign-off's (+13.8 ps), against 15 ps: the
+  routed ECO's swap to SLVT gained 22.4 ps after the route. The partition holds 1.0 ps.
 - One RC table cannot hold both levels within 5% on M2 and M5 capacitance, so the top keeps its own values
   there (`flow/wfbp_top/rc.tcl`).
-- The library's ECO stage accepts `eco(full_route) 1` with `eco(clear_guides) 1`, which leaves the unchanged
-  nets without wires or guides; each level sets the pair itself for now.
 - The top's timing view written by `make views` gives clock-tree-path arcs for `clk_core` whose maximum lies
   below the minimum, and the model changes if a timing report runs before it is written
-  (`runs/integration.rst`).
+  (`runs/integration.rst`; seen on the views of flow commit a6b1d9f and not read again on those of 1a8ed51,
+  which the four-block read-back timed and placed with INTEGRATION PASS).
 - The clock-gate check (`make clock-gates`) stands outside the sign-off bench, which may not look inside the
   design; survivors 107 and 11 hold a gate open and are caught there, not in the mutant run
   (`runs/bench.rst`).
@@ -130,5 +129,5 @@ are the project's own checks (`make checks`, which writes `build/checks/summary.
 ECO's route from the guides), the top about 1 h 45 min to its ECO, and sign-off about 16 min for the
 partition and 35 min for the top, so about 4 h 30 min in all, the levels one after the other.
 
-Release 1.0 has not been made: `signoff run --release` fails while an item is pending, and the top is not
-signed off. No release commit or tag exists.
+Release 1.0 has not been made: `signoff run --release` fails while an item is pending, and the top's
+die-area goal is pending. No release commit or tag exists.
