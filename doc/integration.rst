@@ -6,11 +6,13 @@ Integration
 west edge, sends voxel sums from its east edge and has its register, reset, scan and clock pins on its
 south edge. The reconstruction ASIC carries four of them. This guide gives what you need to place,
 connect, clock, power and test the block. The ports and registers are specified in the interface
-document (*tudela-wfbp interface*), and the block is not signed off yet (see Open items).
+document (*tudela-wfbp interface*). The block's sign-off ends SIGNOFF OPEN on its die-area goal alone
+(see Open items).
 
 Figures below come from the top's last full sign-off, ``signoff run signoff/wfbp_top.toml --record``
-on the final database of flow commit a6b1d9f (run record *Top: clock and route*, section Sign-off of
-the top at a6b1d9f), unless a row says otherwise. They will be replaced by the release run's. The
+on the final database of flow commit 1a8ed51 (run record *Top on the calibrated RC and the clock
+estimate*, section Sign-off), unless a row or paragraph names the earlier sign-off of flow commit
+a6b1d9f. They will be replaced by the release run's. The
 SRAMs have a typical view only, which sign-off derates by 10%, so every timing figure of the block
 is an estimate to that extent.
 
@@ -91,9 +93,9 @@ The input delays of the streams are both minimum and maximum, so your source's d
 block's pins exactly 450 ps (projections) or 500 ps (``vox_tready``) after the clock edge at the
 block's clock pin. The output delays leave your receiver 450 ps (``proj_ready``) and 500 ps
 (``vox_``) before the next edge, so the block drives these outputs valid by 550 and 500 ps after
-the edge. In the a6b1d9f sign-off
-the ``vox_`` outputs kept +15.3 ps of setup at SS, and the worst hold was +8.3 ps at FF in ``shift``,
-on ``vox_tdata[42]``. The SDC of each mode is delivered with the views.
+the edge. In the 1a8ed51 sign-off
+the ``vox_`` outputs kept +13.8 ps of setup at SS (``vox_tdata[56]``), and the worst hold was +6.8 ps at
+FF in ``shift``, on ``vox_tdata[89]``. The SDC of each mode is delivered with the views.
 
 Clock
 =====
@@ -107,7 +109,8 @@ block and the DMA that face it, since the stream budgets count from that pin. In
 port registers are clocked at these arrivals after the pin edge (sign-off's arrival at each
 register's clock pin, the middle of its early and late latency, read from
 ``build/signoff/wfbp_top/timing/func/CORNER/sta.tsv`` and taken over the registers that each group's
-ports start or end at in the routed netlist; ``shift`` gives the same figures):
+ports start or end at in the routed netlist; ``shift`` gives the same figures). The table is that of the
+a6b1d9f sign-off and was not measured again on 1a8ed51, whose port skew at SS is 26.7 ps:
 
 .. list-table::
    :header-rows: 1
@@ -221,15 +224,15 @@ assumed 1.2 mW for each SRAM.
      - Limit
      - Run
    * - ``wfbp_part``
+     - 0.32%
      - 0.31%
-     - 0.29%
      - 1.0%
-     - partition sign-off, commit 2c82e22
+     - partition sign-off, commit 3205a6b
    * - ``wfbp_top``
-     - 1.56% (``u_part1``)
-     - 1.44% (``u_part1``)
+     - 1.55% (``u_part1``)
+     - 1.43% (``u_part1``)
      - 2.0%
-     - top sign-off, commit a6b1d9f
+     - top sign-off, commit 1a8ed51
 
 The top's figures rest on the bumps that ``signoff/wfbp_top.toml`` gives as power sources, so they
 hold only where the chip feeds each block at least as well:
@@ -241,7 +244,8 @@ hold only where the chip feeds each block at least as well:
 
 With the bumps 50 um apart on both axes the top read 2.19% on VDD and 2.15% on VSS against 2%
 (sign-off at flow commit 1bfe8f7, *Top: clock and route*). The block drew 280.0 mW at TT on the
-testbench's workload, 272.1 mW of it in the partitions.
+testbench's workload in the a6b1d9f sign-off, 272.1 mW of it in the partitions, and 278.0 mW in the
+1a8ed51 sign-off.
 
 Views
 =====
@@ -328,13 +332,14 @@ and sink and each block's clock pin are reached within the budgets above.
 Open items
 ==========
 
-The block is not signed off. The top's full sign-off at a6b1d9f ended SIGNOFF OPEN with 28 checks
-passed, its one open item the throughput goal as then written for two lanes per partition. These
-misses of the project's own checks stand in ``signoff/pending``:
+The top's full sign-off at flow commit 1a8ed51 ended SIGNOFF OPEN with 28 checks passed and none
+failed; its one open item is the die-area goal (193,855 um2 against 190,400 um2). These misses of the
+project's own checks stand in ``signoff/pending``:
 
-- the partition's utilization is 56.9% after routing against 52%
-- the partition's estimated R on M2 to M4 and C on M2 lie 8.5 to 55.6% from extraction, against 5%
-- global-route WNS lies 16.8 ps (partition) and 58.5 ps (top) from sign-off's, against 15 ps
-- the top's west strip is 32.4 um wide against the 12 um limit
-- flat timing of the routed top misses hold in ``shift`` at FF by 5.6 ps on ``vox_`` outputs, which
-  sign-off passes.
+- the top's west strip is 32.4 um wide against the 12 um limit, which sets the die-area miss
+- flat timing of the routed top misses ``func`` setup at SS by 34.4 ps (``scan_in[60]`` into
+  ``u_part7``) and ``shift`` hold at FF by 3.9 ps on ``vox_`` outputs, which sign-off passes: both
+  port budgets count from the mean clock arrival, which flat timing takes over the partitions'
+  registers as well
+- flat clock skew is 116.7 ps against 100 ps, 80.0 ps of it inside each partition
+- the top's global-route WNS lies 15.6 ps from sign-off's, against 15 ps
