@@ -126,8 +126,9 @@ are the project's own checks (`make checks`, which writes `build/checks/summary.
 
 `make signoff` from a clean checkout was not run. Summed from the stage logs of this flow's runs on this
 15-core machine (8 threads a stage): the partition about 1 h 45 min to its views (of it about 40 min in the
-ECO's route from the guides), the top about 1 h 45 min to its ECO, and sign-off about 16 min for the
-partition and 35 min for the top, so about 4 h 30 min in all, the levels one after the other.
+ECO's route from the guides), the top about 1 h 45 min to its ECO and 10 min to its final database, and
+sign-off about 16 min for the partition and 50 min for the top (flow commit 1a8ed51, on 8 cores beside the
+project's checks), so about 4 h 45 min in all, the levels one after the other.
 
 Release 1.0 has not been made: `signoff run --release` fails while an item is pending, and the top's
 die-area goal is pending. No release commit or tag exists.
