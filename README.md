@@ -66,6 +66,8 @@ platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/asap7`. Sign-off 
 |---|---|
 | `make test` | What CI runs: model checks, the four-state reset check, the clock-gate check, the technology set-up check and their planted faults, the bench and mutants at both levels, the partition through global placement with its floorplan check, and early sign-off of both levels |
 | `make views` | Hand-off views of both levels into `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode) |
+| `make manifest` | Sizes and SHA-256 sums of the views and both levels' final databases and GDS into `runs/manifest.rst` |
+| `make integration` | Four tops read back from their views into a wrapper, timed with OpenSTA and placed with OpenROAD (`runs/integration.rst`) |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make test-lanes` | Runs the workload at 1, 2 and 3 lanes per partition |
 | `make wfbp_part-place`, `make wfbp_part-final` | The partition to placement or to GDS |
