@@ -109,8 +109,7 @@ block and the DMA that face it, since the stream budgets count from that pin. In
 port registers are clocked at these arrivals after the pin edge (sign-off's arrival at each
 register's clock pin, the middle of its early and late latency, read from
 ``build/signoff/wfbp_top/timing/func/CORNER/sta.tsv`` and taken over the registers that each group's
-ports start or end at in the routed netlist; ``shift`` gives the same figures). The table is that of the
-a6b1d9f sign-off and was not measured again on 1a8ed51, whose port skew at SS is 26.7 ps:
+ports start or end at in the routed netlist of 1a8ed51):
 
 .. list-table::
    :header-rows: 1
@@ -123,40 +122,41 @@ a6b1d9f sign-off and was not measured again on 1a8ed51, whose port skew at SS is
      - FF
    * - ``proj_valid``, ``proj_data``, ``proj_tag``
      - 276
-     - 360.1 to 375.8 ps
-     - 289.1 to 303.2 ps
-     - 252.6 to 266.9 ps
+     - 361.6 to 389.7 ps
+     - 291.6 to 316.3 ps
+     - 255.8 to 278.7 ps
    * - ``proj_ready``
      - 1
-     - 363.3 ps
-     - 292.9 ps
-     - 256.9 ps
+     - 364.3 ps
+     - 293.6 ps
+     - 257.5 ps
    * - ``vox_`` outputs
      - 136
-     - 346.1 to 355.4 ps
-     - 275.9 to 284.1 ps
-     - 239.4 to 247.3 ps
+     - 350.4 to 357.3 ps
+     - 279.9 to 286.0 ps
+     - 243.3 to 249.3 ps
    * - ``vox_tready``
      - 683
-     - 342.6 to 355.4 ps
-     - 273.6 to 284.1 ps
-     - 237.3 to 247.6 ps
+     - 344.4 to 358.9 ps
+     - 275.1 to 287.3 ps
+     - 239.0 to 250.3 ps
    * - ``reg_`` inputs (``clk_reg``)
      - 451
-     - 195.7 to 217.2 ps
-     - 158.2 to 179.6 ps
-     - 139.3 to 161.1 ps
+     - 172.7 to 212.4 ps
+     - 136.8 to 177.3 ps
+     - 118.5 to 160.4 ps
    * - ``reg_`` outputs (``clk_reg``)
      - 33
-     - 195.7 to 200.5 ps
-     - 158.2 to 163.1 ps
-     - 139.3 to 144.3 ps
+     - 172.7 to 179.2 ps
+     - 136.8 to 142.8 ps
+     - 118.5 to 124.3 ps
 
-The mean arrival that the other budgets count from was 364.9, 293.5 and 256.8 ps for ``clk_core``
-and 209.7, 172.2 and 153.6 ps for ``clk_reg`` at SS, TT and FF, and the port registers stood within
-22.3 ps of it at SS (limit 50 ps). Over every flop and SRAM of the flat routed block the insertion
-was 366.2 to 456.7 ps at SS with 90.5 ps of skew (``make check-clock-tree``, same database), against
-the specification's 600 ps and 100 ps.
+The mean arrival that the other budgets count from was 371.1, 299.1 and 262.1 ps for ``clk_core``
+and 196.2, 160.9 and 143.4 ps for ``clk_reg`` at SS, TT and FF, and the port registers stood within
+26.7 ps of it at SS (limit 50 ps). Over every flop and SRAM of the flat routed block the insertion
+was 367.8 to 484.5 ps at SS with 116.7 ps of skew (``make check-clock-tree``, same database), against
+the specification's 600 ps and 100 ps. The skew misses its limit because the partition's sinks stand
+up to 316.1 ps after its clock pin, against a budget of 240 ps (see Open items).
 
 Resets
 ======

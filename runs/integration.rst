@@ -32,8 +32,9 @@ top's took 84 s on 2 threads, each timing view 26 to 27 s. The top's sessions re
     INTEGRATION PASS: four wfbp_top blocks read back from build/views/wfbp_top, timed and placed
 
 The register, scan and scan-hop groups are reported and not judged, as in the earlier run below (register
-inputs -86.3 ps and scan inputs -252.9 ps of hold here). The clock-tree-path arcs of these views were not
-read against each other this time. The sections below describe the earlier run on the databases of flow
+inputs -86.3 ps and scan inputs -252.9 ps of hold here). The clock-tree-path arcs of these views still give a
+maximum below the minimum for ``clk_core`` (rise at SS 161.0 ps against 331.7 ps, TT 132.2 against
+265.9 ps, FF 117.6 against 231.8 ps, read from the three Liberty files). The sections below describe the earlier run on the databases of flow
 commits a6b1d9f and 2c82e22.
 
 The run

@@ -9,6 +9,64 @@ Both analyses time the same launch: the clock reaches ``u_collector/vox_tdata[42
 (early, FF), and the data reaches the port at 257.8 ps in both reports. They differ only in the
 reference register, which is what ``at_mean_arrival`` picks in the shift constraints.
 
+Flow commit 1a8ed51
+===================
+
+On the top of flow commit 1a8ed51 (partition of flow commit 3205a6b) the flat timing check still
+fails where sign-off passes, now on two kinds of path. Both differ only in the register that
+``at_mean_arrival`` picks as the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Mode, corner
+     - Sign-off (ps)
+     - Flat (ps)
+     - Reference, sign-off / flat (ps)
+   * - ``scan_in[60]`` to the first scan flop of ``u_part7``
+     - ``func`` SS setup
+     - +30.0
+     - -34.4
+     - 371.1 / 431.3
+   * - ``u_collector/vox_tdata[89]`` to ``vox_tdata[89]``
+     - ``shift`` FF hold
+     - +6.8
+     - -3.9
+     - 244.5 / 255.3
+
+Sign-off's reference is a distributor register (``crop_odd[47]`` at SS, ``chain_b_data[6]`` at FF),
+since the mean covers only the top's own registers. The flat session's reference is a partition
+flop, because 58,674 of the 61,285 sinks lie inside the partitions. Flat at SS, the partition pins
+stand at 165.8 to 168.4 ps, the latest partition sink 316.1 ps after its pin (484.5 ps from the
+port), and the top's registers at 367.8 to 429.8 ps. The partition's insertion is 76 ps over its
+240 ps budget, and this is what moves the flat mean 60 ps behind sign-off's at SS and 11 ps at FF.
+
+The scan path runs 310 ps through five wire repeaters from the south edge to ``u_part7`` and 182 ps
+through two hold cells inside the partition before the flop, which is clocked early in its partition
+(375.4 ps). In flat timing 55 of the 136 ``vox_`` outputs miss shift hold at FF, by up to 3.9 ps, and
+these bits keep 19.4 to 26.0 ps of ``func`` setup at SS (sign-off, output setup per port).
+
+The partition's own tree sets its insertion. On the routed partition timed alone (SS, sign-off
+constraints), its sinks lie at 253.9 to 322.3 ps, with a median of 274.8 ps. The deepest branch
+passes the lane's clock gate and then a synthesized enable gate. The enable gate's registers are
+spread over the block, so one stage of its tree takes 70 ps. The tree builder then pads every
+shallower branch to that depth, 13 delay buffers of 15 ps each ahead of the ungated registers.
+
+A ``vox_`` register group with a clock of its own (below) cannot remove either miss. The window that
+it opens is at most about 6 ps each side, and it leaves the scan paths as they are. Both analyses
+agree only once the partition's sinks and the top's registers share one mean arrival. That needs the
+partition's insertion within its budget and the top's tree balancing the partition pins against
+its own registers. It is not made on this commit, and the flat timing and flat clock-tree rows stay
+pending.
+
+What was run on 1a8ed51: ``make checks`` (``build/checks/flat_timing_*.log``,
+``clock_tree.log``), a flat session per mode and corner that reported every stream output's hold
+and every input's setup slack, the sign-off timing tables
+(``build/signoff/wfbp_top/timing/*/*/sta.tsv``), and a minimum-delay path trace with the full clock
+of the routed partition at SS. The figures in the sections below are those of flow commit a6b1d9f.
+
+
 Cause
 =====
 

@@ -117,9 +117,10 @@ are the project's own checks (`make checks`, which writes `build/checks/summary.
 - One RC table cannot hold both levels within 5% on M2 and M5 capacitance, so the top keeps its own values
   there (`flow/wfbp_top/rc.tcl`).
 - The top's timing view written by `make views` gives clock-tree-path arcs for `clk_core` whose maximum lies
-  below the minimum, and the model changes if a timing report runs before it is written
-  (`runs/integration.rst`; seen on the views of flow commit a6b1d9f and not read again on those of 1a8ed51,
-  which the four-block read-back timed and placed with INTEGRATION PASS).
+  below the minimum (rise at SS: minimum 331.7 ps, maximum 161.0 ps in `build/views/wfbp_top/wfbp_top_ss.lib`
+  of flow commit 1a8ed51; TT and FF alike), and the model changed when a timing report ran before it was
+  written (`runs/integration.rst`, flow commit a6b1d9f). The four-block read-back timed and placed the
+  1a8ed51 views with INTEGRATION PASS.
 - The clock-gate check (`make clock-gates`) stands outside the sign-off bench, which may not look inside the
   design; survivors 107 and 11 hold a gate open and are caught there, not in the mutant run
   (`runs/bench.rst`).
