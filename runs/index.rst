@@ -494,3 +494,33 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      - 0 markers; SIGNOFF OPEN, 28 passed, the die-area goal pending
      - 153,319
      - top_rebuild.rst
+   * - Top, chain registers cloned for each row, 16.416 um strip
+     - wfbp_top
+     - global route (stopped, 12 and 83 edges over after 50 iterations)
+     - -24.6 and -22.6 after the tree
+     - -2,266.7 and -2,534.3 after the tree
+     - +9.5 and +9.6 after the tree
+     - 12 and 83
+     -
+     -
+     - top_strip.rst
+   * - Top, chain registers cloned for each row, 17.28 um strip
+     - wfbp_top
+     - global route
+     - -337.4
+     - -123,405.8
+     - +7.0
+     - 0
+     -
+     - 153,435
+     - top_strip.rst
+   * - Partition, trial tree (gates cloned per register group, trimmed padding)
+     - wfbp_part
+     - global route
+     - +15.3
+     - 0
+     - +3.9
+     - 0
+     -
+     - 53.1% utilization
+     - part_clock.rst

@@ -10,7 +10,7 @@ voxel stream, ``reg_req``, ``reg_ack`` and ``reg_rdata`` are brought out as a sl
 OpenSTA and places it with OpenROAD from the top's views alone.
 
 Run on the signed-off databases
-==============================
+===============================
 
 ``make views`` and ``make integration`` were run on the databases of the top's sign-off: the top of flow
 commit 1a8ed51 and the partition of flow commit 3205a6b. The partition's views took 88 s on 4 threads and

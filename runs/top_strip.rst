@@ -207,7 +207,7 @@ and the distributor's own nets cross.
      - 2,553
      - +40.7
 
-None of the attempts closes at 12 um or less.
+None of the attempts closes at 12 um or less. Attempt 4 is below.
 
 Narrowest strip that closes
 ===========================
@@ -250,6 +250,78 @@ The flow therefore builds the top with the 32.4 um strip and the floorplan and s
 a6b1d9f again. A narrower strip needs the north-row partitions' chain inputs reached without the
 channels, for example by mirroring the north row so that its chain pins face the middle channel, or
 repeaters fenced in the strip on M4 and above; neither was tried.
+
+Attempt 4: chain registers for each row
+=======================================
+
+The 16.416 um strip failed on the chain nets into the north row, each driven by one register that
+synthesis had merged from the distributor's chain A and chain B registers. This attempt cloned
+each such register, with its output inverter, in the floorplan stage (243 registers), so that the
+chain B copy can stand at ``u_part4``'s chain inputs and the chain A register near ``u_part0``'s. It
+started from attempt 3's floorplan and scan order, with the flow of this commit otherwise
+(the clock tree, the global-route stage with its repair, 8 threads), so unlike attempts 1 to 3 it was
+judged after the stage's full global route of up to 50 extra iterations and its repair.
+
+.. list-table:: Global route after the tree, by layer
+   :header-rows: 1
+
+   * - Run
+     - Strip (um)
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+     - Tree stage WNS (ps)
+     - Global-route WNS (ps)
+   * - Clones, ``proj_`` pins over 80 um
+     - 16.416
+     - 0
+     - 1
+     - 0
+     - 4
+     - 4
+     - 3
+     - 12
+     - -24.6
+     - not reached
+   * - Clones, ``proj_`` pins over 120 um
+     - 16.416
+     - 1
+     - 21
+     - 2
+     - 27
+     - 3
+     - 29
+     - 83
+     - -22.6
+     - not reached
+   * - Clones, ``proj_`` pins over 120 um
+     - 17.28
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 (36 iterations)
+     - -26.2
+     - -337.4 (TNS -123,405.8)
+
+With the pins over 80 um, the 12 edges left after 50 iterations lay along the west edge at
+y = 219 um, in the middle of the ``proj_`` pins, where the pin nets turn north and south. Spread over
+120 um, the pins cleared that spot, and the overflow moved into the register block at y = 62 to
+66 um, over the whole strip width (picture ``top_strip_a4_16p416.png``, vertical markers in black
+and horizontal in red, drawn 4 um wide). At 17.28 um the route closed, but with 12% more wire than
+the 32.4 um strip (564,884 against 503,214 um). Repair after the route began at -825.1 ps with 2,287
+failing endpoints and ended at -337.4 ps. The worst endpoints were the clones' own inputs
+(``chain_b_data[254]``) and ``u_part0``'s chain inputs. The clones double the long nets from the
+distributor's logic, which now reach two registers 150 to 200 um apart in the strip, and the
+detours that the router takes to close the strip cost more than the clones save. Neither run went
+on to detailed routing, and the clones are not in the flow.
+
 
 What was not done
 =================

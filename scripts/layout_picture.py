@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Layout picture from instance outlines
 # Usage: layout_picture.py BOXES PICTURE [WIDTH]
+# Overflow markers (scripts/congestion_boxes.py) are drawn red for horizontal and black for vertical edges.
 
 import sys
 
@@ -53,6 +54,10 @@ def main():
             colour, dither = 0x404040, 0
         elif key[0] == "block":
             colour, dither = 0xc8c8c8, 0
+        elif key[0] == "horizontal":
+            colour, dither = 0xd00000, 0
+        elif key[0] == "vertical":
+            colour, dither = 0x000000, 0
         else:
             colour, dither = COLOURS[units.index(key) % len(COLOURS)], 0
         properties.fill_color = colour

@@ -1,0 +1,116 @@
+=================================
+Partition clock tree: trial trees
+=================================
+
+The partition's tree of flow commit 3205a6b puts its latest sink 316 ps after the clock pin in the
+flat top, against the 240 ps that the architecture budgets inside a partition, and its sinks span
+80 ps against 50 ps. That insertion is what moves the flat mean clock arrival of the top behind
+sign-off's (*Top: vox_ output hold and the flat skew*, section Flow commit 1a8ed51). The trial
+trees below were judged at the tree stage and at global route only. None of them is in the flow.
+
+How the runs were made
+======================
+
+Each run started from a copy of the partition's ``3_place.odb`` of flow commit 3205a6b and ran the
+tree stage, its repair and the global-route stage with a changed copy of
+``flow/wfbp_part/clock.tcl`` (4 threads). The arrivals are the late SS arrivals of the rising
+``clk_core`` edge at every sink, counted from the ``clk_core`` port with its driving cell, on the
+stage's own estimates (placement parasitics at the tree stage, global-route parasitics after it).
+There are 7,362 flops and 6 SRAM clock pins. The baseline runs reproduced the flow's own stage
+reports of 3205a6b exactly.
+
+Causes
+======
+
+The deepest branch runs from the pin through two root buffers to the lane's clock gate, through
+three levels of the lane's tree to a gate that synthesis inserted on an enable register, and then
+through that gate's own tree. The tree builder pads every shallower branch to that depth with delay
+buffers. Paths traced on the tree and global-route databases showed six causes:
+
+- Synthesized gates drive wide registers laid out as columns. One queue-entry gate clocks 136 flops
+  over 22 x 120 um, and its tree took three levels, one stage 82 ps at global route (38 fF of wire).
+- The tree builder placed the root buffer 70 um from the pin, so the port's driving cell charged
+  18 fF (37 ps).
+- The lane's gate hung one level below the root, although both stand on one trunk.
+- The lane's ungated registers, already the latest branch, sat behind three delay buffers (50 ps).
+- Up to 16 leaf buffers hung on one tree buffer (56 fF, 50 ps slew).
+- ``BUFx8`` leaves with 24 flops took 48 to 55 ps.
+
+Best trial
+==========
+
+The best trial clones each synthesized gate once per group of nearby registers (at least 16) and
+places the copy at the group's centre (109 gates added, 168 in all), moves the root buffers to the pin
+and hangs the lane's gate on the root buffer, builds leaves of ``BUFx12f`` and tree buffers of
+``BUFx16f``, splits tree buffers that drive eight or more buffers, removes delay buffers while the
+timer shows that nothing below them becomes the earliest sink (16 of 35 removed), and hangs two SRAMs
+that led by more than 10 ps one level lower. The same change run twice gave identical figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Stage
+     - Sinks min / median / max (ps)
+     - Spread (ps)
+     - SRAM lead (ps)
+     - WNS (ps)
+     - Hold WNS (ps)
+     - Hold cells
+     - Utilization
+   * - Flow commit 3205a6b
+     - tree
+     - 296.8 / 319.2 / 344.5
+     - 47.7
+     - 2.6
+     - +13.4
+     - +3.9
+     - 960
+     - 52.8%
+   * - Flow commit 3205a6b
+     - global route
+     - 301.9 / 327.5 / 385.3
+     - 83.4
+     - 3.1
+     - +15.0
+     - -21.8
+     - 1,043
+     - 52.8%
+   * - Best trial
+     - tree
+     - 220.1 / 255.9 / 269.4
+     - 49.4
+     - 15.4
+     - +30.7
+     - +9.2
+     - 1,111
+     - 53.0%
+   * - Best trial
+     - global route
+     - 224.7 / 263.0 / 277.2
+     - 52.5
+     - 16.3
+     - +15.3
+     - +3.9
+     - 1,117
+     - 53.1%
+
+The figures count from the port, so they include about 9 ps of the port's driving cell that the
+flat top replaces with its own trunk. The latest sink is 108 ps earlier at global route, but still
+about 30 ps over the budget, and the spread is 2.5 ps over 50 ps there. Global-route wire grew 2%
+without overflow, and the tree stage took 3.2 minutes instead of 0.5.
+
+Ten other trials did worse: smaller or larger register groups, splitting leaves that drive gates,
+cutting the buffer after each inner gate, clustering gates within 30 um, and allowing the SRAMs less
+lead. The remaining depth is structural. The latest path at global route passes a leaf that drives 16
+gates at 62 ps of slew.
+
+What was not done
+=================
+
+- No trial was routed in detail, given an ECO or signed off, so SRAM input hold, clock-pin slew at TT
+  and the extracted arrivals are not known.
+- Not tried: a lane tree built by hand, merging the lane's gate into the synthesized gates (a netlist
+  change), gates larger than ``ICGx4``, and a clock-net RC estimate for the double-spacing rule.
+- The partition and the top were not rebuilt with the trial tree, so the flat checks of the top were
+  not run on it.

@@ -104,7 +104,8 @@ are the project's own checks (`make checks`, which writes `build/checks/summary.
 - The west strip is 32.4 um against 12 um, and the top's die area 193,855 um2 against 190,400 um2, the one
   item that keeps the top's sign-off OPEN. Four attempts narrowed it (`runs/top_strip.rst`); the narrowest
   that global-routes, 16.416 um, misses setup by 183.2 ps once routed, on the distributor's chain outputs
-  into the north-row partitions.
+  into the north-row partitions. A fifth, with the shared chain registers cloned for each row, left overflow
+  at 16.416 um and read -337.4 ps at global route at 17.28 um.
 - Flat timing of the routed top (1a8ed51) misses func setup at SS by 34.4 ps (`scan_in[60]` into `u_part7`)
   and shift hold at FF by 3.9 ps (`vox_` outputs), which sign-off passes. Both port budgets count from the
   register nearest the mean clock arrival, which flat timing takes over the partitions' registers as well
