@@ -76,57 +76,54 @@ reason = "reg_addr is a byte address of word registers, and its bits 1 and 0 are
 # apart. Each bump feeds the M9 strap of its rail under it at three points 6 um apart: the mesh pairs a VSS strap
 # 2 um west of each VDD strap, every 25 um, so a VSS pad's strap runs 2 um west of the pad's centre. At a 50 um
 # pitch on both axes the top read 2.19% on VDD and 2.15% on VSS against 2%.
-# The point lists below are generated for the 462.564 x 419.088 um die by 'scripts/bump_sources.py 462.564 419.088';
+# The point lists below are generated for the 453.924 x 419.088 um die by 'scripts/bump_sources.py 453.924 419.088';
 # 'make check-bumps' compares them with the script's output.
 sources.VDD = [
     ["M9", 7.54, 28.50], ["M9", 7.54, 34.50], ["M9", 7.54, 40.50], ["M9", 57.54, 28.50], ["M9", 57.54, 34.50], ["M9", 57.54, 40.50], ["M9", 107.54, 28.50], ["M9", 107.54, 34.50], ["M9", 107.54, 40.50],
     ["M9", 157.54, 28.50], ["M9", 157.54, 34.50], ["M9", 157.54, 40.50], ["M9", 207.54, 28.50], ["M9", 207.54, 34.50], ["M9", 207.54, 40.50], ["M9", 257.54, 28.50], ["M9", 257.54, 34.50], ["M9", 257.54, 40.50],
     ["M9", 307.54, 28.50], ["M9", 307.54, 34.50], ["M9", 307.54, 40.50], ["M9", 357.54, 28.50], ["M9", 357.54, 34.50], ["M9", 357.54, 40.50], ["M9", 407.54, 28.50], ["M9", 407.54, 34.50], ["M9", 407.54, 40.50],
-    ["M9", 457.54, 28.50], ["M9", 457.54, 34.50], ["M9", 457.54, 40.50], ["M9", 7.54, 78.50], ["M9", 7.54, 84.50], ["M9", 7.54, 90.50], ["M9", 57.54, 78.50], ["M9", 57.54, 84.50], ["M9", 57.54, 90.50],
-    ["M9", 107.54, 78.50], ["M9", 107.54, 84.50], ["M9", 107.54, 90.50], ["M9", 157.54, 78.50], ["M9", 157.54, 84.50], ["M9", 157.54, 90.50], ["M9", 207.54, 78.50], ["M9", 207.54, 84.50], ["M9", 207.54, 90.50],
-    ["M9", 257.54, 78.50], ["M9", 257.54, 84.50], ["M9", 257.54, 90.50], ["M9", 307.54, 78.50], ["M9", 307.54, 84.50], ["M9", 307.54, 90.50], ["M9", 357.54, 78.50], ["M9", 357.54, 84.50], ["M9", 357.54, 90.50],
-    ["M9", 407.54, 78.50], ["M9", 407.54, 84.50], ["M9", 407.54, 90.50], ["M9", 457.54, 78.50], ["M9", 457.54, 84.50], ["M9", 457.54, 90.50], ["M9", 7.54, 128.50], ["M9", 7.54, 134.50], ["M9", 7.54, 140.50],
-    ["M9", 57.54, 128.50], ["M9", 57.54, 134.50], ["M9", 57.54, 140.50], ["M9", 107.54, 128.50], ["M9", 107.54, 134.50], ["M9", 107.54, 140.50], ["M9", 157.54, 128.50], ["M9", 157.54, 134.50], ["M9", 157.54, 140.50],
-    ["M9", 207.54, 128.50], ["M9", 207.54, 134.50], ["M9", 207.54, 140.50], ["M9", 257.54, 128.50], ["M9", 257.54, 134.50], ["M9", 257.54, 140.50], ["M9", 307.54, 128.50], ["M9", 307.54, 134.50], ["M9", 307.54, 140.50],
-    ["M9", 357.54, 128.50], ["M9", 357.54, 134.50], ["M9", 357.54, 140.50], ["M9", 407.54, 128.50], ["M9", 407.54, 134.50], ["M9", 407.54, 140.50], ["M9", 457.54, 128.50], ["M9", 457.54, 134.50], ["M9", 457.54, 140.50],
+    ["M9", 7.54, 78.50], ["M9", 7.54, 84.50], ["M9", 7.54, 90.50], ["M9", 57.54, 78.50], ["M9", 57.54, 84.50], ["M9", 57.54, 90.50], ["M9", 107.54, 78.50], ["M9", 107.54, 84.50], ["M9", 107.54, 90.50],
+    ["M9", 157.54, 78.50], ["M9", 157.54, 84.50], ["M9", 157.54, 90.50], ["M9", 207.54, 78.50], ["M9", 207.54, 84.50], ["M9", 207.54, 90.50], ["M9", 257.54, 78.50], ["M9", 257.54, 84.50], ["M9", 257.54, 90.50],
+    ["M9", 307.54, 78.50], ["M9", 307.54, 84.50], ["M9", 307.54, 90.50], ["M9", 357.54, 78.50], ["M9", 357.54, 84.50], ["M9", 357.54, 90.50], ["M9", 407.54, 78.50], ["M9", 407.54, 84.50], ["M9", 407.54, 90.50],
+    ["M9", 7.54, 128.50], ["M9", 7.54, 134.50], ["M9", 7.54, 140.50], ["M9", 57.54, 128.50], ["M9", 57.54, 134.50], ["M9", 57.54, 140.50], ["M9", 107.54, 128.50], ["M9", 107.54, 134.50], ["M9", 107.54, 140.50],
+    ["M9", 157.54, 128.50], ["M9", 157.54, 134.50], ["M9", 157.54, 140.50], ["M9", 207.54, 128.50], ["M9", 207.54, 134.50], ["M9", 207.54, 140.50], ["M9", 257.54, 128.50], ["M9", 257.54, 134.50], ["M9", 257.54, 140.50],
+    ["M9", 307.54, 128.50], ["M9", 307.54, 134.50], ["M9", 307.54, 140.50], ["M9", 357.54, 128.50], ["M9", 357.54, 134.50], ["M9", 357.54, 140.50], ["M9", 407.54, 128.50], ["M9", 407.54, 134.50], ["M9", 407.54, 140.50],
     ["M9", 7.54, 178.50], ["M9", 7.54, 184.50], ["M9", 7.54, 190.50], ["M9", 57.54, 178.50], ["M9", 57.54, 184.50], ["M9", 57.54, 190.50], ["M9", 107.54, 178.50], ["M9", 107.54, 184.50], ["M9", 107.54, 190.50],
     ["M9", 157.54, 178.50], ["M9", 157.54, 184.50], ["M9", 157.54, 190.50], ["M9", 207.54, 178.50], ["M9", 207.54, 184.50], ["M9", 207.54, 190.50], ["M9", 257.54, 178.50], ["M9", 257.54, 184.50], ["M9", 257.54, 190.50],
     ["M9", 307.54, 178.50], ["M9", 307.54, 184.50], ["M9", 307.54, 190.50], ["M9", 357.54, 178.50], ["M9", 357.54, 184.50], ["M9", 357.54, 190.50], ["M9", 407.54, 178.50], ["M9", 407.54, 184.50], ["M9", 407.54, 190.50],
-    ["M9", 457.54, 178.50], ["M9", 457.54, 184.50], ["M9", 457.54, 190.50], ["M9", 7.54, 228.50], ["M9", 7.54, 234.50], ["M9", 7.54, 240.50], ["M9", 57.54, 228.50], ["M9", 57.54, 234.50], ["M9", 57.54, 240.50],
-    ["M9", 107.54, 228.50], ["M9", 107.54, 234.50], ["M9", 107.54, 240.50], ["M9", 157.54, 228.50], ["M9", 157.54, 234.50], ["M9", 157.54, 240.50], ["M9", 207.54, 228.50], ["M9", 207.54, 234.50], ["M9", 207.54, 240.50],
-    ["M9", 257.54, 228.50], ["M9", 257.54, 234.50], ["M9", 257.54, 240.50], ["M9", 307.54, 228.50], ["M9", 307.54, 234.50], ["M9", 307.54, 240.50], ["M9", 357.54, 228.50], ["M9", 357.54, 234.50], ["M9", 357.54, 240.50],
-    ["M9", 407.54, 228.50], ["M9", 407.54, 234.50], ["M9", 407.54, 240.50], ["M9", 457.54, 228.50], ["M9", 457.54, 234.50], ["M9", 457.54, 240.50], ["M9", 7.54, 278.50], ["M9", 7.54, 284.50], ["M9", 7.54, 290.50],
-    ["M9", 57.54, 278.50], ["M9", 57.54, 284.50], ["M9", 57.54, 290.50], ["M9", 107.54, 278.50], ["M9", 107.54, 284.50], ["M9", 107.54, 290.50], ["M9", 157.54, 278.50], ["M9", 157.54, 284.50], ["M9", 157.54, 290.50],
-    ["M9", 207.54, 278.50], ["M9", 207.54, 284.50], ["M9", 207.54, 290.50], ["M9", 257.54, 278.50], ["M9", 257.54, 284.50], ["M9", 257.54, 290.50], ["M9", 307.54, 278.50], ["M9", 307.54, 284.50], ["M9", 307.54, 290.50],
-    ["M9", 357.54, 278.50], ["M9", 357.54, 284.50], ["M9", 357.54, 290.50], ["M9", 407.54, 278.50], ["M9", 407.54, 284.50], ["M9", 407.54, 290.50], ["M9", 457.54, 278.50], ["M9", 457.54, 284.50], ["M9", 457.54, 290.50],
+    ["M9", 7.54, 228.50], ["M9", 7.54, 234.50], ["M9", 7.54, 240.50], ["M9", 57.54, 228.50], ["M9", 57.54, 234.50], ["M9", 57.54, 240.50], ["M9", 107.54, 228.50], ["M9", 107.54, 234.50], ["M9", 107.54, 240.50],
+    ["M9", 157.54, 228.50], ["M9", 157.54, 234.50], ["M9", 157.54, 240.50], ["M9", 207.54, 228.50], ["M9", 207.54, 234.50], ["M9", 207.54, 240.50], ["M9", 257.54, 228.50], ["M9", 257.54, 234.50], ["M9", 257.54, 240.50],
+    ["M9", 307.54, 228.50], ["M9", 307.54, 234.50], ["M9", 307.54, 240.50], ["M9", 357.54, 228.50], ["M9", 357.54, 234.50], ["M9", 357.54, 240.50], ["M9", 407.54, 228.50], ["M9", 407.54, 234.50], ["M9", 407.54, 240.50],
+    ["M9", 7.54, 278.50], ["M9", 7.54, 284.50], ["M9", 7.54, 290.50], ["M9", 57.54, 278.50], ["M9", 57.54, 284.50], ["M9", 57.54, 290.50], ["M9", 107.54, 278.50], ["M9", 107.54, 284.50], ["M9", 107.54, 290.50],
+    ["M9", 157.54, 278.50], ["M9", 157.54, 284.50], ["M9", 157.54, 290.50], ["M9", 207.54, 278.50], ["M9", 207.54, 284.50], ["M9", 207.54, 290.50], ["M9", 257.54, 278.50], ["M9", 257.54, 284.50], ["M9", 257.54, 290.50],
+    ["M9", 307.54, 278.50], ["M9", 307.54, 284.50], ["M9", 307.54, 290.50], ["M9", 357.54, 278.50], ["M9", 357.54, 284.50], ["M9", 357.54, 290.50], ["M9", 407.54, 278.50], ["M9", 407.54, 284.50], ["M9", 407.54, 290.50],
     ["M9", 7.54, 328.50], ["M9", 7.54, 334.50], ["M9", 7.54, 340.50], ["M9", 57.54, 328.50], ["M9", 57.54, 334.50], ["M9", 57.54, 340.50], ["M9", 107.54, 328.50], ["M9", 107.54, 334.50], ["M9", 107.54, 340.50],
     ["M9", 157.54, 328.50], ["M9", 157.54, 334.50], ["M9", 157.54, 340.50], ["M9", 207.54, 328.50], ["M9", 207.54, 334.50], ["M9", 207.54, 340.50], ["M9", 257.54, 328.50], ["M9", 257.54, 334.50], ["M9", 257.54, 340.50],
     ["M9", 307.54, 328.50], ["M9", 307.54, 334.50], ["M9", 307.54, 340.50], ["M9", 357.54, 328.50], ["M9", 357.54, 334.50], ["M9", 357.54, 340.50], ["M9", 407.54, 328.50], ["M9", 407.54, 334.50], ["M9", 407.54, 340.50],
-    ["M9", 457.54, 328.50], ["M9", 457.54, 334.50], ["M9", 457.54, 340.50], ["M9", 7.54, 378.50], ["M9", 7.54, 384.50], ["M9", 7.54, 390.50], ["M9", 57.54, 378.50], ["M9", 57.54, 384.50], ["M9", 57.54, 390.50],
-    ["M9", 107.54, 378.50], ["M9", 107.54, 384.50], ["M9", 107.54, 390.50], ["M9", 157.54, 378.50], ["M9", 157.54, 384.50], ["M9", 157.54, 390.50], ["M9", 207.54, 378.50], ["M9", 207.54, 384.50], ["M9", 207.54, 390.50],
-    ["M9", 257.54, 378.50], ["M9", 257.54, 384.50], ["M9", 257.54, 390.50], ["M9", 307.54, 378.50], ["M9", 307.54, 384.50], ["M9", 307.54, 390.50], ["M9", 357.54, 378.50], ["M9", 357.54, 384.50], ["M9", 357.54, 390.50],
-    ["M9", 407.54, 378.50], ["M9", 407.54, 384.50], ["M9", 407.54, 390.50], ["M9", 457.54, 378.50], ["M9", 457.54, 384.50], ["M9", 457.54, 390.50], ["M9", 32.54, 53.50], ["M9", 32.54, 59.50], ["M9", 32.54, 65.50],
-    ["M9", 82.54, 53.50], ["M9", 82.54, 59.50], ["M9", 82.54, 65.50], ["M9", 132.54, 53.50], ["M9", 132.54, 59.50], ["M9", 132.54, 65.50], ["M9", 182.54, 53.50], ["M9", 182.54, 59.50], ["M9", 182.54, 65.50],
-    ["M9", 232.54, 53.50], ["M9", 232.54, 59.50], ["M9", 232.54, 65.50], ["M9", 282.54, 53.50], ["M9", 282.54, 59.50], ["M9", 282.54, 65.50], ["M9", 332.54, 53.50], ["M9", 332.54, 59.50], ["M9", 332.54, 65.50],
-    ["M9", 382.54, 53.50], ["M9", 382.54, 59.50], ["M9", 382.54, 65.50], ["M9", 432.54, 53.50], ["M9", 432.54, 59.50], ["M9", 432.54, 65.50], ["M9", 32.54, 103.50], ["M9", 32.54, 109.50], ["M9", 32.54, 115.50],
-    ["M9", 82.54, 103.50], ["M9", 82.54, 109.50], ["M9", 82.54, 115.50], ["M9", 132.54, 103.50], ["M9", 132.54, 109.50], ["M9", 132.54, 115.50], ["M9", 182.54, 103.50], ["M9", 182.54, 109.50], ["M9", 182.54, 115.50],
-    ["M9", 232.54, 103.50], ["M9", 232.54, 109.50], ["M9", 232.54, 115.50], ["M9", 282.54, 103.50], ["M9", 282.54, 109.50], ["M9", 282.54, 115.50], ["M9", 332.54, 103.50], ["M9", 332.54, 109.50], ["M9", 332.54, 115.50],
-    ["M9", 382.54, 103.50], ["M9", 382.54, 109.50], ["M9", 382.54, 115.50], ["M9", 432.54, 103.50], ["M9", 432.54, 109.50], ["M9", 432.54, 115.50], ["M9", 32.54, 153.50], ["M9", 32.54, 159.50], ["M9", 32.54, 165.50],
-    ["M9", 82.54, 153.50], ["M9", 82.54, 159.50], ["M9", 82.54, 165.50], ["M9", 132.54, 153.50], ["M9", 132.54, 159.50], ["M9", 132.54, 165.50], ["M9", 182.54, 153.50], ["M9", 182.54, 159.50], ["M9", 182.54, 165.50],
-    ["M9", 232.54, 153.50], ["M9", 232.54, 159.50], ["M9", 232.54, 165.50], ["M9", 282.54, 153.50], ["M9", 282.54, 159.50], ["M9", 282.54, 165.50], ["M9", 332.54, 153.50], ["M9", 332.54, 159.50], ["M9", 332.54, 165.50],
-    ["M9", 382.54, 153.50], ["M9", 382.54, 159.50], ["M9", 382.54, 165.50], ["M9", 432.54, 153.50], ["M9", 432.54, 159.50], ["M9", 432.54, 165.50], ["M9", 32.54, 203.50], ["M9", 32.54, 209.50], ["M9", 32.54, 215.50],
-    ["M9", 82.54, 203.50], ["M9", 82.54, 209.50], ["M9", 82.54, 215.50], ["M9", 132.54, 203.50], ["M9", 132.54, 209.50], ["M9", 132.54, 215.50], ["M9", 182.54, 203.50], ["M9", 182.54, 209.50], ["M9", 182.54, 215.50],
-    ["M9", 232.54, 203.50], ["M9", 232.54, 209.50], ["M9", 232.54, 215.50], ["M9", 282.54, 203.50], ["M9", 282.54, 209.50], ["M9", 282.54, 215.50], ["M9", 332.54, 203.50], ["M9", 332.54, 209.50], ["M9", 332.54, 215.50],
-    ["M9", 382.54, 203.50], ["M9", 382.54, 209.50], ["M9", 382.54, 215.50], ["M9", 432.54, 203.50], ["M9", 432.54, 209.50], ["M9", 432.54, 215.50], ["M9", 32.54, 253.50], ["M9", 32.54, 259.50], ["M9", 32.54, 265.50],
-    ["M9", 82.54, 253.50], ["M9", 82.54, 259.50], ["M9", 82.54, 265.50], ["M9", 132.54, 253.50], ["M9", 132.54, 259.50], ["M9", 132.54, 265.50], ["M9", 182.54, 253.50], ["M9", 182.54, 259.50], ["M9", 182.54, 265.50],
-    ["M9", 232.54, 253.50], ["M9", 232.54, 259.50], ["M9", 232.54, 265.50], ["M9", 282.54, 253.50], ["M9", 282.54, 259.50], ["M9", 282.54, 265.50], ["M9", 332.54, 253.50], ["M9", 332.54, 259.50], ["M9", 332.54, 265.50],
-    ["M9", 382.54, 253.50], ["M9", 382.54, 259.50], ["M9", 382.54, 265.50], ["M9", 432.54, 253.50], ["M9", 432.54, 259.50], ["M9", 432.54, 265.50], ["M9", 32.54, 303.50], ["M9", 32.54, 309.50], ["M9", 32.54, 315.50],
-    ["M9", 82.54, 303.50], ["M9", 82.54, 309.50], ["M9", 82.54, 315.50], ["M9", 132.54, 303.50], ["M9", 132.54, 309.50], ["M9", 132.54, 315.50], ["M9", 182.54, 303.50], ["M9", 182.54, 309.50], ["M9", 182.54, 315.50],
-    ["M9", 232.54, 303.50], ["M9", 232.54, 309.50], ["M9", 232.54, 315.50], ["M9", 282.54, 303.50], ["M9", 282.54, 309.50], ["M9", 282.54, 315.50], ["M9", 332.54, 303.50], ["M9", 332.54, 309.50], ["M9", 332.54, 315.50],
-    ["M9", 382.54, 303.50], ["M9", 382.54, 309.50], ["M9", 382.54, 315.50], ["M9", 432.54, 303.50], ["M9", 432.54, 309.50], ["M9", 432.54, 315.50], ["M9", 32.54, 353.50], ["M9", 32.54, 359.50], ["M9", 32.54, 365.50],
-    ["M9", 82.54, 353.50], ["M9", 82.54, 359.50], ["M9", 82.54, 365.50], ["M9", 132.54, 353.50], ["M9", 132.54, 359.50], ["M9", 132.54, 365.50], ["M9", 182.54, 353.50], ["M9", 182.54, 359.50], ["M9", 182.54, 365.50],
-    ["M9", 232.54, 353.50], ["M9", 232.54, 359.50], ["M9", 232.54, 365.50], ["M9", 282.54, 353.50], ["M9", 282.54, 359.50], ["M9", 282.54, 365.50], ["M9", 332.54, 353.50], ["M9", 332.54, 359.50], ["M9", 332.54, 365.50],
-    ["M9", 382.54, 353.50], ["M9", 382.54, 359.50], ["M9", 382.54, 365.50], ["M9", 432.54, 353.50], ["M9", 432.54, 359.50], ["M9", 432.54, 365.50]
+    ["M9", 7.54, 378.50], ["M9", 7.54, 384.50], ["M9", 7.54, 390.50], ["M9", 57.54, 378.50], ["M9", 57.54, 384.50], ["M9", 57.54, 390.50], ["M9", 107.54, 378.50], ["M9", 107.54, 384.50], ["M9", 107.54, 390.50],
+    ["M9", 157.54, 378.50], ["M9", 157.54, 384.50], ["M9", 157.54, 390.50], ["M9", 207.54, 378.50], ["M9", 207.54, 384.50], ["M9", 207.54, 390.50], ["M9", 257.54, 378.50], ["M9", 257.54, 384.50], ["M9", 257.54, 390.50],
+    ["M9", 307.54, 378.50], ["M9", 307.54, 384.50], ["M9", 307.54, 390.50], ["M9", 357.54, 378.50], ["M9", 357.54, 384.50], ["M9", 357.54, 390.50], ["M9", 407.54, 378.50], ["M9", 407.54, 384.50], ["M9", 407.54, 390.50],
+    ["M9", 32.54, 53.50], ["M9", 32.54, 59.50], ["M9", 32.54, 65.50], ["M9", 82.54, 53.50], ["M9", 82.54, 59.50], ["M9", 82.54, 65.50], ["M9", 132.54, 53.50], ["M9", 132.54, 59.50], ["M9", 132.54, 65.50],
+    ["M9", 182.54, 53.50], ["M9", 182.54, 59.50], ["M9", 182.54, 65.50], ["M9", 232.54, 53.50], ["M9", 232.54, 59.50], ["M9", 232.54, 65.50], ["M9", 282.54, 53.50], ["M9", 282.54, 59.50], ["M9", 282.54, 65.50],
+    ["M9", 332.54, 53.50], ["M9", 332.54, 59.50], ["M9", 332.54, 65.50], ["M9", 382.54, 53.50], ["M9", 382.54, 59.50], ["M9", 382.54, 65.50], ["M9", 432.54, 53.50], ["M9", 432.54, 59.50], ["M9", 432.54, 65.50],
+    ["M9", 32.54, 103.50], ["M9", 32.54, 109.50], ["M9", 32.54, 115.50], ["M9", 82.54, 103.50], ["M9", 82.54, 109.50], ["M9", 82.54, 115.50], ["M9", 132.54, 103.50], ["M9", 132.54, 109.50], ["M9", 132.54, 115.50],
+    ["M9", 182.54, 103.50], ["M9", 182.54, 109.50], ["M9", 182.54, 115.50], ["M9", 232.54, 103.50], ["M9", 232.54, 109.50], ["M9", 232.54, 115.50], ["M9", 282.54, 103.50], ["M9", 282.54, 109.50], ["M9", 282.54, 115.50],
+    ["M9", 332.54, 103.50], ["M9", 332.54, 109.50], ["M9", 332.54, 115.50], ["M9", 382.54, 103.50], ["M9", 382.54, 109.50], ["M9", 382.54, 115.50], ["M9", 432.54, 103.50], ["M9", 432.54, 109.50], ["M9", 432.54, 115.50],
+    ["M9", 32.54, 153.50], ["M9", 32.54, 159.50], ["M9", 32.54, 165.50], ["M9", 82.54, 153.50], ["M9", 82.54, 159.50], ["M9", 82.54, 165.50], ["M9", 132.54, 153.50], ["M9", 132.54, 159.50], ["M9", 132.54, 165.50],
+    ["M9", 182.54, 153.50], ["M9", 182.54, 159.50], ["M9", 182.54, 165.50], ["M9", 232.54, 153.50], ["M9", 232.54, 159.50], ["M9", 232.54, 165.50], ["M9", 282.54, 153.50], ["M9", 282.54, 159.50], ["M9", 282.54, 165.50],
+    ["M9", 332.54, 153.50], ["M9", 332.54, 159.50], ["M9", 332.54, 165.50], ["M9", 382.54, 153.50], ["M9", 382.54, 159.50], ["M9", 382.54, 165.50], ["M9", 432.54, 153.50], ["M9", 432.54, 159.50], ["M9", 432.54, 165.50],
+    ["M9", 32.54, 203.50], ["M9", 32.54, 209.50], ["M9", 32.54, 215.50], ["M9", 82.54, 203.50], ["M9", 82.54, 209.50], ["M9", 82.54, 215.50], ["M9", 132.54, 203.50], ["M9", 132.54, 209.50], ["M9", 132.54, 215.50],
+    ["M9", 182.54, 203.50], ["M9", 182.54, 209.50], ["M9", 182.54, 215.50], ["M9", 232.54, 203.50], ["M9", 232.54, 209.50], ["M9", 232.54, 215.50], ["M9", 282.54, 203.50], ["M9", 282.54, 209.50], ["M9", 282.54, 215.50],
+    ["M9", 332.54, 203.50], ["M9", 332.54, 209.50], ["M9", 332.54, 215.50], ["M9", 382.54, 203.50], ["M9", 382.54, 209.50], ["M9", 382.54, 215.50], ["M9", 432.54, 203.50], ["M9", 432.54, 209.50], ["M9", 432.54, 215.50],
+    ["M9", 32.54, 253.50], ["M9", 32.54, 259.50], ["M9", 32.54, 265.50], ["M9", 82.54, 253.50], ["M9", 82.54, 259.50], ["M9", 82.54, 265.50], ["M9", 132.54, 253.50], ["M9", 132.54, 259.50], ["M9", 132.54, 265.50],
+    ["M9", 182.54, 253.50], ["M9", 182.54, 259.50], ["M9", 182.54, 265.50], ["M9", 232.54, 253.50], ["M9", 232.54, 259.50], ["M9", 232.54, 265.50], ["M9", 282.54, 253.50], ["M9", 282.54, 259.50], ["M9", 282.54, 265.50],
+    ["M9", 332.54, 253.50], ["M9", 332.54, 259.50], ["M9", 332.54, 265.50], ["M9", 382.54, 253.50], ["M9", 382.54, 259.50], ["M9", 382.54, 265.50], ["M9", 432.54, 253.50], ["M9", 432.54, 259.50], ["M9", 432.54, 265.50],
+    ["M9", 32.54, 303.50], ["M9", 32.54, 309.50], ["M9", 32.54, 315.50], ["M9", 82.54, 303.50], ["M9", 82.54, 309.50], ["M9", 82.54, 315.50], ["M9", 132.54, 303.50], ["M9", 132.54, 309.50], ["M9", 132.54, 315.50],
+    ["M9", 182.54, 303.50], ["M9", 182.54, 309.50], ["M9", 182.54, 315.50], ["M9", 232.54, 303.50], ["M9", 232.54, 309.50], ["M9", 232.54, 315.50], ["M9", 282.54, 303.50], ["M9", 282.54, 309.50], ["M9", 282.54, 315.50],
+    ["M9", 332.54, 303.50], ["M9", 332.54, 309.50], ["M9", 332.54, 315.50], ["M9", 382.54, 303.50], ["M9", 382.54, 309.50], ["M9", 382.54, 315.50], ["M9", 432.54, 303.50], ["M9", 432.54, 309.50], ["M9", 432.54, 315.50],
+    ["M9", 32.54, 353.50], ["M9", 32.54, 359.50], ["M9", 32.54, 365.50], ["M9", 82.54, 353.50], ["M9", 82.54, 359.50], ["M9", 82.54, 365.50], ["M9", 132.54, 353.50], ["M9", 132.54, 359.50], ["M9", 132.54, 365.50],
+    ["M9", 182.54, 353.50], ["M9", 182.54, 359.50], ["M9", 182.54, 365.50], ["M9", 232.54, 353.50], ["M9", 232.54, 359.50], ["M9", 232.54, 365.50], ["M9", 282.54, 353.50], ["M9", 282.54, 359.50], ["M9", 282.54, 365.50],
+    ["M9", 332.54, 353.50], ["M9", 332.54, 359.50], ["M9", 332.54, 365.50], ["M9", 382.54, 353.50], ["M9", 382.54, 359.50], ["M9", 382.54, 365.50], ["M9", 432.54, 353.50], ["M9", 432.54, 359.50], ["M9", 432.54, 365.50]
 ]
 sources.VSS = [
     ["M9", 30.54, 28.50], ["M9", 30.54, 34.50], ["M9", 30.54, 40.50], ["M9", 80.54, 28.50], ["M9", 80.54, 34.50], ["M9", 80.54, 40.50], ["M9", 130.54, 28.50], ["M9", 130.54, 34.50], ["M9", 130.54, 40.50],
@@ -156,25 +153,22 @@ sources.VSS = [
     ["M9", 5.54, 53.50], ["M9", 5.54, 59.50], ["M9", 5.54, 65.50], ["M9", 55.54, 53.50], ["M9", 55.54, 59.50], ["M9", 55.54, 65.50], ["M9", 105.54, 53.50], ["M9", 105.54, 59.50], ["M9", 105.54, 65.50],
     ["M9", 155.54, 53.50], ["M9", 155.54, 59.50], ["M9", 155.54, 65.50], ["M9", 205.54, 53.50], ["M9", 205.54, 59.50], ["M9", 205.54, 65.50], ["M9", 255.54, 53.50], ["M9", 255.54, 59.50], ["M9", 255.54, 65.50],
     ["M9", 305.54, 53.50], ["M9", 305.54, 59.50], ["M9", 305.54, 65.50], ["M9", 355.54, 53.50], ["M9", 355.54, 59.50], ["M9", 355.54, 65.50], ["M9", 405.54, 53.50], ["M9", 405.54, 59.50], ["M9", 405.54, 65.50],
-    ["M9", 455.54, 53.50], ["M9", 455.54, 59.50], ["M9", 455.54, 65.50], ["M9", 5.54, 103.50], ["M9", 5.54, 109.50], ["M9", 5.54, 115.50], ["M9", 55.54, 103.50], ["M9", 55.54, 109.50], ["M9", 55.54, 115.50],
-    ["M9", 105.54, 103.50], ["M9", 105.54, 109.50], ["M9", 105.54, 115.50], ["M9", 155.54, 103.50], ["M9", 155.54, 109.50], ["M9", 155.54, 115.50], ["M9", 205.54, 103.50], ["M9", 205.54, 109.50], ["M9", 205.54, 115.50],
-    ["M9", 255.54, 103.50], ["M9", 255.54, 109.50], ["M9", 255.54, 115.50], ["M9", 305.54, 103.50], ["M9", 305.54, 109.50], ["M9", 305.54, 115.50], ["M9", 355.54, 103.50], ["M9", 355.54, 109.50], ["M9", 355.54, 115.50],
-    ["M9", 405.54, 103.50], ["M9", 405.54, 109.50], ["M9", 405.54, 115.50], ["M9", 455.54, 103.50], ["M9", 455.54, 109.50], ["M9", 455.54, 115.50], ["M9", 5.54, 153.50], ["M9", 5.54, 159.50], ["M9", 5.54, 165.50],
-    ["M9", 55.54, 153.50], ["M9", 55.54, 159.50], ["M9", 55.54, 165.50], ["M9", 105.54, 153.50], ["M9", 105.54, 159.50], ["M9", 105.54, 165.50], ["M9", 155.54, 153.50], ["M9", 155.54, 159.50], ["M9", 155.54, 165.50],
-    ["M9", 205.54, 153.50], ["M9", 205.54, 159.50], ["M9", 205.54, 165.50], ["M9", 255.54, 153.50], ["M9", 255.54, 159.50], ["M9", 255.54, 165.50], ["M9", 305.54, 153.50], ["M9", 305.54, 159.50], ["M9", 305.54, 165.50],
-    ["M9", 355.54, 153.50], ["M9", 355.54, 159.50], ["M9", 355.54, 165.50], ["M9", 405.54, 153.50], ["M9", 405.54, 159.50], ["M9", 405.54, 165.50], ["M9", 455.54, 153.50], ["M9", 455.54, 159.50], ["M9", 455.54, 165.50],
+    ["M9", 5.54, 103.50], ["M9", 5.54, 109.50], ["M9", 5.54, 115.50], ["M9", 55.54, 103.50], ["M9", 55.54, 109.50], ["M9", 55.54, 115.50], ["M9", 105.54, 103.50], ["M9", 105.54, 109.50], ["M9", 105.54, 115.50],
+    ["M9", 155.54, 103.50], ["M9", 155.54, 109.50], ["M9", 155.54, 115.50], ["M9", 205.54, 103.50], ["M9", 205.54, 109.50], ["M9", 205.54, 115.50], ["M9", 255.54, 103.50], ["M9", 255.54, 109.50], ["M9", 255.54, 115.50],
+    ["M9", 305.54, 103.50], ["M9", 305.54, 109.50], ["M9", 305.54, 115.50], ["M9", 355.54, 103.50], ["M9", 355.54, 109.50], ["M9", 355.54, 115.50], ["M9", 405.54, 103.50], ["M9", 405.54, 109.50], ["M9", 405.54, 115.50],
+    ["M9", 5.54, 153.50], ["M9", 5.54, 159.50], ["M9", 5.54, 165.50], ["M9", 55.54, 153.50], ["M9", 55.54, 159.50], ["M9", 55.54, 165.50], ["M9", 105.54, 153.50], ["M9", 105.54, 159.50], ["M9", 105.54, 165.50],
+    ["M9", 155.54, 153.50], ["M9", 155.54, 159.50], ["M9", 155.54, 165.50], ["M9", 205.54, 153.50], ["M9", 205.54, 159.50], ["M9", 205.54, 165.50], ["M9", 255.54, 153.50], ["M9", 255.54, 159.50], ["M9", 255.54, 165.50],
+    ["M9", 305.54, 153.50], ["M9", 305.54, 159.50], ["M9", 305.54, 165.50], ["M9", 355.54, 153.50], ["M9", 355.54, 159.50], ["M9", 355.54, 165.50], ["M9", 405.54, 153.50], ["M9", 405.54, 159.50], ["M9", 405.54, 165.50],
     ["M9", 5.54, 203.50], ["M9", 5.54, 209.50], ["M9", 5.54, 215.50], ["M9", 55.54, 203.50], ["M9", 55.54, 209.50], ["M9", 55.54, 215.50], ["M9", 105.54, 203.50], ["M9", 105.54, 209.50], ["M9", 105.54, 215.50],
     ["M9", 155.54, 203.50], ["M9", 155.54, 209.50], ["M9", 155.54, 215.50], ["M9", 205.54, 203.50], ["M9", 205.54, 209.50], ["M9", 205.54, 215.50], ["M9", 255.54, 203.50], ["M9", 255.54, 209.50], ["M9", 255.54, 215.50],
     ["M9", 305.54, 203.50], ["M9", 305.54, 209.50], ["M9", 305.54, 215.50], ["M9", 355.54, 203.50], ["M9", 355.54, 209.50], ["M9", 355.54, 215.50], ["M9", 405.54, 203.50], ["M9", 405.54, 209.50], ["M9", 405.54, 215.50],
-    ["M9", 455.54, 203.50], ["M9", 455.54, 209.50], ["M9", 455.54, 215.50], ["M9", 5.54, 253.50], ["M9", 5.54, 259.50], ["M9", 5.54, 265.50], ["M9", 55.54, 253.50], ["M9", 55.54, 259.50], ["M9", 55.54, 265.50],
-    ["M9", 105.54, 253.50], ["M9", 105.54, 259.50], ["M9", 105.54, 265.50], ["M9", 155.54, 253.50], ["M9", 155.54, 259.50], ["M9", 155.54, 265.50], ["M9", 205.54, 253.50], ["M9", 205.54, 259.50], ["M9", 205.54, 265.50],
-    ["M9", 255.54, 253.50], ["M9", 255.54, 259.50], ["M9", 255.54, 265.50], ["M9", 305.54, 253.50], ["M9", 305.54, 259.50], ["M9", 305.54, 265.50], ["M9", 355.54, 253.50], ["M9", 355.54, 259.50], ["M9", 355.54, 265.50],
-    ["M9", 405.54, 253.50], ["M9", 405.54, 259.50], ["M9", 405.54, 265.50], ["M9", 455.54, 253.50], ["M9", 455.54, 259.50], ["M9", 455.54, 265.50], ["M9", 5.54, 303.50], ["M9", 5.54, 309.50], ["M9", 5.54, 315.50],
-    ["M9", 55.54, 303.50], ["M9", 55.54, 309.50], ["M9", 55.54, 315.50], ["M9", 105.54, 303.50], ["M9", 105.54, 309.50], ["M9", 105.54, 315.50], ["M9", 155.54, 303.50], ["M9", 155.54, 309.50], ["M9", 155.54, 315.50],
-    ["M9", 205.54, 303.50], ["M9", 205.54, 309.50], ["M9", 205.54, 315.50], ["M9", 255.54, 303.50], ["M9", 255.54, 309.50], ["M9", 255.54, 315.50], ["M9", 305.54, 303.50], ["M9", 305.54, 309.50], ["M9", 305.54, 315.50],
-    ["M9", 355.54, 303.50], ["M9", 355.54, 309.50], ["M9", 355.54, 315.50], ["M9", 405.54, 303.50], ["M9", 405.54, 309.50], ["M9", 405.54, 315.50], ["M9", 455.54, 303.50], ["M9", 455.54, 309.50], ["M9", 455.54, 315.50],
+    ["M9", 5.54, 253.50], ["M9", 5.54, 259.50], ["M9", 5.54, 265.50], ["M9", 55.54, 253.50], ["M9", 55.54, 259.50], ["M9", 55.54, 265.50], ["M9", 105.54, 253.50], ["M9", 105.54, 259.50], ["M9", 105.54, 265.50],
+    ["M9", 155.54, 253.50], ["M9", 155.54, 259.50], ["M9", 155.54, 265.50], ["M9", 205.54, 253.50], ["M9", 205.54, 259.50], ["M9", 205.54, 265.50], ["M9", 255.54, 253.50], ["M9", 255.54, 259.50], ["M9", 255.54, 265.50],
+    ["M9", 305.54, 253.50], ["M9", 305.54, 259.50], ["M9", 305.54, 265.50], ["M9", 355.54, 253.50], ["M9", 355.54, 259.50], ["M9", 355.54, 265.50], ["M9", 405.54, 253.50], ["M9", 405.54, 259.50], ["M9", 405.54, 265.50],
+    ["M9", 5.54, 303.50], ["M9", 5.54, 309.50], ["M9", 5.54, 315.50], ["M9", 55.54, 303.50], ["M9", 55.54, 309.50], ["M9", 55.54, 315.50], ["M9", 105.54, 303.50], ["M9", 105.54, 309.50], ["M9", 105.54, 315.50],
+    ["M9", 155.54, 303.50], ["M9", 155.54, 309.50], ["M9", 155.54, 315.50], ["M9", 205.54, 303.50], ["M9", 205.54, 309.50], ["M9", 205.54, 315.50], ["M9", 255.54, 303.50], ["M9", 255.54, 309.50], ["M9", 255.54, 315.50],
+    ["M9", 305.54, 303.50], ["M9", 305.54, 309.50], ["M9", 305.54, 315.50], ["M9", 355.54, 303.50], ["M9", 355.54, 309.50], ["M9", 355.54, 315.50], ["M9", 405.54, 303.50], ["M9", 405.54, 309.50], ["M9", 405.54, 315.50],
     ["M9", 5.54, 353.50], ["M9", 5.54, 359.50], ["M9", 5.54, 365.50], ["M9", 55.54, 353.50], ["M9", 55.54, 359.50], ["M9", 55.54, 365.50], ["M9", 105.54, 353.50], ["M9", 105.54, 359.50], ["M9", 105.54, 365.50],
     ["M9", 155.54, 353.50], ["M9", 155.54, 359.50], ["M9", 155.54, 365.50], ["M9", 205.54, 353.50], ["M9", 205.54, 359.50], ["M9", 205.54, 365.50], ["M9", 255.54, 353.50], ["M9", 255.54, 359.50], ["M9", 255.54, 365.50],
-    ["M9", 305.54, 353.50], ["M9", 305.54, 359.50], ["M9", 305.54, 365.50], ["M9", 355.54, 353.50], ["M9", 355.54, 359.50], ["M9", 355.54, 365.50], ["M9", 405.54, 353.50], ["M9", 405.54, 359.50], ["M9", 405.54, 365.50],
-    ["M9", 455.54, 353.50], ["M9", 455.54, 359.50], ["M9", 455.54, 365.50]
+    ["M9", 305.54, 353.50], ["M9", 305.54, 359.50], ["M9", 305.54, 365.50], ["M9", 355.54, 353.50], ["M9", 355.54, 359.50], ["M9", 355.54, 365.50], ["M9", 405.54, 353.50], ["M9", 405.54, 359.50], ["M9", 405.54, 365.50]
 ]

@@ -129,15 +129,16 @@ proc fence {module lx ly ux uy} {
     }
     puts "floorplan: $count cells of $module fenced"
 }
-# Stack the west strip from the south: register block, distributor, geometry sequencer
-# The distributor takes the middle, level with the chain inputs of the two west partitions, and the register block
-# sits at the south end near its pins.
+# Stack the west strip from the south: register block, geometry sequencer, distributor
+# The register block sits at the south end near its pins. The geometry sequencer follows it, so that the configuration
+# bus stays short and the header enters the distributor at its south end: with the sequencer at the north end, both
+# buses ran the length of the distributor and the strip overflowed.
 set strip_top [expr {$height - 0.54}]
-set register_top [expr {0.22 * $height}]
-set distributor_top [expr {0.78 * $height}]
+set register_top [expr {0.2 * $height}]
+set geometry_top [expr {0.42 * $height}]
 fence u_regs 0.54 0.54 $west_strip $register_top
-fence u_distributor 0.54 $register_top $west_strip $distributor_top
-fence u_geometry 0.54 $distributor_top $west_strip $strip_top
+fence u_geometry 0.54 $register_top $west_strip $geometry_top
+fence u_distributor 0.54 $geometry_top $west_strip $strip_top
 fence u_collector [expr {$width - $channel}] 0.54 [expr {$width - 0.54}] $strip_top
 
 # Sort the pins by edge
@@ -166,11 +167,26 @@ foreach bterm [$block getBTerms] {
 # clk_reg stands 2.4 um west of clk_core: 2.4 um east it lay under the VSS strap of the channel, whose via stack
 # left the pin no way out (checked in the global placement stage).
 set middle [expr {([lindex $column_x 1] + $part_width + [lindex $column_x 2]) / 2}]
+
+# Keep both clock pins clear of the channel straps' via stacks
+# Each VSS strap is centred 2.7 um plus a multiple of 8.64 um from the west edge, its VDD partner 0.672 um east, and
+# their M5 pads reach about 0.25 um to either side. The columns move with the west strip, so clk_core is moved to lie
+# 3.7 to 8.0 um east of a VSS centre, which keeps clk_reg clear too.
+set strap_phase [expr {fmod($middle - 2.7, 8.64)}]
+if {$strap_phase > 8.0} {
+    set middle [expr {$middle - ($strap_phase - 8.0)}]
+} elseif {$strap_phase < 3.7} {
+    set shift_east [expr {3.7 - $strap_phase}]
+    set shift_west [expr {$strap_phase + 8.64 - 8.0}]
+    set middle [expr {$shift_east <= $shift_west ? $middle + $shift_east : $middle - $shift_west}]
+}
 place_pin -pin_name clk_core -layer M5 -location "$middle 0" -pin_size {0.024 0.48} -force_to_die_boundary
 place_pin -pin_name clk_reg -layer M5 -location "[expr {$middle - 2.4}] 0" -pin_size {0.024 0.48} -force_to_die_boundary
 
 # Place the other pins on their edges
-set_io_pin_constraint -pin_names $west -region "left:*"
+# The proj_ pins stand at the south end of the distributor, where the samples meet the header. The pins are placed
+# before the cells, so spread over the whole edge they pulled the sample registers along the strip.
+set_io_pin_constraint -pin_names $west -region "left:[expr {$geometry_top + 4}]-[expr {$geometry_top + 84}]"
 set_io_pin_constraint -pin_names $east -region "right:*"
 set_io_pin_constraint -pin_names $register -region "bottom:0-[expr {$west_strip + 40}]"
 set_io_pin_constraint -pin_names $east_scan -region "bottom:[expr {$width - $channel - 40}]-[expr {$width - 5}]"

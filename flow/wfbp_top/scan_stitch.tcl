@@ -29,6 +29,20 @@ puts "scan: [llength $core_flops] flops on clk_core, [llength $register_flops] o
 proc order_chain {flops} {
     set flops [lsort -real -index 0 $flops]
     set half [expr {[llength $flops] / 2}]
+
+    # Turn at a gap of more than 50 um in x instead, so that a chain with flops in both strips crosses the die once
+    # The median of chain 66 lay in the east strip, and its northbound half hopped 85 times between the strips.
+    set widest 0
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+        set gap [expr {[lindex $flops $index 0] - [lindex $flops $index-1 0]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set turn $index
+        }
+    }
+    if {$widest > 50 * [$::block getDbUnitsPerMicron]} {
+        set half $turn
+    }
     set order [concat [lsort -real -increasing -index 1 [lrange $flops 0 $half-1]] \
         [lsort -real -decreasing -index 1 [lrange $flops $half end]]]
     while {[regexp {sync\W+stage1} [[lindex $order end 2] getName]]} {

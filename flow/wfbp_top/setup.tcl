@@ -56,7 +56,7 @@ set setup(channel_um) 10.8
 # -183.2 ps of setup on extraction: the chain nets from the distributor to the north-row partitions' chain inputs ran
 # through the channels on M2 and M3, 100 um between repeaters (runs/top_strip.rst). At three widths the routed top
 # met setup by 10.9 ps before its ECO (flow commit a6b1d9f).
-set setup(west_strip_um) [expr {3 * $setup(channel_um)}]
+set setup(west_strip_um) 23.76
 set setup(macro_halo_um) 1.08
 set setup(tap_distance_um) 25
 
