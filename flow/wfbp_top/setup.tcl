@@ -51,11 +51,10 @@ set setup(scan_keep) {u_reset_core.stage* u_reset_reg.stage*}
 # Floorplan
 # Channels and the other borders stay under the specification's 12 um; 10.8 um keeps them on the row and site grid.
 set setup(channel_um) 10.8
-# The west strip takes three channel widths, over the 12 um limit. At 10.8 um its 11,687 cells overflowed 192,936
-# edges. At 16.416 um, the narrowest that global routes without overflow (runs/top_strip.rst), the routed top read
-# -183.2 ps of setup on extraction: the chain nets from the distributor to the north-row partitions' chain inputs ran
-# through the channels on M2 and M3, 100 um between repeaters (runs/top_strip.rst). At three widths the routed top
-# met setup by 10.9 ps before its ECO (flow commit a6b1d9f).
+# The west strip is over the 12 um limit. At 10.8 um its 11,687 cells overflowed 192,936 edges, and at 16.416 um, the
+# narrowest that global routes without overflow, the routed top read -183.2 ps of setup on the chain nets into the
+# north row, which ran through the channels on M2 and M3 (runs/top_strip.rst). 23.76 um is the widest strip on the
+# 0.432 um column grid that keeps the die within the specification's die-area goal (190,234 against 190,400 um2).
 set setup(west_strip_um) 23.76
 set setup(macro_halo_um) 1.08
 set setup(tap_distance_um) 25
