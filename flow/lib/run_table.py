@@ -8,7 +8,7 @@ import sys
 level_dir = sys.argv[1]
 reports = os.path.join(level_dir, "reports")
 logs = os.path.join(level_dir, "logs")
-stages = ["2_floorplan", "3_global_place", "3_place", "4_cts", "5_global_route", "5_route", "6_final"]
+stages = ["2_floorplan", "3_global_place", "3_place", "4_cts", "5_global_route", "5_route", "5_eco", "6_final"]
 rows = []
 for stage in stages:
     path = os.path.join(reports, stage + ".txt")
@@ -28,10 +28,12 @@ for stage in stages:
         if totals:
             overflow = totals[-1][2]
 
-    # Count the router's markers
+    # Count the router's markers, after the ECO from the ECO's own route
     drc = "-"
     markers = os.path.join(reports, "route_drc.rpt")
-    if stage in ("5_route", "6_final") and os.path.exists(markers):
+    if stage in ("5_eco", "6_final") and os.path.exists(os.path.join(reports, "eco_drc.rpt")):
+        markers = os.path.join(reports, "eco_drc.rpt")
+    if stage in ("5_route", "5_eco", "6_final") and os.path.exists(markers):
         drc = str(sum(1 for line in open(markers) if line.startswith("violation type")))
     rows.append([stage, figures.get("setup_wns_ps", "-"), figures.get("setup_tns_ps", "-"), figures.get("hold_wns_ps", "-"),
                  overflow, drc, figures.get("design_area_um2", "-"), figures.get("utilization_pct", "-"),
