@@ -124,7 +124,7 @@ upsizing and hangs each split on the leaf's parent net, cut into groups of at mo
 buffer drives loads far apart. It routes every net again from the guides with up to 40 passes, and
 after the route swaps the logic cells of paths under 15 ps to SLVT on the new extraction: ASAP7's
 threshold flavours share one footprint and pin layout, so the swap changes no wire (92 cells in the
-top of flow commit 1a8ed51).
+top of flow commit 1a8ed51, none in that of 32af604).
 
 The top's global-route stage keeps M7 off the partitions' west and east edges, where their M6 pins
 stand, before it routes: the detailed router otherwise came down from M7 onto an edge pin with a via

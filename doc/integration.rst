@@ -2,16 +2,16 @@
 Integration
 ===========
 
-``wfbp_top`` is one backprojector: a hard block of 462.564 x 419.088 um that takes projections on its
+``wfbp_top`` is one backprojector: a hard block of 453.924 x 419.088 um that takes projections on its
 west edge, sends voxel sums from its east edge and has its register, reset, scan and clock pins on its
 south edge. The reconstruction ASIC carries four of them. This guide gives what you need to place,
 connect, clock, power and test the block. The ports and registers are specified in the interface
-document (*tudela-wfbp interface*). The block's sign-off ends SIGNOFF OPEN on its die-area goal alone
-(see Open items).
+document (*tudela-wfbp interface*). The block signs off (SIGNOFF PASS); misses of the project's
+own checks are listed under Open items.
 
 Figures below come from the top's last full sign-off, ``signoff run signoff/wfbp_top.toml --record``
-on the final database of flow commit 1a8ed51 (run record *Top on the calibrated RC and the clock
-estimate*, section Sign-off), unless a row or paragraph names the earlier sign-off of flow commit
+on the final database of flow commit 32af604 (run record *Top's west strip width*, section The
+23.76 um strip), unless a row or paragraph names the earlier sign-off of flow commit
 a6b1d9f. They will be replaced by the release run's. The
 SRAMs have a typical view only, which sign-off derates by 10%, so every timing figure of the block
 is an estimate to that extent.
@@ -93,15 +93,15 @@ The input delays of the streams are both minimum and maximum, so your source's d
 block's pins exactly 450 ps (projections) or 500 ps (``vox_tready``) after the clock edge at the
 block's clock pin. The output delays leave your receiver 450 ps (``proj_ready``) and 500 ps
 (``vox_``) before the next edge, so the block drives these outputs valid by 550 and 500 ps after
-the edge. In the 1a8ed51 sign-off
-the ``vox_`` outputs kept +13.8 ps of setup at SS (``vox_tdata[56]``), and the worst hold was +6.8 ps at
-FF in ``shift``, on ``vox_tdata[89]``. The SDC of each mode is delivered with the views.
+the edge. In the 32af604 sign-off
+the ``vox_`` outputs kept +18.7 ps of setup at SS (``vox_tdata[14]``), and the worst hold was +2.0 ps at
+FF in ``shift``, on ``vox_tdata[37]``. The SDC of each mode is delivered with the views.
 
 Clock
 =====
 
 ``clk_core`` (1.0 GHz) and ``clk_reg`` (100 MHz, asynchronous to ``clk_core`` in ``func``) enter at
-the south edge, ``clk_core`` at x = 242.076 um and ``clk_reg`` at x = 239.676 um, both on M5. The
+the south edge, ``clk_core`` at x = 233.436 um and ``clk_reg`` at x = 231.036 um, both on M5. The
 block shares its clock root with the filter block, which drives ``proj_``, and with the output DMA,
 which takes ``vox_``, and none of the three adjusts its skew to the others. You must therefore
 deliver the ``clk_core`` edge to the block's pin at the same time as to the registers of the filter
@@ -109,7 +109,7 @@ block and the DMA that face it, since the stream budgets count from that pin. In
 port registers are clocked at these arrivals after the pin edge (sign-off's arrival at each
 register's clock pin, the middle of its early and late latency, read from
 ``build/signoff/wfbp_top/timing/func/CORNER/sta.tsv`` and taken over the registers that each group's
-ports start or end at in the routed netlist of 1a8ed51):
+ports start or end at in the routed netlist of 32af604):
 
 .. list-table::
    :header-rows: 1
@@ -122,39 +122,39 @@ ports start or end at in the routed netlist of 1a8ed51):
      - FF
    * - ``proj_valid``, ``proj_data``, ``proj_tag``
      - 276
-     - 361.6 to 389.7 ps
-     - 291.6 to 316.3 ps
-     - 255.8 to 278.7 ps
+     - 377.7 to 392.3 ps
+     - 303.2 to 317.3 ps
+     - 264.6 to 278.8 ps
    * - ``proj_ready``
      - 1
-     - 364.3 ps
-     - 293.6 ps
-     - 257.5 ps
+     - 377.7 ps
+     - 303.2 ps
+     - 264.6 ps
    * - ``vox_`` outputs
      - 136
-     - 350.4 to 357.3 ps
-     - 279.9 to 286.0 ps
-     - 243.3 to 249.3 ps
+     - 347.4 to 352.0 ps
+     - 276.8 to 281.0 ps
+     - 240.2 to 244.2 ps
    * - ``vox_tready``
      - 683
-     - 344.4 to 358.9 ps
-     - 275.1 to 287.3 ps
-     - 239.0 to 250.3 ps
+     - 337.4 to 354.5 ps
+     - 269.5 to 284.0 ps
+     - 234.2 to 247.6 ps
    * - ``reg_`` inputs (``clk_reg``)
      - 451
-     - 172.7 to 212.4 ps
-     - 136.8 to 177.3 ps
-     - 118.5 to 160.4 ps
+     - 167.3 to 176.3 ps
+     - 131.9 to 140.0 ps
+     - 113.7 to 121.3 ps
    * - ``reg_`` outputs (``clk_reg``)
      - 33
-     - 172.7 to 179.2 ps
-     - 136.8 to 142.8 ps
-     - 118.5 to 124.3 ps
+     - 170.7 to 173.5 ps
+     - 134.4 to 137.8 ps
+     - 115.7 to 119.4 ps
 
-The mean arrival that the other budgets count from was 371.1, 299.1 and 262.1 ps for ``clk_core``
-and 196.2, 160.9 and 143.4 ps for ``clk_reg`` at SS, TT and FF, and the port registers stood within
-26.7 ps of it at SS (limit 50 ps). Over every flop and SRAM of the flat routed block the insertion
-was 367.8 to 484.5 ps at SS with 116.7 ps of skew (``make check-clock-tree``, same database), against
+The mean arrival that the other budgets count from was 375.6, 302.7 and 264.9 ps for ``clk_core``
+and 172.5, 136.9 and 118.5 ps for ``clk_reg`` at SS, TT and FF, and the port registers stood within
+38.2 ps of it at SS (limit 50 ps). Over every flop and SRAM of the flat routed block the insertion
+was 360.5 to 485.8 ps at SS with 125.3 ps of skew (``make check-clock-tree``, same database), against
 the specification's 600 ps and 100 ps. The skew misses its limit because the partition's sinks stand
 up to 316.1 ps after its clock pin, against a budget of 240 ps (see Open items).
 
@@ -230,9 +230,9 @@ assumed 1.2 mW for each SRAM.
      - partition sign-off, commit 3205a6b
    * - ``wfbp_top``
      - 1.55% (``u_part1``)
-     - 1.43% (``u_part1``)
+     - 1.47% (``u_part3``)
      - 2.0%
-     - top sign-off, commit 1a8ed51
+     - top sign-off, commit 32af604
 
 The top's figures rest on the bumps that ``signoff/wfbp_top.toml`` gives as power sources, so they
 hold only where the chip feeds each block at least as well:
@@ -244,8 +244,8 @@ hold only where the chip feeds each block at least as well:
 
 With the bumps 50 um apart on both axes the top read 2.19% on VDD and 2.15% on VSS against 2%
 (sign-off at flow commit 1bfe8f7, *Top: clock and route*). The block drew 280.0 mW at TT on the
-testbench's workload in the a6b1d9f sign-off, 272.1 mW of it in the partitions, and 278.0 mW in the
-1a8ed51 sign-off.
+testbench's workload in the a6b1d9f sign-off, 272.1 mW of it in the partitions, and 277.6 mW in the
+32af604 sign-off (270.2 mW in the partitions).
 
 Views
 =====
@@ -280,7 +280,7 @@ Placing four blocks
 ===================
 
 The four blocks are identical, so each gets the same views. Every signal pin is on the die edge
-(``build/wfbp_top/6_final.def`` of the a6b1d9f run):
+(``build/wfbp_top/6_final.def`` of flow commit 32af604):
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +293,7 @@ The four blocks are identical, so each gets the same views. Every signal pin is 
    * - ``proj_``
      - west
      - M6
-     - y = 199.760 to 234.704 um
+     - y = 199.376 to 234.320 um
    * - ``vox_``
      - east
      - M6
@@ -301,23 +301,23 @@ The four blocks are identical, so each gets the same views. Every signal pin is 
    * - ``reg_``, ``rst_reg_n``, chains 64 to 67
      - south
      - M5
-     - x = 5.052 to 72.348 um, except ``scan_out[66]`` at x = 411.804 um
+     - x = 5.052 to 63.708 um, except ``scan_out[66]`` at x = 403.164 um
    * - ``scan_en``
      - south
      - M5
-     - x = 81.852 um
+     - x = 72.924 um
    * - ``scan_in``, ``scan_out`` of the partition chains
      - south
      - M5
-     - x = 80.028 to 423.804 um
+     - x = 71.388 to 415.164 um
    * - ``rst_core_n``, ``scan_mode``
      - south
      - M5
-     - x = 231.228 and 231.324 um
+     - x = 226.908 and 227.004 um
    * - ``clk_reg``, ``clk_core``
      - south
      - M5
-     - x = 239.676 and 242.076 um
+     - x = 231.036 and 233.436 um
    * - ``VDD``, ``VSS``
      - top
      - M9
@@ -332,14 +332,13 @@ and sink and each block's clock pin are reached within the budgets above.
 Open items
 ==========
 
-The top's full sign-off at flow commit 1a8ed51 ended SIGNOFF OPEN with 28 checks passed and none
-failed; its one open item is the die-area goal (193,855 um2 against 190,400 um2). These misses of the
-project's own checks stand in ``signoff/pending``:
+The top's full sign-off at flow commit 32af604 ends SIGNOFF PASS, its die area 190,234 um2 against
+190,400 um2. These misses of the project's own checks stand in ``signoff/pending``:
 
-- the top's west strip is 32.4 um wide against the 12 um limit, which sets the die-area miss
-- flat timing of the routed top misses ``func`` setup at SS by 34.4 ps (``scan_in[60]`` into
-  ``u_part7``) and ``shift`` hold at FF by 3.9 ps on ``vox_`` outputs, which sign-off passes: both
+- the top's west strip is 23.76 um wide against the 12 um limit
+- flat timing of the routed top misses ``func`` setup at SS by 28.3 ps (``scan_in[60]`` into
+  ``u_part7``) and ``shift`` hold at FF by 7.5 ps on ``vox_`` outputs, which sign-off passes: both
   port budgets count from the mean clock arrival, which flat timing takes over the partitions'
   registers as well
-- flat clock skew is 116.7 ps against 100 ps, 80.0 ps of it inside each partition
-- the top's global-route WNS lies 15.6 ps from sign-off's, against 15 ps
+- flat clock skew is 125.3 ps against 100 ps, 80.0 ps of it inside each partition
+- the top's estimated capacitance lies up to 7.4% from extraction (M6), against 5%

@@ -524,3 +524,13 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      -
      - 53.1% utilization
      - part_clock.rst
+   * - Top, 23.76 um west strip, fences by data flow, scan chains turned at the strip gap
+     - wfbp_top
+     - sign-off
+     - +15.9 (+13.9 at global route)
+     - 0
+     - +2.0
+     - 0
+     - 0 markers after the ECO; SIGNOFF PASS, die 190,234 um2
+     - 153,127
+     - top_strip.rst

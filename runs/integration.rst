@@ -13,29 +13,29 @@ Run on the signed-off databases
 ===============================
 
 ``make views`` and ``make integration`` were run on the databases of the top's sign-off: the top of flow
-commit 1a8ed51 and the partition of flow commit 3205a6b. The partition's views took 88 s on 4 threads and
-its three timing views are byte-identical to ``build/wfbp_part/views``, which the top's sign-off read; the
-top's took 84 s on 2 threads, each timing view 26 to 27 s. The top's sessions report hold slacks of +39.96,
-+25.57 and +16.54 ps at SS, TT and FF (``func`` without the held scan enable, so their setup figure is on
-``scan_en``, as before), and 670 drivers without parasitics (drivers without loads). The four-block run
-(``build/integration/timing.log``, ``place.log``)::
+commit 32af604 (23.76 um west strip) and the partition of flow commit 3205a6b. The partition's views were up
+to date (their stamp was unchanged) and were not written again. The top's took 93 s on 2 threads, each
+timing view 26 to 30 s. The top's sessions report hold slacks of +55.59, +28.49 and +12.68 ps at SS, TT and
+FF (``func`` without the held scan enable, so their setup figure is on ``scan_en``, as before), and 645
+drivers without parasitics (drivers without loads). The four-block run (``build/integration/timing.log``,
+``place.log``)::
 
     wfbp_top_ss arcs: min clock tree path 2, max clock tree path 2, Reg Clk to Q 238, hold 388, setup 390
-    projection inputs: setup +449.8 ps at SS (u_wfbp0/proj_tag[14]), hold +248.1 ps at FF
-    proj_ready outputs: setup +87.7 ps at SS (proj_ready[0]), hold +287.1 ps at FF
-    vox_tready inputs: setup +342.8 ps at SS, hold +314.0 ps at FF
-    vox_ outputs: setup +44.2 ps at SS (vox_tdata[184]), hold +269.8 ps at FF (vox_tdata[217])
+    projection inputs: setup +469.8 ps at SS (u_wfbp0/proj_valid), hold +248.7 ps at FF
+    proj_ready outputs: setup +72.8 ps at SS (proj_ready[0]), hold +294.7 ps at FF
+    vox_tready inputs: setup +337.9 ps at SS, hold +314.5 ps at FF
+    vox_ outputs: setup +49.4 ps at SS (vox_tdata[142]), hold +267.8 ps at FF (vox_tdata[107])
     TIMING PASS: every group is constrained, and the pin-budgeted ports of the four blocks meet setup at SS
     and hold at FF
-    wfbp_top abstract 462.564 x 419.088 um, 634 pins; die 1905.336 x 441.768 um, blocks 10.800 um apart
+    wfbp_top abstract 453.924 x 419.088 um, 634 pins; die 1870.776 x 441.768 um, blocks 10.800 um apart
     PLACEMENT PASS: four wfbp_top blocks placed side by side, inside the die and clear of each other's halos
     INTEGRATION PASS: four wfbp_top blocks read back from build/views/wfbp_top, timed and placed
 
 The register, scan and scan-hop groups are reported and not judged, as in the earlier run below (register
-inputs -86.3 ps and scan inputs -252.9 ps of hold here). The clock-tree-path arcs of these views still give a
-maximum below the minimum for ``clk_core`` (rise at SS 161.0 ps against 331.7 ps, TT 132.2 against
-265.9 ps, FF 117.6 against 231.8 ps, read from the three Liberty files). The sections below describe the earlier run on the databases of flow
-commits a6b1d9f and 2c82e22.
+inputs -54.5 ps and scan inputs -194.9 ps of hold at FF here). The clock-tree-path arcs of these views still
+give a maximum below the minimum for ``clk_core`` (rise at SS 162.6 ps against 324.6 ps, TT 133.6 against
+260.2 ps, FF 119.0 against 226.9 ps, read from the three Liberty files). The sections below describe the
+earlier run on the databases of flow commits a6b1d9f and 2c82e22.
 
 The run
 =======

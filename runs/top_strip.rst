@@ -3,8 +3,9 @@ Top's west strip width
 ======================
 
 The west strip holds the distributor, the geometry sequencer and the register block. The specification
-allows at most 12 um between a partition and the die edge, and the strip stands at 32.4 um (three
-channel widths) since the first global route at 10.8 um overflowed 192,936 edges. The runs below look
+allows at most 12 um between a partition and the die edge. The first global route at 10.8 um overflowed
+192,936 edges, and the strip stood at 32.4 um (three channel widths) until flow commit 32af604, which
+builds it at 23.76 um, the widest that keeps the die within the die-area goal (last section). The runs below look
 for the cause in the strip's nets and in the congestion map, and try the fixes at 10.8 um and at wider
 strips.
 
@@ -246,8 +247,8 @@ net: 104 um on M3, 58 um on M2, 10 um on M4), each hop 36 to 68 ps of wire with 
 The ECO repairs hold, not setup, so the run was stopped there. The same top at 32.4 um read +10.9 ps
 before its ECO (flow commit a6b1d9f).
 
-The flow therefore builds the top with the 32.4 um strip and the floorplan and scan order of flow commit
-a6b1d9f again. A narrower strip needs the north-row partitions' chain inputs reached without the
+The flow then built the top with the 32.4 um strip and the floorplan and scan order of flow commit
+a6b1d9f again, until the 23.76 um strip below. A narrower strip needs the north-row partitions' chain inputs reached without the
 channels, for example by mirroring the north row so that its chain pins face the middle channel, or
 repeaters fenced in the strip on M4 and above; neither was tried.
 
@@ -322,6 +323,63 @@ distributor's logic, which now reach two registers 150 to 200 um apart in the st
 detours that the router takes to close the strip cost more than the clones save. Neither run went
 on to detailed routing, and the clones are not in the flow.
 
+
+The 23.76 um strip
+==================
+
+The die-area goal (190,400 um2) leaves room for a strip of up to 23.76 um on the 0.432 um column grid
+(die 453.924 x 419.088 um, 190,234 um2), though not for the specification's 12 um. Flow commit 32af604
+builds that strip with attempt 3's floorplan and scan order, without clones, from the top's synthesis
+through sign-off at 8 threads. The tree stage's WNS was -19.8 ps, and the global route closed with
+no overflow in 2 minutes 28 seconds and repaired to +13.9 ps. Figures from the stage reports
+(``make wfbp_top-table``) and the ECO's log::
+
+    stage           wns_ps   tns_ps   hold_ps  overflow  drc  util_pct
+    3_place         41.2     0.0      -3.3     -         -    80.6
+    4_cts           -19.8    -1940.7  4.7      -         -    80.7
+    5_global_route  13.9     0.0      15.6     0         -    80.9
+    5_route         102.0    0.0      -8.6     -         1    80.9
+    5_eco           15.9     0.0      -3.9     -         0    80.9
+
+    eco: before: setup -5.5 ps, hold -3.8 ps, clock-pin slew at TT 48.21 ps
+    eco: 15 ps setup margin: 27 cells resized
+    eco: 0 router markers
+    eco: after: setup 15.9 ps, hold -3.9 ps, clock-pin slew at TT 48.12 ps
+
+The detailed route left one marker, a VSS via stack at (19.944, 187.889) um, which the ECO took out
+with its supply shapes before routing again. The ECO's hold figure is on the ``vox_`` outputs, which it
+leaves to sign-off (their setup counts from the pin); the ECO reads them against a reference register
+that it picks before its changes. The 5_route row counts no wire.
+
+Sign-off
+--------
+
+``signoff run signoff/wfbp_top.toml -j 8 --record`` on the final database of flow commit 32af604, with the
+partition's views and GDS of flow commit 3205a6b, passed every check; it ended SIGNOFF FAIL only because
+the die-area row of ``signoff/pending`` had nothing left to hold ("remove the row"). With that row taken
+out (commit aa49c43) the same run ended **SIGNOFF PASS**. From ``build/signoff/wfbp_top/report.json``::
+
+    setup   func   SS +15.9 ps (u_distributor centre_plus), +18.7 ps (vox_tdata[14] output)   TT +115.3   FF +165.8
+    hold    func   SS +55.6   TT +28.5   FF +12.7 ps (u_distributor next_crop_even)
+    hold    shift  FF +2.0 ps at vox_tdata[37] (output), +12.7 ps on registers
+    setup   shift  SS +1,838.8 ps (scan_en into u_distributor)
+    clocks  clock-pin slew 48.1 ps at TT (at most 60); port skew 38.2 ps at SS (at most 50)
+    ir      VDD 1.55% at u_part1, VSS 1.47% at u_part3 (at most 2%)
+    drc     258 rules run, no marker; GDS and database agree
+    lvs     0 shorts, 0 of 25,523 nets open
+    goals   die 453.924 x 419.088 um, 190,234 um2 (at most 190,400); 7.816 rays per cycle (at least 7.6)
+    power   277.6 mW at TT on the workload
+
+Global route read +13.9 ps and sign-off +15.9 ps, 2.0 ps apart (``make check-grt-correlation``). The
+project's other checks on this top: scan shift passes (68 chains, 61,977 flops), SLVT share 4.4% top and
+6.4% flat, and the four-block read-back passes (``runs/integration.rst``). Flat timing misses func setup at
+SS by 28.3 ps (``scan_in[60]`` into ``u_part7``) and shift hold at FF by 7.5 ps (``vox_tdata[37]``), flat
+clock skew is 125.3 ps, the strip is 23.76 um against 12 um, and the estimated capacitance lies 5.4%, 7.4% and
+5.6% from extraction on M4, M6 and M7, against 5%; each stands in ``signoff/pending``. The shift hold on the
+``vox_`` outputs has less margin than on the 32.4 um strip (+2.0 against +6.8 ps), because the top's mean
+arrival at FF stands 2.8 ps later (264.9 ps) and the ``vox_`` registers about 3 ps earlier (240.2 to
+244.2 ps), and the ECO leaves those ports to sign-off. The routed layout is
+``wfbp_top_6_final.png``.
 
 What was not done
 =================
