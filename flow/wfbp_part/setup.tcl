@@ -37,8 +37,24 @@ set setup(tap_distance_um) 25
 
 # Clock tree
 # Leaf clusters of 30 flops within 50 um took a level off the tree against 20 within 40, for 30 ps less insertion.
+# The tree builder caps a cluster at the fanout limit below, 24.
 set setup(cts_cluster_size) 30
 set setup(cts_cluster_diameter_um) 50
+# A BUFx8 leaf with 24 flops took 48 to 55 ps at SS, a BUFx12f about 30.
+set setup(cts_leaf_buffer) BUFx12f_ASAP7_75t_SL
+set setup(cts_tree_buffer) BUFx16f_ASAP7_75t_SL
+# Clock gates are the macro sinks of the tree; 16 to a leaf within 50 um kept the lane's gate tree at three levels.
+set setup(cts_gate_cluster_size) 16
+set setup(cts_gate_cluster_diameter_um) 50
+# Tree buffers driving this many others are split in two
+set setup(clock_split_fanout) 8
+# Of the 50 ps of skew inside the partition, the SRAMs may lead the registers by 20 ps
+set setup(cts_sram_lead_ps) 20
+
+# Clock gates whose registers exceed this count or span are split, into groups of at least the least count
+set setup(clock_gate_split_size) 48
+set setup(clock_gate_split_um) 40
+set setup(clock_gate_split_least) 16
 
 # Fanout limit for repair
 # Scan enable and the reset reach thousands of flops; with this limit repair builds them a buffer tree instead of
