@@ -154,6 +154,9 @@ proc place_new_cells {cells prefix} {
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set removed_area 0
     set removed 0
+    # A level may first move the new cells to free or filled sites of their own region (eco_fit_cells), so that
+    # legalization with every other cell locked finds room.
+    eco_hook eco_fit_cells {*}$cells
     foreach inst $cells {
         set box [$inst getBBox]
         set x0 [expr {[$box xMin] - 2000}]

@@ -174,6 +174,155 @@ proc move_marker_cells {report} {
     }
 }
 
+# Move each new or resized cell to a place that holds only fill or nothing, inside the fence that holds it
+# The stage locks every unchanged cell while it legalizes the new ones, so a new cell fits only where fill or empty
+# sites leave room for it. In a trial of this ECO on the RC table of flow commit 5cc58c4, the clock split put leaf
+# buffers into the west strip, whose fences are about 80% full; the legalizer found no room for one in the register
+# block's fence, and its pass over that fence's cells then tried to move the locked ones and stopped (DPL-0017 on
+# u_regs/_4566_). Each cell here takes the nearest such place within 20 rows, in the fence whose box holds its
+# centre (outside every fence and hardened block with its halo where none does), with its pins clear of the M7
+# straps. The library then takes the fill there out and legalizes.
+proc eco_fit_cells {args} {
+    set block [ord::get_db_block]
+    set spans [strap_spans]
+    set step [[[lindex [$block getRows] 0] getSite] getWidth]
+    set halo [expr {round($::setup(macro_halo_um) * [$block getDbUnitsPerMicron])}]
+    set fit [dict create]
+    foreach inst $args { dict set fit $inst 1 }
+
+    # Rows by their lower edge
+    set rows [dict create]
+    set height 0
+    set base ""
+    foreach row [$block getRows] {
+        set r [$row getBBox]
+        set height [$r dy]
+        if {$base eq "" || [$r yMin] < $base} { set base [$r yMin] }
+        dict lappend rows [$r yMin] [list [$r xMin] [$r xMax] [$row getOrient]]
+    }
+    set fences {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend fences [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    # Taken spans of each row: every placed cell but fill and the cells to fit; blocks with their halo
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $fit $inst] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set master [$inst getMaster]
+        if {[$master getName] in $::tech(fill)} continue
+        set b [$inst getBBox]
+        lassign [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] x0 y0 x1 y1
+        if {[$master isBlock]} {
+            lassign [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]] x0 y0 x1 y1
+        }
+        set first [expr {int(floor(($y0 - $base) / double($height)))}]
+        set last [expr {int(ceil(($y1 - $base) / double($height))) - 1}]
+        for {set k [expr {max($first, 0)}]} {$k <= $last} {incr k} {
+            set y [expr {$base + $k * $height}]
+            if {[dict exists $rows $y]} { dict lappend taken $y [list $x0 $x1] }
+        }
+    }
+
+    set fitted 0
+    foreach inst $args {
+        set b [$inst getBBox]
+        if {[$b getDY] != $height} {
+            puts "eco: [$inst getName] spans more than one row and is left to the legalizer"
+            continue
+        }
+        set width [$b getDX]
+        set old_x [$b xMin]
+        set old_y [expr {$base + round(([$b yMin] - $base) / double($height)) * $height}]
+        set cx [expr {([$b xMin] + [$b xMax]) / 2}]
+        set cy [expr {([$b yMin] + [$b yMax]) / 2}]
+        set fence ""
+        foreach entry $fences {
+            lassign $entry region fx0 fy0 fx1 fy1
+            if {$cx >= $fx0 && $cx < $fx1 && $cy >= $fy0 && $cy < $fy1} { set fence $region }
+        }
+
+        set best ""
+        set best_cost 1e18
+        for {set k 0} {$k <= 20 && $k * $height < $best_cost} {incr k} {
+            foreach y [lsort -unique [list [expr {$old_y - $k * $height}] [expr {$old_y + $k * $height}]]] {
+                if {![dict exists $rows $y]} continue
+                set busy [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+                foreach segment [dict get $rows $y] {
+                    lassign $segment sx0 sx1 orient
+                    # The stretches of the row that the cell may use
+                    set allowed {}
+                    foreach entry $fences {
+                        lassign $entry region fx0 fy0 fx1 fy1
+                        if {$fy0 > $y || $fy1 < $y + $height} continue
+                        if {$region eq $fence} {
+                            lappend allowed [list [expr {max($sx0, $fx0)}] [expr {min($sx1, $fx1)}]]
+                        } elseif {$fence eq ""} {
+                            lappend busy [list $fx0 $fx1]
+                        }
+                    }
+                    if {$fence eq ""} { set allowed [list [list $sx0 $sx1]] }
+                    foreach stretch $allowed {
+                        lassign $stretch a end
+                        # Free runs of the stretch
+                        set runs {}
+                        foreach span [lsort -integer -index 0 $busy] {
+                            lassign $span t0 t1
+                            if {$t1 <= $a || $t0 >= $end} continue
+                            if {$t0 > $a} { lappend runs [list $a $t0] }
+                            set a [expr {max($a, $t1)}]
+                        }
+                        if {$a < $end} { lappend runs [list $a $end] }
+                        foreach run $runs {
+                            lassign $run r0 r1
+                            if {$r1 - $r0 < $width} continue
+                            # Sites on the row's grid, nearest the old place first, pins off the straps
+                            set low [expr {$sx0 + int(ceil(($r0 - $sx0) / double($step))) * $step}]
+                            set high [expr {$sx0 + int(floor(($r1 - $width - $sx0) / double($step))) * $step}]
+                            if {$high < $low} continue
+                            set x [expr {min(max($old_x, $low), $high)}]
+                            set x [expr {$sx0 + int(round(($x - $sx0) / double($step))) * $step}]
+                            set x [expr {min(max($x, $low), $high)}]
+                            for {set j 0} {$j <= ($high - $low) / $step} {incr j} {
+                                set found ""
+                                foreach candidate [list [expr {$x - $j * $step}] [expr {$x + $j * $step}]] {
+                                    if {$candidate < $low || $candidate > $high} continue
+                                    if {![under_strap $inst $candidate $spans]} { set found $candidate; break }
+                                }
+                                if {$found ne ""} break
+                                if {$x - $j * $step < $low && $x + $j * $step > $high} break
+                            }
+                            if {$found eq ""} continue
+                            set cost [expr {abs($found - $old_x) + abs($y - $old_y)}]
+                            if {$cost < $best_cost} {
+                                set best [list $found $y $orient]
+                                set best_cost $cost
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts "eco: no place of fill or free sites within 20 rows for [$inst getName]; left to the legalizer"
+            continue
+        }
+        lassign $best x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+        incr fitted
+        if {$best_cost > 0} {
+            puts "eco: [$inst getName] fitted at ([expr {$x / double([$block getDbUnitsPerMicron])}], [expr {$y / double([$block getDbUnitsPerMicron])}]),\
+                [format %.3f [expr {$best_cost / double([$block getDbUnitsPerMicron])}]] um from its place"
+        }
+    }
+    puts "eco: $fitted of [llength $args] cells fitted"
+}
+
 # Take the supply via stack out at a marker that a supply net takes part in
 # The rails reach the M7 straps through a via stack at every crossing, whose pads on M3 to M6 stand beside the cells'
 # pins. The top's route on both modes ended with four markers, each between a signal and such a pad on M3 (a short
