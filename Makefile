@@ -4,6 +4,8 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 PYTHON ?= python3
 SIGNOFF_CORES ?= 8
+# Extra arguments for the two full sign-off runs of 'make signoff' (--record writes the result into runs/signoff.csv)
+SIGNOFF_ARGS ?=
 
 include flow/flow.mk
 include flow/checks.mk
@@ -62,8 +64,8 @@ early: build/wfbp_part/3_global_place.odb build/wfbp_top/synth.v
 signoff: wfbp_part-final wfbp_top-final
 	status=0; \
 	$(MAKE) views || status=1; \
-	$(SIGNOFF) run signoff/wfbp_part.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/wfbp_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/wfbp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	tests/lanes/run.sh || status=1; \
 	exit $$status

@@ -105,8 +105,49 @@ cutting the buffer after each inner gate, clustering gates within 30 um, and all
 lead. The remaining depth is structural. The latest path at global route passes a leaf that drives 16
 gates at 62 ps of slew.
 
-What was not done
-=================
+In the flow: flow commit 5cc58c4
+================================
+
+Flow commit 5cc58c4 puts the best trial into ``flow/wfbp_part/clock.tcl`` and ``setup.tcl``, in the
+same rebuild as the recalibrated estimation RC table (the shared placement-stage wire RC moved by
+2%, so the placement differs from the trials'). On that placement the tree stage added 108 gates,
+took out 5 delay buffers and hung no SRAM lower. Figures as above (``clk_core`` port to every sink,
+late SS rising edge, the stage's own estimates), measured on the stage databases of the partition's
+flow run at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Sinks min / median / max (ps)
+     - Spread (ps)
+     - SRAM lead (ps)
+     - WNS (ps)
+     - Hold WNS (ps)
+     - Hold cells
+     - Utilization
+   * - tree
+     - 233.3 / 260.5 / 278.4
+     - 45.1
+     - 11.7
+     - +9.7
+     - +4.8
+     - 955
+     - 53.0%
+   * - global route
+     - 239.0 / 267.7 / 286.6
+     - 47.6
+     - 12.6
+     - +15.0
+     - +2.5
+     - 996
+     - 53.1%
+
+The spread now meets 50 ps at global route, with the SRAMs' lead under its 20 ps. The latest sink
+stands 99 ps earlier than on the tree of 3205a6b at global route.
+
+Earlier trials: what was not done
+=================================
 
 - No trial was routed in detail, given an ECO or signed off, so SRAM input hold, clock-pin slew at TT
   and the extracted arrivals are not known.
