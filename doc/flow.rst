@@ -230,8 +230,9 @@ one value per layer M2 to M7 that lies within 4% of each level's extraction wher
 exists. ``make_tech.tcl`` puts the table into ``build/tech/rc.tcl``, with the kit's figures on M1 and
 the extraction rules' resistance on M8 and M9. Where no value lies within 4% of both levels, the
 table keeps the partition's, and the top gets its own in ``flow/wfbp_top/rc.tcl``, which its
-global-route stage reads over the table. At present that holds the top's C on M2 and M5, from the
-partition at flow commit 2c82e22 and the top at a6b1d9f.
+global-route stage reads over the table. At present that holds the top's C on M5 and M6, from the
+partition at flow commit 3205a6b and the top at 32af604. The release run (flow commit ef64629) read
+both levels within 3.6% of extraction on every layer with this table (``doc/correlation.rst``).
 
 ``make check-tech`` holds ``build/tech`` to the kit. It fails unless every routing layer that the
 set-up names is a routing layer of the kit within the level's limit in ``signoff/LEVEL.limits.toml``
@@ -296,20 +297,22 @@ The global-route margin is the one that the correlation record tests: the specif
 route WNS to lie within 15 ps of sign-off's, so a stage that repairs to +15 ps on its estimate ends
 at zero or better once extracted. ``make check-grt-correlation`` compares the two, and
 ``make check-rc-correlation`` compares the estimated R and C of every layer with extraction. The
-records (``build/checks``): the partition of flow commit 3205a6b, built on the calibrated table, and
-the tops of flow commit a6b1d9f (before the calibrated table and the clock-net estimate) and of this
-flow (``runs/top_rebuild.rst``), which has no sign-off:
+records (``build/checks``): both levels of the release run, flow commit ef64629, built on the
+calibrated table; the partition of flow commit 3205a6b; the partition of 2c82e22 and the top of
+a6b1d9f, before the calibrated table and the clock-net estimate:
 
 =====================  ==============  ==============  ========  =====================================
 Level                  Global route    Sign-off        Apart     Estimated RC against extraction
 =====================  ==============  ==============  ========  =====================================
+``wfbp_part`` ef64629  +15.0 ps        +24.5 ps        9.5 ps    R within 0.01%, C within 3.5% on M2
+                                                                 to M6, against the calibrated table
+``wfbp_top`` ef64629   +15.4 ps        +16.9 ps        1.5 ps    R within 0.01%, C within 3.6% on M2
+                                                                 to M7, the top with its own M5 and M6
 ``wfbp_part`` 3205a6b  +15.0 ps        +16.0 ps        1.0 ps    R within 0.1%, C within 3.6% on M2
                                                                  to M6, against the calibrated table
 ``wfbp_part`` 2c82e22  -8.8 ps         +8.0 ps         16.8 ps   R +55.6% on M2, +16.1% on M3, +12.6%
                                                                  on M4, C +8.5% on M2, kit's RC
 ``wfbp_top`` a6b1d9f   -46.9 ps        +11.6 ps        58.5 ps   within 3.0%, against its own RC
-``wfbp_top`` 43c2def   -1.7 ps         not run         n/a       not measured; -10.2 ps on extraction
-                                                                 before the ECO
 =====================  ==============  ==============  ========  =====================================
 
 On the partition the calibrated table took the estimate's resistance on M2 to M4 down to extraction,

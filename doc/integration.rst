@@ -9,10 +9,9 @@ connect, clock, power and test the block. The ports and registers are specified 
 document (*tudela-wfbp interface*). The block signs off (SIGNOFF PASS); misses of the project's
 own checks are listed under Open items.
 
-Figures below come from the top's last full sign-off, ``signoff run signoff/wfbp_top.toml --record``
-on the final database of flow commit 32af604 (run record *Top's west strip width*, section The
-23.76 um strip), unless a row or paragraph names the earlier sign-off of flow commit
-a6b1d9f. They will be replaced by the release run's. The
+Figures below come from the release run: ``make signoff SIGNOFF_ARGS=--record`` from an empty
+``build/`` at flow commit ef64629, which built both levels and ran the full sign-off of each
+(``runs/signoff.csv``), unless a row or paragraph names an earlier sign-off. The
 SRAMs have a typical view only, which sign-off derates by 10%, so every timing figure of the block
 is an estimate to that extent.
 
@@ -93,9 +92,9 @@ The input delays of the streams are both minimum and maximum, so your source's d
 block's pins exactly 450 ps (projections) or 500 ps (``vox_tready``) after the clock edge at the
 block's clock pin. The output delays leave your receiver 450 ps (``proj_ready``) and 500 ps
 (``vox_``) before the next edge, so the block drives these outputs valid by 550 and 500 ps after
-the edge. In the 32af604 sign-off
-the ``vox_`` outputs kept +18.7 ps of setup at SS (``vox_tdata[14]``), and the worst hold was +2.0 ps at
-FF in ``shift``, on ``vox_tdata[37]``. The SDC of each mode is delivered with the views.
+the edge. In the release sign-off (flow commit ef64629)
+the ``vox_`` outputs kept +18.7 ps of setup at SS (``vox_tdata[74]``), and the worst hold was +10.5 ps at
+FF in ``shift``, on ``vox_tvalid`` (+2.0 ps at flow commit 32af604). The SDC of each mode is delivered with the views.
 
 Clock
 =====
@@ -109,7 +108,7 @@ block and the DMA that face it, since the stream budgets count from that pin. In
 port registers are clocked at these arrivals after the pin edge (sign-off's arrival at each
 register's clock pin, the middle of its early and late latency, read from
 ``build/signoff/wfbp_top/timing/func/CORNER/sta.tsv`` and taken over the registers that each group's
-ports start or end at in the routed netlist of 32af604):
+ports start or end at in the routed netlist of flow commit ef64629):
 
 .. list-table::
    :header-rows: 1
@@ -122,41 +121,41 @@ ports start or end at in the routed netlist of 32af604):
      - FF
    * - ``proj_valid``, ``proj_data``, ``proj_tag``
      - 276
-     - 377.7 to 392.3 ps
-     - 303.2 to 317.3 ps
-     - 264.6 to 278.8 ps
+     - 358.5 to 371.3 ps
+     - 289.2 to 300.6 ps
+     - 252.6 to 264.1 ps
    * - ``proj_ready``
      - 1
-     - 377.7 ps
-     - 303.2 ps
-     - 264.6 ps
+     - 360.7 ps
+     - 289.8 ps
+     - 253.0 ps
    * - ``vox_`` outputs
-     - 136
-     - 347.4 to 352.0 ps
-     - 276.8 to 281.0 ps
-     - 240.2 to 244.2 ps
+     - 131
+     - 343.1 to 354.4 ps
+     - 274.4 to 283.5 ps
+     - 238.8 to 247.0 ps
    * - ``vox_tready``
      - 683
-     - 337.4 to 354.5 ps
-     - 269.5 to 284.0 ps
-     - 234.2 to 247.6 ps
+     - 336.6 to 354.4 ps
+     - 269.4 to 283.5 ps
+     - 234.5 to 247.3 ps
    * - ``reg_`` inputs (``clk_reg``)
      - 451
-     - 167.3 to 176.3 ps
-     - 131.9 to 140.0 ps
-     - 113.7 to 121.3 ps
+     - 165.6 to 176.3 ps
+     - 130.5 to 140.5 ps
+     - 112.5 to 122.4 ps
    * - ``reg_`` outputs (``clk_reg``)
      - 33
-     - 170.7 to 173.5 ps
-     - 134.4 to 137.8 ps
-     - 115.7 to 119.4 ps
+     - 168.2 to 171.3 ps
+     - 132.3 to 135.1 ps
+     - 113.7 to 116.5 ps
 
-The mean arrival that the other budgets count from was 375.6, 302.7 and 264.9 ps for ``clk_core``
-and 172.5, 136.9 and 118.5 ps for ``clk_reg`` at SS, TT and FF, and the port registers stood within
-38.2 ps of it at SS (limit 50 ps). Over every flop and SRAM of the flat routed block the insertion
-was 360.5 to 485.8 ps at SS with 125.3 ps of skew (``make check-clock-tree``, same database), against
-the specification's 600 ps and 100 ps. The skew misses its limit because the partition's sinks stand
-up to 316.1 ps after its clock pin, against a budget of 240 ps (see Open items).
+The mean arrival that the other budgets count from was 361.1, 291.4 and 255.4 ps for ``clk_core``
+and 171.6, 136.1 and 118.1 ps for ``clk_reg`` at SS, TT and FF, and the port registers stood within
+24.5 ps of it at SS (limit 50 ps). Over every flop and SRAM of the flat routed block the insertion
+was 359.6 to 426.6 ps at SS with 67.0 ps of skew (``make check-clock-tree``, same database), against
+the specification's 600 ps and 100 ps. Inside each partition the sinks stand up to 256.8 ps after
+its clock pin, against a budget of 240 ps, and span 45.8 ps (budget 50 ps).
 
 Resets
 ======
@@ -225,14 +224,14 @@ assumed 1.2 mW for each SRAM.
      - Run
    * - ``wfbp_part``
      - 0.32%
-     - 0.31%
+     - 0.30%
      - 1.0%
-     - partition sign-off, commit 3205a6b
+     - partition sign-off, flow commit ef64629
    * - ``wfbp_top``
-     - 1.55% (``u_part1``)
-     - 1.47% (``u_part3``)
+     - 1.56% (``u_part1``)
+     - 1.48% (``u_part3``)
      - 2.0%
-     - top sign-off, commit 32af604
+     - top sign-off, flow commit ef64629
 
 The top's figures rest on the bumps that ``signoff/wfbp_top.toml`` gives as power sources, so they
 hold only where the chip feeds each block at least as well:
@@ -244,8 +243,8 @@ hold only where the chip feeds each block at least as well:
 
 With the bumps 50 um apart on both axes the top read 2.19% on VDD and 2.15% on VSS against 2%
 (sign-off at flow commit 1bfe8f7, *Top: clock and route*). The block drew 280.0 mW at TT on the
-testbench's workload in the a6b1d9f sign-off, 272.1 mW of it in the partitions, and 277.6 mW in the
-32af604 sign-off (270.2 mW in the partitions).
+testbench's workload in the a6b1d9f sign-off, 272.1 mW of it in the partitions, and 280.7 mW in the
+release sign-off of flow commit ef64629 (273.2 mW in the partitions).
 
 Views
 =====
@@ -280,7 +279,7 @@ Placing four blocks
 ===================
 
 The four blocks are identical, so each gets the same views. Every signal pin is on the die edge
-(``build/wfbp_top/6_final.def`` of flow commit 32af604):
+(``build/wfbp_top/6_final.def`` of flow commit ef64629, the same as at 32af604):
 
 .. list-table::
    :header-rows: 1
@@ -332,13 +331,15 @@ and sink and each block's clock pin are reached within the budgets above.
 Open items
 ==========
 
-The top's full sign-off at flow commit 32af604 ends SIGNOFF PASS, its die area 190,234 um2 against
-190,400 um2. These misses of the project's own checks stand in ``signoff/pending``:
+The release run (flow commit ef64629) ends SIGNOFF PASS at both levels, the top's die area 190,234 um2
+against 190,400 um2. These misses of the project's own checks stand in ``signoff/pending``:
 
 - the top's west strip is 23.76 um wide against the 12 um limit
-- flat timing of the routed top misses ``func`` setup at SS by 28.3 ps (``scan_in[60]`` into
-  ``u_part7``) and ``shift`` hold at FF by 7.5 ps on ``vox_`` outputs, which sign-off passes: both
-  port budgets count from the mean clock arrival, which flat timing takes over the partitions'
-  registers as well
-- flat clock skew is 125.3 ps against 100 ps, 80.0 ps of it inside each partition
-- the top's estimated capacitance lies up to 7.4% from extraction (M6), against 5%
+- flat timing of the routed top misses ``func`` setup at SS by 10.4 ps (``scan_in[59]`` into
+  ``u_part7``), which sign-off passes: the port budgets count from the mean clock arrival, which flat
+  timing takes over the partitions' registers as well; ``shift`` hold at FF now passes at +1.7 ps
+- the partition's routed utilization is 53.13% against 52 +-1%, which moves none of the block's
+  pins or its size
+- the top's timing views give ``clk_core`` clock-tree-path arcs whose maximum lies below the minimum
+  (rise at SS 156.0 ps against 323.9 ps), so a tool that reads those arcs for the block's insertion
+  should be checked against the arrivals above

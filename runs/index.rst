@@ -534,3 +534,33 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      - 0 markers after the ECO; SIGNOFF PASS, die 190,234 um2
      - 153,127
      - top_strip.rst
+   * - Release run: partition (make signoff from an empty build/, flow commit ef64629)
+     - wfbp_part
+     - sign-off
+     - +24.5 (+15.0 at global route)
+     - 0
+     - +8.7
+     - 0
+     - 0 markers; SIGNOFF PASS, 53.13% utilization
+     - 9,598 (18,686 die)
+     - release_run.rst, part_clock.rst
+   * - Release run: top, on that partition
+     - wfbp_top
+     - sign-off
+     - +16.9 (+15.4 at global route)
+     - 0
+     - +16.1 (+10.5 on vox\_ outputs in shift)
+     - 0
+     - 0 markers; SIGNOFF PASS, die 190,234 um2
+     - 153,130
+     - release_run.rst
+   * - Partition, trial: BUFx12f as the tree's root buffer (on the release run's flow)
+     - wfbp_part
+     - global route
+     - +15.1
+     - 0
+     - -6.2 (before the routed ECO)
+     - 0
+     -
+     - 52.7% utilization
+     - part_clock.rst

@@ -146,6 +146,86 @@ flow run at 8 threads:
 The spread now meets 50 ps at global route, with the SRAMs' lead under its 20 ps. The latest sink
 stands 99 ps earlier than on the tree of 3205a6b at global route.
 
+Routed and signed off: flow commit ef64629
+==========================================
+
+The release run (``make signoff`` from an empty ``build/`` at flow commit ef64629, whose partition
+stages are those of 5cc58c4) routed this tree. Flat from the partition's ``clk_core`` port at SS on
+the extracted final database (``make check-clock-tree CHECK_LEVELS=wfbp_part``): 7,368 sinks at
+221.7 to 267.5 ps, a spread of 45.8 ps against the 50 ps budget, the six SRAM clock pins the earliest
+at 221.7 to 222.0 ps. The latest sink stands 27.5 ps over the 240 ps budget. The partition's sign-off
+read setup +24.5 ps at SS, hold +8.7 ps at FF, clock skew 33.3 ps, port skew 18.3 ps at SS and a
+clock-pin slew of 46.6 ps at TT (SIGNOFF PASS, ``runs/signoff.csv``).
+
+The tree is larger than the one it replaced, and routed utilization is 53.13% against 52 +-1%
+(``make check-outline``). Clock cells of the final database, by master, counted as the cells that
+drive a clock net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Cells
+     - Area (um2)
+   * - ``BUFx16f_ASAP7_75t_SL``
+     - 830
+     - 266.2
+   * - ``BUFx12f_ASAP7_75t_SL``
+     - 112
+     - 29.4
+   * - ``ICGx2_ASAP7_75t_SL``, ``ICGx4_ASAP7_75t_SL``
+     - 167
+     - 46.5
+
+Of the 830 ``BUFx16f``, 108 are the roots of the split gates' nets and 348 the buffers below them
+(names ``clkbuf_N_clock_gate_split_N_clock`` and ``clkbuf_N_N__f_clock_gate_split_N_clock``): the tree
+builder takes the root buffer (``-root_buf``, the set-up's ``BUFx16f``) for the upper levels of every
+clock net, even one of 32 flops, not only for the root of ``clk_core``. Area from the
+placed database (50.2%) to the tree (53.0%) grew by 521 um2, of which 519 hold cells take about
+53 um2.
+
+Trial: a smaller root buffer
+============================
+
+On a clone of flow commit ef64629, ``flow/wfbp_part/setup.tcl`` and ``clock.tcl`` were changed so that
+the tree builder's root buffer is the set-up's tree buffer, ``BUFx12f``, instead of the technology
+set-up's clock root, ``BUFx16f`` (``-root_buf $setup(cts_tree_buffer)``, with ``cts_tree_buffer`` set to
+``BUFx12f_ASAP7_75t_SL``); a first trial that changed only the tree buffer left 804 ``BUFx16f`` in place
+and utilization at 53.1%. The partition was built again from synthesis to global route at 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Flow commit ef64629
+     - Trial
+   * - tree: setup WNS / hold WNS
+     - +9.7 / +4.8 ps
+     - +9.5 / +6.3 ps
+   * - tree: latest and earliest sink, placement estimates
+     - 278.1 / 243.9 ps
+     - 269.1 / 234.1 ps
+   * - global route: setup WNS / hold WNS
+     - +15.0 / +2.5 ps
+     - +15.1 / -6.2 ps
+   * - global route: overflow
+     - 0
+     - 0
+   * - global route: utilization
+     - 53.1%
+     - 52.7%
+   * - clock buffers at global route
+     - 830 ``BUFx16f``, 112 ``BUFx12f`` (295.6 um2)
+     - 13 ``BUFx16f``, 938 ``BUFx12f`` (250.3 um2)
+   * - hold cells at global route
+     - 1,463 (149.3 um2)
+     - 1,198 (122.3 um2)
+
+The smaller root buffers make the tree no slower on the placement estimates and take 0.4% of
+utilization off, with 265 fewer hold cells. Global route left -6.2 ps of hold, which the routed ECO
+repairs in the flow; the trial's detailed route and ECO are not recorded here. It is not in the flow:
+the partition's timing view changes with it, so both levels must be built again and signed off.
+
 Earlier trials: what was not done
 =================================
 
