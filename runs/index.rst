@@ -556,11 +556,11 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      - release_run.rst
    * - Partition, trial: BUFx12f as the tree's root buffer (on the release run's flow)
      - wfbp_part
-     - global route
-     - +15.1
+     - sign-off of the partition alone
+     - +21.6 (+15.1 at global route)
      - 0
-     - -6.2 (before the routed ECO)
+     - +7.6
      - 0
-     -
-     - 52.7% utilization
+     - 0 markers; SIGNOFF PASS
+     - 52.76% utilization
      - part_clock.rst

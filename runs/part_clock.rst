@@ -221,10 +221,45 @@ and utilization at 53.1%. The partition was built again from synthesis to global
      - 1,463 (149.3 um2)
      - 1,198 (122.3 um2)
 
-The smaller root buffers make the tree no slower on the placement estimates and take 0.4% of
-utilization off, with 265 fewer hold cells. Global route left -6.2 ps of hold, which the routed ECO
-repairs in the flow; the trial's detailed route and ECO are not recorded here. It is not in the flow:
-the partition's timing view changes with it, so both levels must be built again and signed off.
+The trial went on through detailed route, the routed ECO and the final database (6 threads), and
+the partition alone was signed off from that clone (``signoff run signoff/wfbp_part.toml -j 6 --out
+build/signoff/trial``; the clone had no locked limits to compare, so the lock check did not apply):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow commit ef64629
+     - Trial
+   * - routed ECO: setup WNS / hold WNS (stage report)
+     - +24.5 / +7.5 ps
+     - +21.6 / +7.6 ps
+   * - sign-off: setup at SS / hold at FF
+     - +24.5 / +8.7 ps
+     - +21.6 / +7.6 ps
+   * - sign-off: clock skew, port skew, clock-pin slew at TT
+     - 33.3, 19.1, 46.6 ps
+     - 33.2, 17.7, 39.6 ps
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - routed utilization (``make check-outline``)
+     - 53.13% (FAIL)
+     - 52.76% (PASS)
+   * - flat from the partition's ``clk_core`` port (``make check-clock-tree``)
+     - 221.7 to 267.5 ps, spread 45.8 ps
+     - 210.8 to 259.4 ps, spread 48.5 ps
+   * - instances
+     - 32,470
+     - 32,294
+   * - power on the workload at TT
+     - 34.2 mW
+     - 33.9 mW
+
+The smaller root buffers make the tree faster by 8 ps and take 0.4% of utilization off, with 265 fewer
+hold cells at global route, and the partition still signs off. It is not in the flow: the partition's
+timing view changes with it, so the top must be built on it again and signed off, which did not fit
+in the run that made these records.
 
 Earlier trials: what was not done
 =================================

@@ -255,3 +255,25 @@ What was run
   ``vox_`` registers have 367 ps of setup at SS.
 - Not run: the change itself, the tree stage or ECO with it, sign-off, and TT. The proposed figures
   are estimates.
+
+Flow commit ef64629: the partition's new tree
+=============================================
+
+The release run (``runs/release_run.rst``) built the top on the partition whose tree reaches 256.8 ps
+after its clock pin in the flat routed block (316.1 ps at 32af604; budget 240 ps), without the
+``vox_`` register group proposed above. Read from ``build/checks/flat_timing_*.log`` and the top's
+sign-off reports of that run:
+
+- the flat reference for the port budgets stood at 407.9 ps at SS in ``func`` (the clock network delay
+  of the failing path's input delay), against sign-off's 361.1 ps, 46.8 ps apart (60.2 ps at 1a8ed51)
+- flat ``func`` setup at SS: -10.4 ps on ``scan_in[59]`` into the first scan flop of ``u_part7``, whose
+  clock stands at 354.2 ps (-28.3 ps at 32af604); sign-off passes the same port
+- flat ``shift`` hold at FF: +1.7 ps on ``vox_tvalid`` (-7.5 ps at 32af604); sign-off reads +10.5 ps on
+  the same port
+- flat skew 67.0 ps (insertion 359.6 to 426.6 ps), against 125.3 ps at 32af604: each partition's
+  sinks span 45.8 ps with a 12.4 ps SRAM lead, the partition pins stand at 167.9 to 169.9 ps, and the
+  top's own registers at 359.6 to 406.5 ps (``build/checks/clock_tree.log``)
+
+The ``func`` setup miss remains because the flat reference still counts the partitions' registers,
+which stand later than the top's; the partition tree would have to reach its 240 ps budget, or the
+scan input hops get the margin, to close it. Neither was run.

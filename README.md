@@ -113,8 +113,9 @@ the release run of flow commit ef64629:
   left overflow at 16.416 um and read -337.4 ps at global route at 17.28 um.
 - The partition's routed utilization is 53.13% against 52 +-1%. Its clock tree takes 342 um2 in clock
   cells, 266 um2 of it in 830 `BUFx16f`, because the tree builder takes the root buffer for the upper
-  levels of every gated net. A trial with `BUFx12f` as the root buffer reached 52.7% at global route
-  (`runs/part_clock.rst`); it is not in the flow, since it needs both levels built again.
+  levels of every gated net. A trial with `BUFx12f` as the root buffer routed at 52.76% and signed off
+  alone (SIGNOFF PASS, setup +21.6 ps, hold +7.6 ps; `runs/part_clock.rst`); it is not in the flow, since
+  the top must be built on it again.
 - Flat timing of the routed top misses `func` setup at SS by 10.4 ps (`scan_in[59]` into `u_part7`), which
   sign-off passes; `shift` hold at FF, -7.5 ps at flow commit 32af604, now passes at +1.7 ps. The port
   budgets count from the mean clock arrival, which flat timing takes over the partitions' registers as
