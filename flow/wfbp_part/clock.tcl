@@ -98,7 +98,7 @@ foreach gate $inner_gates {
 puts "clock: $split_gates clock gates added"
 
 # Build the tree
-clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf $tech(clock_root) -tree_buf $setup(cts_tree_buffer) \
+clock_tree_synthesis -buf_list $tech(clock_buffers) -root_buf $setup(cts_tree_buffer) -tree_buf $setup(cts_tree_buffer) \
     -sink_clustering_enable -sink_clustering_buffer $setup(cts_leaf_buffer) -sink_clustering_size $setup(cts_cluster_size) \
     -sink_clustering_max_diameter $setup(cts_cluster_diameter_um) -macro_clustering_size $setup(cts_gate_cluster_size) \
     -macro_clustering_max_diameter $setup(cts_gate_cluster_diameter_um) -apply_ndr none

@@ -42,7 +42,10 @@ set setup(cts_cluster_size) 30
 set setup(cts_cluster_diameter_um) 50
 # A BUFx8 leaf with 24 flops took 48 to 55 ps at SS, a BUFx12f about 30.
 set setup(cts_leaf_buffer) BUFx12f_ASAP7_75t_SL
-set setup(cts_tree_buffer) BUFx16f_ASAP7_75t_SL
+# The tree buffer is also the root buffer of every gated net's tree. With BUFx16f there, 830 of them took
+# 266.2 um2 and the partition routed at 53.13% (flow commit ef64629); with BUFx12f a trial routed at 52.76%
+# with setup +21.6 ps and hold +7.6 ps at sign-off (runs/part_clock.rst, a smaller root buffer).
+set setup(cts_tree_buffer) BUFx12f_ASAP7_75t_SL
 # Clock gates are the macro sinks of the tree; 16 to a leaf within 50 um kept the lane's gate tree at three levels.
 set setup(cts_gate_cluster_size) 16
 set setup(cts_gate_cluster_diameter_um) 50
