@@ -211,7 +211,9 @@ Don't-use                         124 cells: DFFHQx4 and DFFLQx4 (no scan twin),
                                   reset, which no scan flop has), and the weak drives xp33 to x1p5, too weak
                                   for 0.63 V rows, except the HB delay cells, in both flavors
 Clock buffers                     SLVT ``BUFx4``, ``BUFx8`` and ``BUFx12f``, with ``BUFx16f`` at the root,
-                                  ``BUFx12f`` in the tree and ``BUFx8`` at the leaves
+                                  ``BUFx12f`` in the tree and ``BUFx8`` at the leaves; the partition's set-up
+                                  takes ``BUFx12f`` for its root, tree and leaf buffers (``cts_tree_buffer``,
+                                  ``cts_leaf_buffer``), the top ``BUFx16f`` for its trunk's root
 Clock gates                       ``ICGx1`` (LVT) from synthesis, sized to ``ICGx4`` (SLVT) on the clock
                                   root and ``ICGx2`` (SLVT) inside
 Hold buffers                      ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``, LVT

@@ -564,3 +564,14 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      - 0 markers; SIGNOFF PASS
      - 52.76% utilization
      - part_clock.rst
+   * - Top, attempt 6: distributor and geometry sequencer in the first vertical channel, register block in the
+       south border, 11.664 um west strip (flow commit ef64629 otherwise)
+     - wfbp_top
+     - global route after placement, 50 extra iterations
+     - -24.8 (placement)
+     - -59.9
+     - -9.6
+     - 29,196 (59,198 after 2 iterations)
+     -
+     - 152,485
+     - top_strip.rst

@@ -324,6 +324,71 @@ detours that the router takes to close the strip cost more than the clones save.
 on to detailed routing, and the clones are not in the flow.
 
 
+Attempt 6: the distributor out of the strip
+===========================================
+
+Attempts 1 to 4 left the distributor's own nets and the chain beats crossing the same lines of the strip. This
+attempt took the distributor out of the strip, so that the strip would carry only the chain beats to the two west
+partitions' inputs: the distributor in the first vertical channel (between ``u_part0`` and ``u_part1``) from 110 um
+below to 110 um above the central channel, the geometry sequencer in the same channel south of it, the register
+block in the south border west of that channel, the ``proj_`` pins on the west edge within 20 um of the central
+channel, and a strip of 11.664 um (die 441.828 x 419.088 um). A first try with fences of several boxes each (the
+distributor also along the central channel) stopped in detailed placement with a crash in the legalizer's group
+placement (signal 11 in ``dpl::Opendp::prePlaceGroups``); the global placer takes a fence's bounding box as its
+region (7,681 um2 for the distributor's three boxes of about 1,900 um2), so every fence here is one rectangle.
+
+It was made as attempts 1 to 3 were: a scratch copy of flow commit ef64629 with only the floorplan's fences, pin
+window and strip width changed, the partition's views of that commit, synthesis through detailed placement at 4
+threads, then global route straight on ``3_place.odb`` with the stage's layers and adjustments, the clock nets
+left out and ``-allow_congestion``.
+
+.. list-table:: Overflow by layer, attempt 6 at 11.664 um
+   :header-rows: 1
+
+   * - Extra iterations
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+     - Wire (um)
+   * - 2
+     - 17,097
+     - 2,358
+     - 28,755
+     - 1,017
+     - 9,710
+     - 261
+     - 59,198
+     - 465,249
+   * - 50 (1 h 31 min)
+     - 10,019
+     - 8,563
+     - 6,765
+     - 1,392
+     - 2,067
+     - 390
+     - 29,196
+     - 760,977
+
+Placement WNS was -24.8 ps (TNS -59.9 ps). The vertical overflow in the strip was gone (11 vertical markers
+there after two iterations), but the overflow moved to the ways between the first channel and the west
+edge (picture ``top_strip_a6.png``, after 50 iterations: the distributor in green, the register block along the
+south border, markers over ``u_part0`` and ``u_part1``). Of the report's first 20,000 markers after 50
+iterations, 7,116 were ``chain_data`` nets over ``u_part0`` and 3,663 over ``u_part1``, and 2,390 ``proj_data``
+nets over the two. The chain beats into ``u_part0`` and ``u_part4`` and the ``proj_`` nets must reach pins on
+the partitions' west edges, and from the first channel the only horizontal ways there are the central channel and
+the two borders; the hops from ``u_part0`` to ``u_part1`` (``chain_data``, ``res_``, ``stat_``) must also cross the
+first channel through the distributor's own nets. It is worse than attempt 3 at 13.824 um (1,141 edges after 30
+iterations), and it did not go on to the clock tree.
+
+What limits every attempt is then the same set of nets: the 256-bit stream with its tag and lanes, which enters
+at the west edge and must leave the distributor for two partition edges 190 um apart. A strip of 12 um holds
+either the distributor's own nets or those crossings, not both. Not tried: moving the partitions' ``chain_in_``
+pins towards the central channel (a change of the partition's floorplan, which needs both levels built again).
+
 The 23.76 um strip
 ==================
 
