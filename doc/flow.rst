@@ -233,8 +233,8 @@ exists. ``make_tech.tcl`` puts the table into ``build/tech/rc.tcl``, with the ki
 the extraction rules' resistance on M8 and M9. Where no value lies within 4% of both levels, the
 table keeps the partition's, and the top gets its own in ``flow/wfbp_top/rc.tcl``, which its
 global-route stage reads over the table. At present that holds the top's C on M5 and M6, from the
-partition at flow commit 3205a6b and the top at 32af604. The release run (flow commit ef64629) read
-both levels within 3.6% of extraction on every layer with this table (``doc/correlation.rst``).
+partition at flow commit 3205a6b and the top at 32af604. The release run (flow commit 70748f6) read
+both levels within 4.4% of extraction on every layer with this table (``doc/correlation.rst``; 3.6% at ef64629).
 
 ``make check-tech`` holds ``build/tech`` to the kit. It fails unless every routing layer that the
 set-up names is a routing layer of the kit within the level's limit in ``signoff/LEVEL.limits.toml``
@@ -299,13 +299,17 @@ The global-route margin is the one that the correlation record tests: the specif
 route WNS to lie within 15 ps of sign-off's, so a stage that repairs to +15 ps on its estimate ends
 at zero or better once extracted. ``make check-grt-correlation`` compares the two, and
 ``make check-rc-correlation`` compares the estimated R and C of every layer with extraction. The
-records (``build/checks``): both levels of the release run, flow commit ef64629, built on the
-calibrated table; the partition of flow commit 3205a6b; the partition of 2c82e22 and the top of
+records (``build/checks``): both levels of the release run, flow commit 70748f6, and of the run of
+ef64629, built on the calibrated table; the partition of flow commit 3205a6b; the partition of 2c82e22 and the top of
 a6b1d9f, before the calibrated table and the clock-net estimate:
 
 =====================  ==============  ==============  ========  =====================================
 Level                  Global route    Sign-off        Apart     Estimated RC against extraction
 =====================  ==============  ==============  ========  =====================================
+``wfbp_part`` 70748f6  +15.1 ps        +21.6 ps        6.5 ps    R within 0.01%, C within 3.5% on M2
+                                                                 to M6, against the calibrated table
+``wfbp_top`` 70748f6   +15.4 ps        +17.6 ps        2.2 ps    R within 0.01%, C within 4.4% on M2
+                                                                 to M7, the top with its own M5 and M6
 ``wfbp_part`` ef64629  +15.0 ps        +24.5 ps        9.5 ps    R within 0.01%, C within 3.5% on M2
                                                                  to M6, against the calibrated table
 ``wfbp_top`` ef64629   +15.4 ps        +16.9 ps        1.5 ps    R within 0.01%, C within 3.6% on M2

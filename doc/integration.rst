@@ -10,7 +10,7 @@ document (*tudela-wfbp interface*). The block signs off (SIGNOFF PASS); misses o
 own checks are listed under Open items.
 
 Figures below come from the release run: ``make signoff SIGNOFF_ARGS=--record`` from an empty
-``build/`` at flow commit ef64629, which built both levels and ran the full sign-off of each
+``build/`` at flow commit 70748f6, which built both levels and ran the full sign-off of each
 (``runs/signoff.csv``), unless a row or paragraph names an earlier sign-off. The
 SRAMs have a typical view only, which sign-off derates by 10%, so every timing figure of the block
 is an estimate to that extent.
@@ -33,129 +33,42 @@ registers. In ``shift`` every port counts from the mean arrival of its clock.
      - ``func``: max / min, from
      - ``shift``: max / min
    * - ``proj_valid``, ``proj_data``, ``proj_tag``
-     - in
-     - ``clk_core``
-     - 450 / 450 ps, clock pin
-     - 4 / 0 ns
-   * - ``proj_ready``
-     - out
-     - ``clk_core``
-     - 450 / 0 ps, clock pin
-     - 4 / 0 ns
-   * - ``vox_tready``
-     - in
-     - ``clk_core``
-     - 500 / 500 ps, clock pin
-     - 4 / 0 ns
-   * - ``vox_tvalid``, ``vox_tlast``, ``vox_tdata``, ``vox_tid``, ``vox_tuser``
-     - out
-     - ``clk_core``
-     - 500 / 0 ps, clock pin
-     - 4 / 0 ns
-   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - in
-     - ``clk_reg``
-     - 4 / 0 ns, mean arrival
-     - 4 / 0 ns
-   * - ``reg_ack``, ``reg_rdata``
-     - out
-     - ``clk_reg``
-     - 4 / 0 ns, mean arrival
-     - 4 / 0 ns
-   * - ``scan_in[66:0]``, ``scan_out[66:0]``
-     - in, out
-     - ``clk_core``
-     - 400 / 0 ps, mean arrival
-     - 4 / 0 ns
-   * - ``scan_in[67]``, ``scan_out[67]``
-     - in, out
-     - ``clk_reg``
-     - 4 / 0 ns, mean arrival
-     - 4 / 0 ns
-   * - ``scan_en``
-     - in
-     - both
-     - held at 0
-     - 4 / 0 ns on each clock
-   * - ``scan_mode``
-     - in
-     -
-     - held at 0
-     - held at 1
-   * - ``rst_core_n``, ``rst_reg_n``
-     - in
-     - none
-     - at most 1 ns to the synchronizer, no hold check
-     - 4 / 0 ns, each on its own clock
-
-The input delays of the streams are both minimum and maximum, so your source's data must reach the
-block's pins exactly 450 ps (projections) or 500 ps (``vox_tready``) after the clock edge at the
-block's clock pin. The output delays leave your receiver 450 ps (``proj_ready``) and 500 ps
-(``vox_``) before the next edge, so the block drives these outputs valid by 550 and 500 ps after
-the edge. In the release sign-off (flow commit ef64629)
-the ``vox_`` outputs kept +18.7 ps of setup at SS (``vox_tdata[74]``), and the worst hold was +10.5 ps at
-FF in ``shift``, on ``vox_tvalid`` (+2.0 ps at flow commit 32af604). The SDC of each mode is delivered with the views.
-
-Clock
-=====
-
-``clk_core`` (1.0 GHz) and ``clk_reg`` (100 MHz, asynchronous to ``clk_core`` in ``func``) enter at
-the south edge, ``clk_core`` at x = 233.436 um and ``clk_reg`` at x = 231.036 um, both on M5. The
-block shares its clock root with the filter block, which drives ``proj_``, and with the output DMA,
-which takes ``vox_``, and none of the three adjusts its skew to the others. You must therefore
-deliver the ``clk_core`` edge to the block's pin at the same time as to the registers of the filter
-block and the DMA that face it, since the stream budgets count from that pin. Inside the block the
-port registers are clocked at these arrivals after the pin edge (sign-off's arrival at each
-register's clock pin, the middle of its early and late latency, read from
-``build/signoff/wfbp_top/timing/func/CORNER/sta.tsv`` and taken over the registers that each group's
-ports start or end at in the routed netlist of flow commit ef64629):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 12 20 19 19
-
-   * - Port group
-     - Registers
-     - SS min to max
-     - TT
-     - FF
-   * - ``proj_valid``, ``proj_data``, ``proj_tag``
      - 276
-     - 358.5 to 371.3 ps
-     - 289.2 to 300.6 ps
-     - 252.6 to 264.1 ps
+     - 359.7 to 371.0 ps
+     - 289.3 to 300.6 ps
+     - 252.9 to 264.9 ps
    * - ``proj_ready``
      - 1
-     - 360.7 ps
-     - 289.8 ps
-     - 253.0 ps
+     - 366.9 ps
+     - 296.2 ps
+     - 259.7 ps
    * - ``vox_`` outputs
-     - 131
-     - 343.1 to 354.4 ps
-     - 274.4 to 283.5 ps
-     - 238.8 to 247.0 ps
+     - 136
+     - 341.4 to 351.2 ps
+     - 272.4 to 280.6 ps
+     - 236.3 to 244.1 ps
    * - ``vox_tready``
      - 683
-     - 336.6 to 354.4 ps
-     - 269.4 to 283.5 ps
-     - 234.5 to 247.3 ps
+     - 338.0 to 353.1 ps
+     - 269.8 to 281.8 ps
+     - 234.2 to 244.9 ps
    * - ``reg_`` inputs (``clk_reg``)
      - 451
-     - 165.6 to 176.3 ps
-     - 130.5 to 140.5 ps
-     - 112.5 to 122.4 ps
+     - 165.8 to 180.4 ps
+     - 130.9 to 145.5 ps
+     - 113.0 to 127.9 ps
    * - ``reg_`` outputs (``clk_reg``)
      - 33
-     - 168.2 to 171.3 ps
-     - 132.3 to 135.1 ps
-     - 113.7 to 116.5 ps
+     - 170.8 to 172.2 ps
+     - 134.5 to 135.7 ps
+     - 115.8 to 117.0 ps
 
-The mean arrival that the other budgets count from was 361.1, 291.4 and 255.4 ps for ``clk_core``
-and 171.6, 136.1 and 118.1 ps for ``clk_reg`` at SS, TT and FF, and the port registers stood within
-24.5 ps of it at SS (limit 50 ps). Over every flop and SRAM of the flat routed block the insertion
-was 359.6 to 426.6 ps at SS with 67.0 ps of skew (``make check-clock-tree``, same database), against
-the specification's 600 ps and 100 ps. Inside each partition the sinks stand up to 256.8 ps after
-its clock pin, against a budget of 240 ps, and span 45.8 ps (budget 50 ps).
+The mean arrival that the other budgets count from was 360.8, 291.3 and 255.5 ps for ``clk_core``
+and 174.6, 139.1 and 121.0 ps for ``clk_reg`` at SS, TT and FF, and the port registers stood within
+22.7 ps of it at SS (limit 50 ps). Over every flop and SRAM of the flat routed block the insertion
+was 361.3 to 418.8 ps at SS with 57.4 ps of skew (``make check-clock-tree``, same database), against
+the specification's 600 ps and 100 ps. Inside each partition the sinks stand up to 249.0 ps after
+its clock pin, against a budget of 240 ps, and span 48.5 ps (budget 50 ps).
 
 Resets
 ======
@@ -226,12 +139,12 @@ assumed 1.2 mW for each SRAM.
      - 0.32%
      - 0.30%
      - 1.0%
-     - partition sign-off, flow commit ef64629
+     - partition sign-off, flow commit 70748f6
    * - ``wfbp_top``
-     - 1.56% (``u_part1``)
-     - 1.48% (``u_part3``)
+     - 1.55% (``u_part1``)
+     - 1.47% (``u_part3``)
      - 2.0%
-     - top sign-off, flow commit ef64629
+     - top sign-off, flow commit 70748f6
 
 The top's figures rest on the bumps that ``signoff/wfbp_top.toml`` gives as power sources, so they
 hold only where the chip feeds each block at least as well:
@@ -244,7 +157,8 @@ hold only where the chip feeds each block at least as well:
 With the bumps 50 um apart on both axes the top read 2.19% on VDD and 2.15% on VSS against 2%
 (sign-off at flow commit 1bfe8f7, *Top: clock and route*). The block drew 280.0 mW at TT on the
 testbench's workload in the a6b1d9f sign-off, 272.1 mW of it in the partitions, and 280.7 mW in the
-release sign-off of flow commit ef64629 (273.2 mW in the partitions).
+sign-off of flow commit ef64629 (273.2 mW in the partitions), and 278.9 mW in the release sign-off of
+flow commit 70748f6 (271.4 mW in the partitions).
 
 Views
 =====
@@ -279,7 +193,7 @@ Placing four blocks
 ===================
 
 The four blocks are identical, so each gets the same views. Every signal pin is on the die edge
-(``build/wfbp_top/6_final.def`` of flow commit ef64629, the same as at 32af604):
+(``build/wfbp_top/6_final.def`` of flow commit 70748f6, the same floorplan as at 32af604):
 
 .. list-table::
    :header-rows: 1
@@ -331,15 +245,18 @@ and sink and each block's clock pin are reached within the budgets above.
 Open items
 ==========
 
-The release run (flow commit ef64629) ends SIGNOFF PASS at both levels, the top's die area 190,234 um2
-against 190,400 um2. These misses of the project's own checks stand in ``signoff/pending``:
+The release run (flow commit 70748f6) ends SIGNOFF PASS at both levels, the top's die area 190,234 um2
+against 190,400 um2, and every project check passes but one, which stands in ``signoff/pending``:
 
-- the top's west strip is 23.76 um wide against the 12 um limit
-- flat timing of the routed top misses ``func`` setup at SS by 10.4 ps (``scan_in[59]`` into
-  ``u_part7``), which sign-off passes: the port budgets count from the mean clock arrival, which flat
-  timing takes over the partitions' registers as well; ``shift`` hold at FF now passes at +1.7 ps
-- the partition's routed utilization is 53.13% against 52 +-1%, which moves none of the block's
-  pins or its size
+- the top's west strip is 23.76 um wide against the 12 um limit; the block is 453.924 um wide, where a
+  12 um strip would make it about 442 um
+
+Weaknesses that bear on integration:
+
 - the top's timing views give ``clk_core`` clock-tree-path arcs whose maximum lies below the minimum
-  (rise at SS 156.0 ps against 323.9 ps), so a tool that reads those arcs for the block's insertion
+  (rise at SS 155.9 ps against 325.1 ps), so a tool that reads those arcs for the block's insertion
   should be checked against the arrivals above
+- the ``vox_`` outputs hold in ``shift`` at FF by +6.7 ps only; the block's ECO reads those ports against
+  a reference register chosen before its own changes and leaves them to sign-off
+- each partition's sinks stand up to 249.0 ps after its clock pin, 9 ps over the clock plan's 240 ps; the
+  flat checks (timing, 600 ps insertion, 100 ps skew) pass

@@ -9,7 +9,8 @@ clock tree is not repaired yet. Area is the cell and macro area of the level in 
 named in the last column give the cause and the fix of each decision.
 
 The partition's utilization was 50.1% after placement and 52.9% at global route, against 52%, in the
-first runs; in the closed run it was 50.2% placed and 56.9% after global route (hold cells).
+first runs; at flow commit 2c82e22 it was 50.2% placed and 56.9% after global route (hold cells), and on the
+release run of 70748f6 50.2% placed and 52.76% routed.
 
 .. list-table::
    :header-rows: 1
@@ -575,3 +576,24 @@ first runs; in the closed run it was 50.2% placed and 56.9% after global route (
      -
      - 152,485
      - top_strip.rst
+   * - Release run: partition with BUFx12f root buffers (make signoff from an empty build/, flow commit
+       70748f6)
+     - wfbp_part
+     - sign-off
+     - +21.6 (+15.1 at global route)
+     - 0
+     - +7.6
+     - 0
+     - 0 markers; SIGNOFF PASS, 52.76% utilization
+     - 9,530 (18,686 die)
+     - release_run.rst, part_clock.rst
+   * - Release run: top, on that partition
+     - wfbp_top
+     - sign-off
+     - +17.6 (+15.4 at global route)
+     - 0
+     - +17.1 (+6.7 on vox\_ outputs in shift)
+     - 0
+     - 0 markers; SIGNOFF PASS, die 190,234 um2; flat timing passes
+     - 153,122
+     - release_run.rst

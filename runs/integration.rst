@@ -13,17 +13,17 @@ Run on the signed-off databases
 ===============================
 
 ``make views`` ran inside the release run (``make signoff`` from an empty ``build/`` at flow commit
-ef64629), on the final databases of both levels, and ``make integration`` then on those views. Writing the
-views took 94 s for the partition and 82 s for the top on 2 threads, each of the top's timing views 24 to
-28 s. The top's sessions report hold slacks of +54.01, +32.52 and +16.10 ps at SS, TT and FF (``func``
-without the held scan enable, so their setup figure is on ``scan_en``, as before), and 651 drivers without
-parasitics (drivers without loads). The four-block run (``build/integration/timing.log``, ``place.log``)::
+70748f6), on the final databases of both levels, and ``make integration`` then on those views. Each timing
+view took 27 to 32 s for the partition and 21 to 24 s for the top, in a session of its own on 2 threads. The
+top's sessions report hold slacks of +50.43, +31.80 and +17.06 ps at SS, TT and FF (``func`` without the held
+scan enable, so their setup figure is on ``scan_en``, as before), and 643 drivers without parasitics (drivers
+without loads). The four-block run (``build/integration/timing.log``, ``place.log``)::
 
     wfbp_top_ss arcs: min clock tree path 2, max clock tree path 2, Reg Clk to Q 238, hold 388, setup 390
-    projection inputs: setup +401.3 ps at SS (u_wfbp0/proj_valid), hold +261.7 ps at FF
-    proj_ready outputs: setup +89.1 ps at SS (proj_ready[0]), hold +284.0 ps at FF
-    vox_tready inputs: setup +257.2 ps at SS, hold +347.5 ps at FF
-    vox_ outputs: setup +49.3 ps at SS (vox_tdata[202]), hold +266.3 ps at FF (vox_tvalid[0])
+    projection inputs: setup +398.3 ps at SS (u_wfbp0/proj_valid), hold +264.2 ps at FF
+    proj_ready outputs: setup +82.9 ps at SS (proj_ready[0]), hold +290.7 ps at FF
+    vox_tready inputs: setup +172.7 ps at SS, hold +343.9 ps at FF
+    vox_ outputs: setup +49.3 ps at SS (vox_tdata[135]), hold +263.3 ps at FF (vox_tdata[146])
     TIMING PASS: every group is constrained, and the pin-budgeted ports of the four blocks meet setup at SS
     and hold at FF
     wfbp_top abstract 453.924 x 419.088 um, 634 pins; die 1870.776 x 441.768 um, blocks 10.800 um apart
@@ -31,9 +31,11 @@ parasitics (drivers without loads). The four-block run (``build/integration/timi
     INTEGRATION PASS: four wfbp_top blocks read back from build/views/wfbp_top, timed and placed
 
 The register, scan and scan-hop groups are reported and not judged, as in the earlier run below (register
-inputs -53.9 ps and scan inputs -179.6 ps of hold at FF here). The clock-tree-path arcs of these views still
-give a maximum below the minimum for ``clk_core`` (rise at SS 156.0 ps against 323.9 ps, TT 128.7 against
-260.2 ps, FF 115.1 against 227.2 ps, read from the three Liberty files). The sections below describe the
+inputs -61.1 ps and scan inputs -187.2 ps of hold at FF here). The clock-tree-path arcs of these views still
+give a maximum below the minimum for ``clk_core`` (rise at SS 155.9 ps against 325.1 ps, TT 128.7 against
+260.5 ps, FF 115.1 against 226.8 ps, read from the three Liberty files). The run of flow commit ef64629 gave
+the same arcs, +401.3 ps and +89.1 ps of setup on the projection inputs and ``proj_ready``, and +257.2 ps on
+``vox_tready``. The sections below describe the
 earlier run on the databases of flow commits a6b1d9f and 2c82e22.
 
 The run

@@ -257,16 +257,49 @@ build/signoff/trial``; the clone had no locked limits to compare, so the lock ch
      - 33.9 mW
 
 The smaller root buffers make the tree faster by 8 ps and take 0.4% of utilization off, with 265 fewer
-hold cells at global route, and the partition still signs off. It is not in the flow: the partition's
-timing view changes with it, so the top must be built on it again and signed off, which did not fit
-in the run that made these records.
+hold cells at global route, and the partition still signs off.
 
-Earlier trials: what was not done
-=================================
+In the flow: flow commit 70748f6
+================================
+
+Flow commit 70748f6 puts the trial into the flow (the same two lines), and the release run (``make
+signoff`` from an empty ``build/`` at that commit, 8 threads) built both levels on it. The partition's stages
+gave the trial's figures to the tenth at 8 threads as at 6: global route +15.1 ps, hold -6.2 ps before the
+routed ECO, 52.7%; routed ECO +21.6 ps, hold +7.6 ps; 32,292 instances in the final database. Sign-off
+(``signoff run signoff/wfbp_part.toml -j 8 --record``): SIGNOFF PASS, setup +21.6 ps at SS, hold +7.6 ps at FF,
+clock skew 33.2 ps, port skew 17.7 ps at FF, clock-pin slew 39.6 ps at TT. ``make check-outline``: 52.76%,
+PASS. Clock cells of the final database, counted as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Flow commit ef64629
+     - Flow commit 70748f6
+   * - ``BUFx16f_ASAP7_75t_SL``
+     - 830 (266.2 um2)
+     - 13 (4.2 um2)
+   * - ``BUFx12f_ASAP7_75t_SL``
+     - 112 (29.4 um2)
+     - 938 (246.2 um2)
+   * - ``BUFx8_ASAP7_75t_SL``
+     - 0
+     - 1 (0.2 um2)
+   * - ``ICGx2_ASAP7_75t_SL``, ``ICGx4_ASAP7_75t_SL``
+     - 167 (46.5 um2)
+     - 167 (46.4 um2)
+
+Inside the top (``make check-clock-tree`` on the flat routed top of that run), each partition's sinks
+stand up to 249.0 ps after its pin, against the 240 ps budget of the specification's clock plan (256.8 ps on
+flow commit ef64629), with a spread of 48.5 ps (budget 50) and the SRAMs' lead 15.8 ps (budget 20). The
+latest sink is 9.0 ps over that budget; the specification's limits on the whole tree (600 ps and 100 ps) hold.
+
+What was not done in the earlier trials
+=======================================
 
 - No trial was routed in detail, given an ECO or signed off, so SRAM input hold, clock-pin slew at TT
   and the extracted arrivals are not known.
 - Not tried: a lane tree built by hand, merging the lane's gate into the synthesized gates (a netlist
   change), gates larger than ``ICGx4``, and a clock-net RC estimate for the double-spacing rule.
-- The partition and the top were not rebuilt with the trial tree, so the flat checks of the top were
-  not run on it.
+- The partition and the top were not rebuilt with those earlier trial trees, so the flat checks of the top
+  were not run on them (the smaller root buffer of the last trial is in the flow since 70748f6 and was).

@@ -5,14 +5,15 @@ Release run: both levels from nothing
 The run
 =======
 
-``make THREADS=8 SIGNOFF_ARGS=--record signoff`` in a work tree at flow commit ef64629 with no local changes, whose
-``build/`` was empty (a new machine: no earlier database, view or sign-off folder existed), on a
-15-core machine with the run pinned to 8 cores from its first minute (its stages at 8 threads, sign-off with ``-j 8``). The
-same commit's CI ran beside it on the other cores for its first 26 minutes, and trials of the
-partition's clock tree (``runs/part_clock.rst``) and early project checks on the routed databases ran
-there later. It built the technology set-up, the partition from synthesis to its final database and
-views, the top on those views to its final database, the views of both levels, the full sign-off of
-each level with ``--record`` (``runs/signoff.csv``), the project's checks and the lane-count workload.
+``make THREADS=8 SIGNOFF_ARGS=--record signoff`` in a work tree at flow commit 70748f6 with no local changes, with
+``build/`` empty (the earlier run's folder moved aside, so no database, view or sign-off folder existed), on a
+15-core machine with the run pinned to 8 cores from its first minute (its stages at 8 threads, sign-off with
+``-j 8``). The same commit's CI ran beside it on the other cores for its first 28 minutes, and the west
+strip's attempt 6 (``runs/top_strip.rst``) at 4 threads from its 6th to its 118th minute. One commit of records
+(e214fcf, ``runs/`` and ``doc/`` only) landed while the run went on; the flow, constraints and sign-off files it
+read are those of 70748f6. It built the technology set-up, the partition from synthesis to its final database and
+views, the top on those views to its final database, the views of both levels, the full sign-off of each level
+with ``--record`` (``runs/signoff.csv``), the project's checks and the lane-count workload.
 
 Elapsed time, from the stage logs' times (minutes from the start):
 
@@ -23,35 +24,35 @@ Elapsed time, from the stage logs' times (minutes from the start):
      - Ends at
      - Takes
    * - partition: synthesis to global route
-     - 10.2
-     - 10.2
+     - 9.8
+     - 9.8
    * - partition: detailed route
-     - 47.8
-     - 37.6
+     - 52.0
+     - 42.2
    * - partition: routed ECO
-     - 89.6
-     - 41.8
+     - 92.9
+     - 40.9
    * - partition: final database, abstract and views
-     - 92.4
-     - 2.8
+     - 95.5
+     - 2.6
    * - top: synthesis to global route
-     - 114.0
-     - 21.6
+     - 114.9
+     - 19.4
    * - top: detailed route
-     - 141.0
-     - 27.0
+     - 136.6
+     - 21.7
    * - top: routed ECO and final database
-     - 174.8
-     - 33.8
+     - 163.4
+     - 26.8
    * - views of both levels, partition sign-off, top sign-off
-     - 233.3
-     - 58.5
+     - 218.5
+     - 55.1
    * - project checks and the lane-count workload
-     - 256.8
-     - 23.5
+     - 241.6
+     - 23.1
 
-In all 4 h 17 min (15,408 s). The target ends with a failing status because three project checks fail (below);
-both sign-offs pass.
+In all 4 h 2 min (14,493 s). The target ends with a failing status because one project check fails (the
+top's west strip, below); both sign-offs pass.
 
 Stages
 ======
@@ -78,71 +79,73 @@ Setup WNS and TNS at SS and hold WNS at FF from each stage's report, on that sta
      - 29,360
    * - wfbp_part
      - clock tree
-     - +9.7
+     - +9.5
      - 0
-     - +4.8
-     - 53.0%
-     - 32,263
+     - +6.3
+     - 52.6%
+     - 31,936
    * - wfbp_part
      - global route (0 overflow)
-     - +15.0
+     - +15.1
      - 0
-     - +2.5
-     - 53.1%
-     - 32,345
+     - -6.2
+     - 52.7%
+     - 32,083
    * - wfbp_part
      - routed ECO
-     - +24.5
+     - +21.6
      - 0
-     - +7.5
-     - 53.1%
-     - 32,468
+     - +7.6
+     - 52.8%
+     - 32,292
    * - wfbp_part
      - sign-off
-     - +24.5
-     -
-     - +8.7
-     - 53.13%
-     - 32,470
+     - +21.6
+     - -
+     - +7.6
+     - 52.76%
+     - 32,294
    * - wfbp_top
      - placement
-     - +40.2
+     - +40.7
      - 0
-     - -3.3 (before the tree)
+     - -3.0 (before the tree)
      - 80.6%
-     - 16,564
+     - 16,586
    * - wfbp_top
      - clock tree
-     - -22.7
-     - -1,892.6
-     - +9.6
+     - -20.9
+     - -1,990.9
+     - +8.8
      - 80.7%
-     - 18,602
+     - 18,705
    * - wfbp_top
      - global route (0 overflow)
      - +15.4
      - 0
-     - +23.2
+     - +20.2
      - 80.9%
-     - 21,941
+     - 21,897
    * - wfbp_top
      - routed ECO
-     - +16.9
+     - +17.6
      - 0
-     - +12.8
+     - -0.5 (``vox_`` ports, left to sign-off)
      - 80.9%
-     - 21,947
+     - 21,899
    * - wfbp_top
      - sign-off
-     - +16.9
-     -
-     - +10.5 (``vox_tvalid`` in shift)
+     - +17.6
+     - -
+     - +6.7 (``vox_tdata[18]`` in shift)
      - 80.9%
-     - 22,278
+     - 22,230
 
-The top's ECO moved its three new cells (one clock-split leaf buffer, two hold delay cells) to free
-sites of their own fences before legalizing them (``eco_fit_cells``), which a trial at the previous
-RC table had needed.
+The partition's routed ECO added 206 hold delay cells (196 ``HB1xp67``, 10 ``HB2xp67``) and one clock-split leaf
+buffer; the top's added two slew buffers, resized five cells and swapped seven to SLVT, and its new cells were moved
+to free sites of their own fences before legalization (``eco_fit_cells``). The instance counts of the sign-off
+row are those of ``make check-slvt-share``, which counts every instance of the final database; the stage rows
+are the flow's count, fill taken out.
 
 Sign-off
 ========
@@ -159,46 +162,60 @@ each report's figures:
      - Setup SS / TT / FF
      - Hold SS / TT / FF
    * - wfbp_part, func
-     - +24.5 / +145.5 / +204.2
-     - +28.7 / +16.2 / +8.7
+     - +21.6 / +141.1 / +201.0
+     - +27.9 / +16.1 / +7.6
    * - wfbp_part, shift
-     - +4,970.6 / +5,256.1 / +5,411.9
-     - +28.7 / +16.2 / +8.7
+     - +4,969.3 / +5,258.5 / +5,415.6
+     - +27.9 / +16.1 / +7.6
    * - wfbp_top, func
-     - +16.9 / +114.5 / +164.3
-     - +54.0 / +32.5 / +16.1
+     - +17.6 / +115.7 / +165.8
+     - +50.4 / +31.8 / +17.1
    * - wfbp_top, shift
-     - +4,035.1 / +4,503.2 / +4,772.3
-     - +35.0 / +19.8 / +10.5
+     - +1,949.4 / +3,137.5 / +3,713.7
+     - +31.2 / +16.2 / +6.7
 
-Partition: clock skew 33.3 ps, port skew 19.1 ps, clock-pin slew 46.6 ps at TT, IR 0.32% (VDD) and
-0.30% (VSS), 34.2 mW on the workload at TT, 18,686 um2. Top: port skew 24.5 ps, clock-pin slew
-42.3 ps at TT, IR 1.56% and 1.48%, 280.7 mW (273.2 mW of it in the partitions), 190,234 um2, 0 DRC
-deck markers on the windows run, 0 shorts and 0 opens at both levels.
+Partition: clock skew 33.2 ps, port skew 17.7 ps, clock-pin slew 39.6 ps at TT, IR 0.32% (VDD) and
+0.30% (VSS), 33.9 mW on the workload at TT, 18,686 um2. Top: port skew 22.7 ps, clock-pin slew
+37.4 ps at TT, IR 1.55% (VDD, at ``u_part1``) and 1.47% (VSS, at ``u_part3``), 278.9 mW (271.4 mW of it in the
+partitions), 190,234 um2, ``vox_`` output setup +19.3 ps at SS, 0 DRC deck markers on the windows run, 0 shorts
+and 0 opens at both levels (0 of 32,702 and 0 of 25,425 nets open). The top's shift setup at SS (+1,949.4 ps,
++4,035.1 on the earlier run) and its ``vox_`` output hold in shift at FF (+6.7 ps, +10.5 on the earlier run) have
+less room than before; the latter is the figure that the top's ECO leaves to sign-off (Open items in the README).
 
 Project checks
 ==============
 
-``make -k checks``, then ``make checks-summary`` (``build/checks/summary.txt``), 13 of 16 rows pass::
+``make -k checks``, then ``make checks-summary`` (``build/checks/summary.txt``), 15 of 16 rows pass::
 
     scan_shift       wfbp_part   8 chains, 7362 flops, longest 935, 0 failing                PASS
     scan_shift       wfbp_top    68 chains, 61977 flops, longest 935, 0 failing              PASS
-    flat_timing      func SS     setup -10.4 ps (TNS -10.4), hold 28.7 ps                    FAIL
-    flat_timing      func FF     setup 164.3 ps, hold 8.7 ps                                 PASS
-    flat_timing      shift SS    setup 3979.3 ps, hold 26.3 ps                               PASS
-    flat_timing      shift FF    setup 4745.0 ps, hold 1.7 ps                                PASS
-    clock_tree       flat        insertion 359.6 to 426.6 ps, skew 67.0 ps, 61285 sinks      PASS
-    slvt_share       wfbp_part   6.5% (2114 of 32470)                                        PASS
-    slvt_share       wfbp_top    4.4% (979 of 22278)                                         PASS
-    slvt_share       flat        6.3% (17891 of 282038)                                      PASS
-    outline          wfbp_part   96.66 x 193.32 um, H/W 2.0000, utilization 53.13%           FAIL
+    flat_timing      func SS     setup 15.7 ps, hold 27.9 ps                                 PASS
+    flat_timing      func FF     setup 165.8 ps, hold 8.7 ps                                 PASS
+    flat_timing      shift SS    setup 1956.2 ps, hold 26.0 ps                               PASS
+    flat_timing      shift FF    setup 3717.7 ps, hold 2.3 ps                                PASS
+    clock_tree       flat        insertion 361.3 to 418.8 ps, skew 57.4 ps, 61285 sinks      PASS
+    slvt_share       wfbp_part   6.4% (2077 of 32294)                                        PASS
+    slvt_share       wfbp_top    4.3% (958 of 22230)                                         PASS
+    slvt_share       flat        6.3% (17574 of 280582)                                      PASS
+    outline          wfbp_part   96.66 x 193.32 um, H/W 2.0000, utilization 52.76%           PASS
     outline          wfbp_top    widest channel 23.76 um                                     FAIL
-    rc_correlation   wfbp_part   worst R -0.0% (M4), worst C -3.5% (M4), 3826 nets           PASS
-    rc_correlation   wfbp_top    worst R +0.0% (M6), worst C +3.6% (M2), 4000 nets           PASS
-    grt_correlation  wfbp_part   global route 15.0 ps, sign-off 24.5 ps, difference -9.5 ps  PASS
-    grt_correlation  wfbp_top    global route 15.4 ps, sign-off 16.9 ps, difference -1.5 ps  PASS
+    rc_correlation   wfbp_part   worst R -0.0% (M4), worst C -3.5% (M4), 3819 nets           PASS
+    rc_correlation   wfbp_top    worst R +0.0% (M6), worst C +4.4% (M2), 3924 nets           PASS
+    grt_correlation  wfbp_part   global route 15.1 ps, sign-off 21.6 ps, difference -6.5 ps  PASS
+    grt_correlation  wfbp_top    global route 15.4 ps, sign-off 17.6 ps, difference -2.2 ps  PASS
 
-The three failing rows stand in ``signoff/pending`` with their causes. The flat clock tree and the top's
-RC correlation, which failed on the top of flow commit 32af604 with the partition of 3205a6b, now pass:
-the partition's tree reaches 256.8 ps after its pin (316.1 ps before), and the table calibrated on both
-levels holds the top within 3.6%.
+The failing row stands in ``signoff/pending``. The partition's utilization and flat ``func`` setup, which failed
+on the earlier run, now pass: the smaller root buffers took the partition from 53.13% to 52.76%, and flat timing's
+worst input path (``scan_in[29]`` into ``u_part3``) meets setup at SS by 15.7 ps, against -10.4 ps on
+``scan_in[59]`` before; the flat mean arrival that its budget counts from fell from 407.9 to 402.8 ps, and each
+partition's sinks now stand up to 249.0 ps after its pin (256.8 ps before). The lane-count workload gave 7.816,
+15.641 and 22.650 rays per cycle at one, two and three lanes.
+
+Earlier run: flow commit ef64629
+================================
+
+The same target at flow commit ef64629 (BUFx16f as the partition's root buffer), from an empty ``build/`` on a new
+machine, took 4 h 17 min (15,408 s) and ended with both levels at SIGNOFF PASS: partition setup +24.5 ps, hold
++8.7 ps, 53.13% routed; top setup +16.9 ps, hold +16.1 ps, ``vox_`` output hold in shift +10.5 ps. Three project
+checks failed there: the west strip (23.76 um), the partition's utilization (53.13%) and flat ``func`` setup at SS
+(-10.4 ps).

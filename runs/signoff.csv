@@ -3,32 +3,32 @@ wfbp_part,bench_cycles,19997
 wfbp_part,bench_rays_per_cycle,7.816
 wfbp_part,bench_steady_end_ns,17603
 wfbp_part,bench_steady_start_ns,1110
-wfbp_part,cell_area_um2,5316.51
+wfbp_part,cell_area_um2,5248.83
 wfbp_part,core_area_um2,18064.6
 wfbp_part,die_area_um2,18686.3
 wfbp_part,excepted_endpoints,0
 wfbp_part,exceptions,1
-wfbp_part,hold_slack_ns,0.008742
+wfbp_part,hold_slack_ns,0.007601
 wfbp_part,period_ns,1
-wfbp_part,power_mw,34.1541
-wfbp_part,setup_slack_ns,0.024464
+wfbp_part,power_mw,33.9302
+wfbp_part,setup_slack_ns,0.021618
 wfbp_part,synth_cells,27947
 wfbp_part,timed_endpoints,39057
-wfbp_part,wire_length_um,241094
+wfbp_part,wire_length_um,237882
 wfbp_top,bench_cycles,19997
 wfbp_top,bench_rays_per_cycle,7.816
 wfbp_top,bench_steady_end_ns,17603
 wfbp_top,bench_steady_start_ns,1110
-wfbp_top,cell_area_um2,3183.78
+wfbp_top,cell_area_um2,3175.25
 wfbp_top,core_area_um2,189271
 wfbp_top,die_area_um2,190234
 wfbp_top,excepted_endpoints,452
 wfbp_top,exceptions,11
-wfbp_top,hold_slack_ns,0.010499
+wfbp_top,hold_slack_ns,0.006703
 wfbp_top,max_delays_ns,1
 wfbp_top,period_ns,1
-wfbp_top,power_mw,280.728
-wfbp_top,setup_slack_ns,0.01693
+wfbp_top,power_mw,278.861
+wfbp_top,setup_slack_ns,0.017597
 wfbp_top,synth_cells,16729
 wfbp_top,timed_endpoints,22219
-wfbp_top,wire_length_um,356407
+wfbp_top,wire_length_um,354759

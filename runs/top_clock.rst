@@ -277,3 +277,24 @@ sign-off reports of that run:
 The ``func`` setup miss remains because the flat reference still counts the partitions' registers,
 which stand later than the top's; the partition tree would have to reach its 240 ps budget, or the
 scan input hops get the margin, to close it. Neither was run.
+
+Flow commit 70748f6: smaller root buffers in the partition
+==========================================================
+
+The release run of flow commit 70748f6 built the top on the partition whose gated nets have ``BUFx12f`` root
+buffers (``runs/part_clock.rst``), with the top's own flow unchanged. Read from ``build/checks/flat_timing_*.log``,
+``build/checks/clock_tree.log`` and the top's sign-off reports of that run:
+
+- the flat reference for the port budgets stood at 402.8 ps at SS in ``func``, against sign-off's 360.8 ps,
+  42.0 ps apart (46.8 ps at ef64629)
+- flat ``func`` setup at SS: +15.7 ps, on ``scan_in[29]`` into a scan flop of ``u_part3`` whose clock stands at
+  347.0 ps (-10.4 ps at ef64629, on ``scan_in[59]``); the top's repeaters on that input take 307 ps and two of
+  the partition's hold cells 168 ps
+- flat ``shift`` hold at FF: +2.3 ps (+1.7 ps at ef64629); sign-off reads +6.7 ps on ``vox_tdata[18]``
+- flat skew 57.4 ps (insertion 361.3 to 418.8 ps): each partition's sinks span 48.5 ps with a 15.8 ps SRAM
+  lead and stand up to 249.0 ps after the pin, the partition pins at 167.8 to 169.8 ps, and the top's own
+  registers at 361.3 to 409.8 ps
+
+Every flat timing row passes on this run. The margin on the scan inputs rests on the partition's tree: the
+reference that flat timing counts from falls as the partition's sinks come earlier, and the top's flow does not
+repair against that reference. That is listed as a weakness, not fixed.
