@@ -129,16 +129,22 @@ proc fence {module lx ly ux uy} {
     }
     puts "floorplan: $count cells of $module fenced"
 }
-# Stack the west strip from the south: register block, geometry sequencer, distributor
-# The register block sits at the south end near its pins. The geometry sequencer follows it, so that the configuration
-# bus stays short and the header enters the distributor at its south end: with the sequencer at the north end, both
-# buses ran the length of the distributor and the strip overflowed.
+# Place the west strip's blocks by the stream's way through them
+# Both rows' chain inputs face the central channel (the partition puts them at the north end of its west edge, and
+# the north row is mirrored), so the distributor stands in the strip from 100 um below the central channel to 120 um
+# above it, with the proj_ pins level with the channel: the samples, the header and the chain beats then cross the
+# strip rather than run along it. The geometry sequencer fills the strip's south end, so that its header enters the
+# distributor at that end, and the register block lies in the south border beside it, at its pins on the south edge,
+# so that the configuration bus to the sequencer stays short. With the chain inputs 190 um apart and the distributor
+# spread over the strip, the beats to both rows and the distributor's own nets ran along the same strip and overflowed
+# it below 16.4 um (runs/top_strip.rst).
 set strip_top [expr {$height - 0.54}]
-set register_top [expr {0.2 * $height}]
-set geometry_top [expr {0.42 * $height}]
-fence u_regs 0.54 0.54 $west_strip $register_top
-fence u_geometry 0.54 $register_top $west_strip $geometry_top
-fence u_distributor 0.54 $geometry_top $west_strip $strip_top
+set centre_y [expr {$south_y + $part_height + ($north_y - $south_y - $part_height) / 2}]
+set distributor_bottom [expr {$centre_y - 100}]
+set distributor_top [expr {$centre_y + 120}]
+fence u_regs $west_strip 0.54 [expr {$west_strip + $part_width}] $south_y
+fence u_geometry 0.54 0.54 $west_strip $distributor_bottom
+fence u_distributor 0.54 $distributor_bottom $west_strip $distributor_top
 fence u_collector [expr {$width - $channel}] 0.54 [expr {$width - 0.54}] $strip_top
 
 # Sort the pins by edge
@@ -184,11 +190,11 @@ place_pin -pin_name clk_core -layer M5 -location "$middle 0" -pin_size {0.024 0.
 place_pin -pin_name clk_reg -layer M5 -location "[expr {$middle - 2.4}] 0" -pin_size {0.024 0.48} -force_to_die_boundary
 
 # Place the other pins on their edges
-# The proj_ pins stand at the south end of the distributor, where the samples meet the header. The pins are placed
-# before the cells, so spread over the whole edge they pulled the sample registers along the strip.
-set_io_pin_constraint -pin_names $west -region "left:[expr {$geometry_top + 4}]-[expr {$geometry_top + 84}]"
+# The proj_ pins stand level with the central channel, between the two rows' chain inputs. The pins are placed before
+# the cells, so spread over the whole edge they pulled the sample registers along the strip.
+set_io_pin_constraint -pin_names $west -region "left:[expr {$centre_y - 40}]-[expr {$centre_y + 40}]"
 set_io_pin_constraint -pin_names $east -region "right:*"
-set_io_pin_constraint -pin_names $register -region "bottom:0-[expr {$west_strip + 40}]"
+set_io_pin_constraint -pin_names $register -region "bottom:0-[expr {$west_strip + 60}]"
 set_io_pin_constraint -pin_names $east_scan -region "bottom:[expr {$width - $channel - 40}]-[expr {$width - 5}]"
 set_io_pin_constraint -pin_names $south -region "bottom:*"
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks

@@ -51,11 +51,10 @@ set setup(scan_keep) {u_reset_core.stage* u_reset_reg.stage*}
 # Floorplan
 # Channels and the other borders stay under the specification's 12 um; 10.8 um keeps them on the row and site grid.
 set setup(channel_um) 10.8
-# The west strip is over the 12 um limit. At 10.8 um its 11,687 cells overflowed 192,936 edges, and at 16.416 um, the
-# narrowest that global routes without overflow, the routed top read -183.2 ps of setup on the chain nets into the
-# north row, which ran through the channels on M2 and M3 (runs/top_strip.rst). 23.76 um is the widest strip on the
-# 0.432 um column grid that keeps the die within the specification's die-area goal (190,234 against 190,400 um2).
-set setup(west_strip_um) 23.76
+# The west strip holds the distributor and the geometry sequencer at the specification's 12 um, on the 0.432 um column
+# grid. Its earlier floorplans overflowed below 16.4 um while both rows' chain inputs lay 190 um apart; they now face
+# the central channel (runs/top_strip.rst, attempt 7).
+set setup(west_strip_um) 11.664
 set setup(macro_halo_um) 1.08
 set setup(tap_distance_um) 25
 
