@@ -597,3 +597,74 @@ release run of 70748f6 50.2% placed and 52.76% routed.
      - 0 markers; SIGNOFF PASS, die 190,234 um2; flat timing passes
      - 153,122
      - release_run.rst
+   * - Partition, attempt 7: chain inputs at the north end of the west edge (flow commit fe6885e)
+     - wfbp_part
+     - final database and views, not signed off
+     - -7.0 (+15.6 at global route; -11.8 after the ECO)
+     - -7.0
+     - +4.9
+     - 0
+     - 0 markers
+     - 52.7% utilization
+     - top_strip.rst
+   * - Top, attempt 7 b: chain inputs facing the central channel, proj_data pins level with u_part0's, 11.664 um
+       strip (quick global route on the placed top)
+     - wfbp_top
+     - global route after placement, 30 extra iterations
+     - -66.5 (placement, on the placed partition abstract)
+     -
+     -
+     - 4,517 (11,379 after 2 iterations)
+     -
+     -
+     - top_strip.rst
+   * - Top, attempt 7 c: as b, geometry sequencer up to 60 um below the central channel, 11.664 um strip
+     - wfbp_top
+     - global route after placement, 30 extra iterations
+     - -31.6 (placement, on the placed partition abstract)
+     -
+     -
+     - 5,717 (7,755 after 2 iterations)
+     -
+     -
+     - top_strip.rst
+   * - Top, attempt 7 c at 16.416 um (14.688 um: 489 edges after 30 iterations)
+     - wfbp_top
+     - global route after placement, 24 extra iterations
+     - -12.9 (placement, on the placed partition abstract)
+     -
+     -
+     - 0
+     -
+     -
+     - top_strip.rst
+   * - Top, attempt 7 e: as c with the chain inputs one M6 track apart, 11.664 um strip
+     - wfbp_top
+     - global route after placement, 30 extra iterations
+     - -26.6 (placement, on the placed partition abstract)
+     -
+     -
+     - 6,400 (5,515 on M6 at the pins)
+     -
+     -
+     - top_strip.rst
+   * - Top, attempt 7 b in the full flow, 11.664 um strip (flow commit fe6885e)
+     - wfbp_top
+     - global route stage, stopped
+     - -26.4 (tree)
+     - -2,728.7
+     - -31.0
+     - not closed after 50 iterations and 12 more
+     -
+     - 152,714
+     - top_strip.rst
+   * - Top, attempt 7 c in the full flow, 16.416 um strip (flow commit 23d7813)
+     - wfbp_top
+     - global route stage, stopped
+     - -69.8 (tree; clk_reg crossings into the register block)
+     - -6,557.0
+     - +8.4
+     - not closed after 50 iterations and 36 more
+     -
+     - 152,763
+     - top_strip.rst

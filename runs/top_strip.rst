@@ -386,8 +386,263 @@ iterations), and it did not go on to the clock tree.
 
 What limits every attempt is then the same set of nets: the 256-bit stream with its tag and lanes, which enters
 at the west edge and must leave the distributor for two partition edges 190 um apart. A strip of 12 um holds
-either the distributor's own nets or those crossings, not both. Not tried: moving the partitions' ``chain_in_``
-pins towards the central channel (a change of the partition's floorplan, which needs both levels built again).
+either the distributor's own nets or those crossings, not both. Attempt 7 moves the partitions' ``chain_in_``
+pins towards the central channel.
+
+Attempt 7: chain inputs facing the central channel
+==================================================
+
+Attempts 1 to 6 kept the partition's chain inputs in the middle of its west edge, so that the two west partitions'
+inputs lay 190 um apart in the top and every beat ran along the strip to both. This attempt moves the partition's
+``chain_in_`` pins to the north end of its west edge (local y 148.1 to 188.3 um, two M6 tracks apart; flow commit
+fe6885e, ``flow/wfbp_part/floorplan.tcl``). The north row is mirrored about x, so in the top ``u_part0``'s inputs
+lie at 158.9 to 199.1 um and ``u_part4``'s at 219.9 to 260.2 um, either side of the central channel. The partition
+was built again with those pins through its final stage and views (8 threads), but not signed off:
+
+.. code-block:: text
+
+    stage           wns_ps   tns_ps   hold_ps  util_pct
+    3_place         60.4     0.0      -15.6    50.1
+    4_cts           5.2      0.0      10.0     52.6
+    5_global_route  15.6     0.0      4.0      52.6
+    5_eco           -11.8    -11.8    9.1      52.7
+    6_final         -7.0     -7.0     4.9      52.7
+
+On its final database and the flow's extraction (OpenSTA, functional mode at SS) the one failing endpoint was
+``u_chain.beat_data[223]`` at -13.4 ps, from ``chain_in_data[223]``: 29.1 fF on the port's net to the register and two
+hold buffers (``HB4xp67``) that the input's hold budget asks for. The release run's partition, with the pins in the
+middle of the edge, read +21.6 ps.
+
+The top's floorplan changed with it: the distributor fenced around the central channel, the geometry sequencer in
+the strip south of it and the register block in the south border beside the strip's south end, at its pins, so that
+the configuration bus to the sequencer stays short. The first placement of that floorplan stopped in detailed
+placement (``DPL-0036``) on seven configuration buffers that repair had put over ``u_part0``, 86 um from the nearest
+site outside every fence; a cell over a partition now joins the nearest fence when no channel is nearer
+(``join_fences`` in ``flow/wfbp_top/setup.tcl``).
+
+Each variant was judged as attempts 1 to 3 were: a scratch copy of the flow with the placed partition abstract of
+these pins, the top from floorplan through detailed placement at 4 to 6 threads, then global route straight on
+``3_place.odb`` with the stage's layers and adjustments, the clock nets left out and ``-allow_congestion``, after 2
+extra iterations and then after up to 30. Variants:
+
+- a: distributor from 100 um below the central channel to 120 um above it, ``proj_`` pins within 40 um of the
+  channel;
+- b: as a, with each ``proj_data`` pin level with ``u_part0``'s ``chain_in_data`` pin of the same bit, so that the
+  sample register, the beat multiplexer and the chain register of a bit can line up across the strip;
+- c: as b, with the geometry sequencer up to 60 um below the channel and the distributor from there to 150 um above
+  it, so that the header enters at the south end of the beats;
+- d: as c, with the register block back in the strip's south end (0.54 to 75 um).
+
+.. list-table:: Overflow by layer, attempt 7
+   :header-rows: 1
+
+   * - Variant
+     - Strip (um)
+     - Extra iterations
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+     - Wire (um)
+     - Placement WNS (ps)
+   * - a
+     - 11.664
+     - 2
+     - 1,409
+     - 15,850
+     - 1,701
+     - 8,882
+     - 1,075
+     - 1,270
+     - 30,187
+     - 356,916
+     - -59.5
+   * - a
+     - 12.96
+     - 2
+     - 1,513
+     - 10,913
+     - 1,441
+     - 6,362
+     - 688
+     - 1,664
+     - 22,581
+     - 362,852
+     - -65.2
+   * - a
+     - 13.824
+     - 2
+     - 1,255
+     - 7,219
+     - 618
+     - 3,698
+     - 413
+     - 843
+     - 14,046
+     - 352,853
+     - -27.2
+   * - a
+     - 13.824
+     - 30
+     - 4,523
+     - 2,342
+     - 1,944
+     - 514
+     - 1,343
+     - 287
+     - 10,953
+     - 618,854
+     - -27.2
+   * - b
+     - 11.664
+     - 2
+     - 509
+     - 5,959
+     - 486
+     - 3,097
+     - 465
+     - 863
+     - 11,379
+     - 345,117
+     - -66.5
+   * - b
+     - 11.664
+     - 30
+     - 1,457
+     - 1,639
+     - 599
+     - 361
+     - 271
+     - 190
+     - 4,517
+     - 531,473
+     - -66.5
+   * - c
+     - 11.664
+     - 2
+     - 580
+     - 3,524
+     - 379
+     - 2,375
+     - 377
+     - 520
+     - 7,755
+     - 340,867
+     - -31.6
+   * - c
+     - 11.664
+     - 30
+     - 2,393
+     - 1,133
+     - 1,372
+     - 148
+     - 588
+     - 83
+     - 5,717
+     - 529,834
+     - -31.6
+   * - d
+     - 11.664
+     - 2
+     - 3,465
+     - 4,022
+     - 1,129
+     - 2,353
+     - 301
+     - 592
+     - 11,862
+     - 323,118
+     - -37.0
+   * - c
+     - 12.96
+     - 2
+     - 683
+     - 3,588
+     - 501
+     - 1,976
+     - 194
+     - 559
+     - 7,501
+     - 350,341
+     - -31.4
+   * - c
+     - 14.688
+     - 30
+     - 95
+     - 244
+     - 14
+     - 80
+     - 6
+     - 50
+     - 489
+     - 352,163
+     - -14.6
+   * - c
+     - 16.416
+     - 24 (0 left)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 324,089
+     - -12.9
+
+The placement WNS of these runs rests on the placed partition abstract, whose clock is ideal, so it is not comparable
+with the flow's. With variant a the worst lines of the strip lay between 140 and 240 um, where the beats to both rows
+(``chain_data``, 252 to 321 markers in each 20 um band), the ``proj_data`` nets (up to 181) and the header (up to
+197) crossed. Aligning the ``proj_data`` pins (b) took the samples out of most of those lines, and ending the sequencer
+60 um below the channel (c) took the header out of the lower ones; what is left is the beats themselves. Every bit's
+chain register drives one pin below the central channel and one above it, so each of the 283 bits crosses the strip
+between ``u_part0``'s top pin and ``u_part4``'s bottom pin, and the mirrored row reverses the bits' order, so a bit's
+two pins stand 21 to 101 um apart. After 30 iterations the router had moved most of the overflow into detours over
+``u_part0`` (variant c: 3,424 horizontal and 1,077 vertical markers over it, 158 in the strip; picture
+``top_strip_a7.png``, drawn as the earlier ones). With the register block back in the strip (d) the south end
+crowded instead.
+
+The full flow of flow commit fe6885e built variant b at 11.664 um from the partition of these pins (8 threads):
+placement WNS -62.2 ps (TNS -291.5 ps), tree -26.4 ps (hold -31.0 ps), and the global-route stage ran its 50 extra
+iterations without closing, took the double-spacing rule off a clock net (``GRT-0273``) and began again; it was
+stopped 12 iterations later.
+
+One more variant (e) put the partition's chain inputs one M6 track apart and 2 um from the corner, which halves each
+row's span of pins (local y 169.2 to 191.3 um; a scratch partition, variant c's top otherwise, 11.664 um). After 2
+extra iterations M3 and M5 read 2,526 and 1,396 edges over (c: 3,524 and 2,375) and M6 5,463; after 30, M3 159 and
+M5 18, but M6 5,515 (total 6,400: M2 519, M4 179, M7 10; wire 459,300 um). The vertical load of the strip nearly
+cleared, and the overflow moved to the M6 tracks at the pins, where every track now ends in a pin, and the aligned
+``proj_data`` pins take the same tracks from the west edge.
+
+Flow commit 23d7813 then built variant c at 16.416 um in the full flow, the partition being that of fe6885e (8
+threads):
+
+.. code-block:: text
+
+    stage           wns_ps   tns_ps    hold_ps  util_pct
+    3_place         -30.0    -89.8     -10.0    81.9
+    4_cts           -69.8    -6557.0   8.4      82.0
+
+The tree stage's worst endpoints were the register block's ``clk_core`` configuration registers, on the crossings
+from ``clk_reg`` that the functional mode bounds at 1,000 ps: their data paths carried up to six hold buffers
+(``HB4xp67``), which the shift mode's hold between the two clocks (in phase at the shift rate) needs when the
+``clk_core`` registers are clocked at about 430 ps and the ``clk_reg`` tree, now short in the south border, at 88
+to 163 ps (126 to 222 ps at flow commit 70748f6). The global-route stage did not close either: 50 extra iterations,
+``GRT-0273`` on ``clock_west_3``, and in the second round ``GRT-0273`` on ``clock_west_1``; it was stopped in that
+round's 36th iteration, 40 minutes after it began. The quick route of the same floorplan without the clock nets had
+closed after 24 iterations, so the double-spaced clock trunks and branches of the west group, which run in the strip,
+take the capacity that was left. Neither run went on, and the flow went back to the files of flow commit 70748f6
+(23.76 um strip, chain inputs in the middle of the partition's west edge); the strip stays pending.
+
+What the attempt shows: facing the chain inputs to the central channel and aligning the ``proj_data`` pins with them
+takes the samples and the header out of the strip's worst lines, but each of the 283 chain bits still runs along the
+strip from one row's pin to the other's, and at 11.664 um those runs fill it. Not tried: chain inputs split between
+two layers or pin rows so that their span shrinks without filling the M6 tracks; the west group's clock branches
+outside the strip, or without the double-spacing rule there; the ``clk_reg`` tree balanced against the ``clk_core``
+registers of the register block; widths of 15.12 and 15.552 um.
 
 The 23.76 um strip
 ==================

@@ -172,15 +172,6 @@ foreach name $east {
 if {[llength $unpaired]} {
     error "floorplan: ports without a partner on the other edge: $unpaired"
 }
-# The chain inputs take the north end of the west edge, so that in the top both rows' chain inputs face the central
-# channel (the north row is mirrored about x): the distributor in the west strip then reaches both at one height.
-# In the middle of the edge they lay 190 um apart in the top, and the beats to both ran the length of the west strip,
-# which overflowed below a width of 16.4 um (runs/top_strip.rst, attempt 7).
-set chain_in [lsearch -all -inline -regexp $west {^chain_in_}]
-set others [lsearch -all -inline -regexp -not $west {^chain_in_}]
-set chain_span [expr {[llength $chain_in] * 2 * 0.064 + 4.0}]
-set chain_top [expr {$height - 5.0}]
-set_io_pin_constraint -pin_names $chain_in -region "left:[expr {$chain_top - $chain_span}]-$chain_top"
-set_io_pin_constraint -pin_names $others -region "left:*"
+set_io_pin_constraint -pin_names $west -region "left:*"
 set_io_pin_constraint -mirrored_pins $pairs
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks

@@ -55,21 +55,6 @@ proc pin_location {pin} {
     return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Whether a point in microns lies in a fence's box
-# The register block's fence lies in the south border beside the west strip, and its registers join the strip's group.
-proc in_fence {name x y} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set region [$block findRegion $name]
-    if {$region eq "NULL"} { error "clock: no fence $name" }
-    foreach box [$region getBoundaries] {
-        if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 # Sort the sinks of clk_core: partition pins, and registers in the west strip, the east strip and the channels
 # Each group of registers gets a tree of its own below a tap, so the tree builder leaves the trunk as it stands.
 set core_net [[$block findBTerm clk_core] getNet]
@@ -92,7 +77,7 @@ foreach iterm [$core_net getITerms] {
         set crossing_y [expr {$crossing_y + $y}]
         continue
     }
-    if {$x < $setup(west_strip_um) || [in_fence u_regs $x $y]} {
+    if {$x < $setup(west_strip_um)} {
         set group west
     } elseif {$x > $die_width - $setup(channel_um)} {
         set group east

@@ -106,13 +106,18 @@ are the project's own checks (`make checks`, which writes `build/checks/summary.
 the release run of flow commit 70748f6:
 
 - The west strip is 23.76 um against 12 um, the widest strip that keeps the die within the die-area goal.
-  Six attempts at a narrower strip are recorded (`runs/top_strip.rst`): at 10.8 um the strip overflowed,
+  Seven attempts at a narrower strip are recorded (`runs/top_strip.rst`): at 10.8 um the strip overflowed,
   the narrowest that global-routes, 16.416 um, missed setup by 183.2 ps once routed on the distributor's
   chain outputs into the north-row partitions; with the shared chain registers cloned for each row it
   left overflow at 16.416 um and read -337.4 ps at global route at 17.28 um; with the distributor moved out
   of the strip into the first vertical channel (11.664 um strip), 29,196 edges overflowed after 50 global-route
-  iterations on the ways from that channel to the west partitions' pins. What limits every attempt is the
-  256-bit stream, which enters at the west edge and must reach two partition edges 190 um apart.
+  iterations on the ways from that channel to the west partitions' pins. A seventh attempt put the partition's
+  chain inputs at the north end of its west edge, so that both rows' inputs face the central channel, and each
+  `proj_data` pin level with `u_part0`'s input of the same bit: 4,517 edges were left at 11.664 um after 30
+  global-route iterations of the placed top, the full flow at 16.416 um did not close its global route, and the
+  partition read -7.0 ps at its final stage on a chain input (flow commits fe6885e and 23d7813, not kept).
+  What limits every attempt is the 256-bit stream, which enters at the west edge and must reach two partition
+  edges, 190 um apart with the present pins, and each of its 283 bits runs along the strip between them.
 - The top's timing view written by `make views` gives clock-tree-path arcs for `clk_core` whose maximum lies
   below the minimum (rise at SS: minimum 325.1 ps, maximum 155.9 ps in `build/views/wfbp_top/wfbp_top_ss.lib`;
   TT and FF alike), and the model changed when a timing report ran before it was written
