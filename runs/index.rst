@@ -668,3 +668,13 @@ release run of 70748f6 50.2% placed and 52.76% routed.
      -
      - 152,763
      - top_strip.rst
+   * - Top, attempt 7 c at 16.416 um: global route of the tree database with congestion allowed
+     - wfbp_top
+     - global route, 50 extra iterations and 50 more
+     -
+     -
+     -
+     - 1,582
+     -
+     -
+     - top_strip.rst

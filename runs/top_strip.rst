@@ -634,7 +634,15 @@ to 163 ps (126 to 222 ps at flow commit 70748f6). The global-route stage did not
 ``GRT-0273`` on ``clock_west_3``, and in the second round ``GRT-0273`` on ``clock_west_1``; it was stopped in that
 round's 36th iteration, 40 minutes after it began. The quick route of the same floorplan without the clock nets had
 closed after 24 iterations, so the double-spaced clock trunks and branches of the west group, which run in the strip,
-take the capacity that was left. Neither run went on, and the flow went back to the files of flow commit 70748f6
+take the capacity that was left. A separate global route of that run's tree database, with the stage's layers, adjustments and keep-outs and
+``-allow_congestion`` (7 threads), ran 50 extra iterations, took the rule off ``clock_west_1`` (``GRT-0273``) and
+ran 50 more, and left 1,582 edges over (M2 427, M3 363, M4 162, M5 247, M6 291, M7 92; 462,626 um of wire) at two
+places (picture ``top_strip_a7_full.png``): in the strip level with the central channel, the beats (``chain_data``,
+207 markers in the strip and 154 over ``u_part0``), and at the strip's south end, where the configuration bus from
+the register block in the south border turns north into the geometry sequencer (``config_angle_start`` 203
+markers over ``u_part0``; ``config_`` and ``u_regs`` nets 208 in the south border). The same stage on a tree built
+without the double-spacing rule on the west group's branch (``clock_west_*``) had not closed after 43 extra
+iterations, when it was stopped. Neither run went on, and the flow went back to the files of flow commit 70748f6
 (23.76 um strip, chain inputs in the middle of the partition's west edge); the strip stays pending.
 
 What the attempt shows: facing the chain inputs to the central channel and aligning the ``proj_data`` pins with them
