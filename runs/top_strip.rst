@@ -650,7 +650,8 @@ takes the samples and the header out of the strip's worst lines, but each of the
 strip from one row's pin to the other's, and at 11.664 um those runs fill it. Not tried: chain inputs split between
 two layers or pin rows so that their span shrinks without filling the M6 tracks; the west group's clock branches
 outside the strip, or without the double-spacing rule there; the ``clk_reg`` tree balanced against the ``clk_core``
-registers of the register block; widths of 15.12 and 15.552 um.
+registers of the register block; the register block back in the strip's south end at 16.416 um (variant d was placed
+and routed at 11.664 um only); widths of 15.12 and 15.552 um.
 
 The 23.76 um strip
 ==================
