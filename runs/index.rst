@@ -678,3 +678,14 @@ release run of 70748f6 50.2% placed and 52.76% routed.
      -
      -
      - top_strip.rst
+   * - Top, attempt 7 d: register block back in the strip's south end, 16.416 um strip (scratch copy of flow
+       commit 23d7813)
+     - wfbp_top
+     - global route stage
+     - -5.0 (-23.1 at the tree)
+     - -5.0
+     - +23.0
+     - 0
+     -
+     - 153,066
+     - top_strip.rst

@@ -645,13 +645,30 @@ without the double-spacing rule on the west group's branch (``clock_west_*``) ha
 iterations, when it was stopped. Neither run went on, and the flow went back to the files of flow commit 70748f6
 (23.76 um strip, chain inputs in the middle of the partition's west edge); the strip stays pending.
 
+Last, variant d (the register block back in the strip's south end, 0.54 to 75 um, and the geometry sequencer from
+there to 60 um below the central channel) was built at 16.416 um in a scratch copy of flow commit 23d7813, on the
+partition of fe6885e, from the floorplan through the global-route stage (7 threads):
+
+.. code-block:: text
+
+    stage           wns_ps   tns_ps    hold_ps  overflow  util_pct
+    3_place         -29.3    -85.0     -9.2     -         81.9
+    4_cts           -23.1    -2642.9   9.0      -         82.0
+    5_global_route  -5.0     -5.0      23.0     0         82.2
+
+The global route closed after 18 extra iterations (330,539 um of wire), and with the register block's clock
+registers back in the strip the tree stage's crossings from ``clk_reg`` no longer led. Setup repair stopped at
++5.5 ps against its 15 ps margin on ``u_distributor/centre_plus[27]`` (the crop adder), and the stage ended at -5.0 ps
+after hold repair. It was not routed, since the partition under it read -7.0 ps at its final stage. This is the
+narrowest strip that has global-routed in the full flow; to sign it off the partition's chain input
+(``chain_in_data[223]``) and the crop adder need their margin back.
+
 What the attempt shows: facing the chain inputs to the central channel and aligning the ``proj_data`` pins with them
 takes the samples and the header out of the strip's worst lines, but each of the 283 chain bits still runs along the
 strip from one row's pin to the other's, and at 11.664 um those runs fill it. Not tried: chain inputs split between
 two layers or pin rows so that their span shrinks without filling the M6 tracks; the west group's clock branches
 outside the strip, or without the double-spacing rule there; the ``clk_reg`` tree balanced against the ``clk_core``
-registers of the register block; the register block back in the strip's south end at 16.416 um (variant d was placed
-and routed at 11.664 um only); widths of 15.12 and 15.552 um.
+registers of the register block; widths of 15.12 and 15.552 um.
 
 The 23.76 um strip
 ==================

@@ -114,8 +114,9 @@ the release run of flow commit 70748f6:
   iterations on the ways from that channel to the west partitions' pins. A seventh attempt put the partition's
   chain inputs at the north end of its west edge, so that both rows' inputs face the central channel, and each
   `proj_data` pin level with `u_part0`'s input of the same bit: 4,517 edges were left at 11.664 um after 30
-  global-route iterations of the placed top, the full flow at 16.416 um did not close its global route, and the
-  partition read -7.0 ps at its final stage on a chain input (flow commits fe6885e and 23d7813, not kept).
+  global-route iterations of the placed top; in the full flow at 16.416 um, with the register block back in the
+  strip's south end, the global route closed at -5.0 ps (not routed further), while the partition under it read
+  -7.0 ps at its final stage on a chain input (flow commits fe6885e and 23d7813 and a scratch copy; not kept).
   What limits every attempt is the 256-bit stream, which enters at the west edge and must reach two partition
   edges, 190 um apart with the present pins, and each of its 283 bits runs along the strip between them.
 - The top's timing view written by `make views` gives clock-tree-path arcs for `clk_core` whose maximum lies
