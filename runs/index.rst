@@ -679,13 +679,13 @@ release run of 70748f6 50.2% placed and 52.76% routed.
      -
      - top_strip.rst
    * - Top, attempt 7 d: register block back in the strip's south end, 16.416 um strip (scratch copy of flow
-       commit 23d7813)
+       commit 23d7813, on the partition of fe6885e)
      - wfbp_top
-     - global route stage
-     - -5.0 (-23.1 at the tree)
-     - -5.0
-     - +23.0
+     - routed ECO (final stage stopped at the GDS; not signed off)
+     - +7.0 (-5.0 at global route, -23.1 at the tree)
      - 0
-     -
+     - +14.0
+     - 0
+     - 0 markers after the ECO; die 187,156 um2
      - 153,066
      - top_strip.rst

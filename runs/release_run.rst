@@ -219,3 +219,30 @@ machine, took 4 h 17 min (15,408 s) and ended with both levels at SIGNOFF PASS: 
 +8.7 ps, 53.13% routed; top setup +16.9 ps, hold +16.1 ps, ``vox_`` output hold in shift +10.5 ps. Three project
 checks failed there: the west strip (23.76 um), the partition's utilization (53.13%) and flat ``func`` setup at SS
 (-10.4 ps).
+
+Release bars
+============
+
+After the flow went back to the files of flow commit 70748f6 (``runs/top_strip.rst``, attempt 7), the release run's
+``build/`` was put back in place, and ``make wfbp_part-views wfbp_top-final`` found nothing to build. On it,
+``signoff run signoff/wfbp_part.toml -j 7 --release --out build/signoff/release_wfbp_part`` (the release bars; an
+open item fails, and the figures are compared with the release run's record in ``runs/signoff.csv``) ended, on 7
+cores in 16 minutes::
+
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_rays_per_cycle=7.816 ... die_area_um2=18686 ... power_mw=33.93 period_ns=1 setup_slack_ns=0.021618 hold_slack_ns=0.007601
+    SIGNOFF PASS wfbp_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``--release`` and ``--record`` can't be given together ("CI and releases compare figures with the record; write it
+in a run of your own"), so this run wrote no row of its own.
+
+The same on the top, ``signoff run signoff/wfbp_top.toml -j 7 --release --out build/signoff/release_wfbp_top``, in
+45 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_rays_per_cycle=7.816 ... die_area_um2=1.9023e+05 ... power_mw=278.86 period_ns=1 setup_slack_ns=0.017597 hold_slack_ns=0.006703
+    SIGNOFF PASS wfbp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Sign-off's release bars pass at both levels. The project's own check on the west strip (``make check-outline``)
+still fails and stands in ``signoff/pending``, whose rows without a colon sign-off does not read, so release 1.0 is
+not made: the strip misses the specification's 12 um.

@@ -659,9 +659,25 @@ partition of fe6885e, from the floorplan through the global-route stage (7 threa
 The global route closed after 18 extra iterations (330,539 um of wire), and with the register block's clock
 registers back in the strip the tree stage's crossings from ``clk_reg`` no longer led. Setup repair stopped at
 +5.5 ps against its 15 ps margin on ``u_distributor/centre_plus[27]`` (the crop adder), and the stage ended at -5.0 ps
-after hold repair. It was not routed, since the partition under it read -7.0 ps at its final stage. This is the
-narrowest strip that has global-routed in the full flow; to sign it off the partition's chain input
-(``chain_in_data[223]``) and the crop adder need their margin back.
+after hold repair. The same copy then routed it and ran the ECO and the final stage (8 threads):
+
+.. code-block:: text
+
+    stage           wns_ps   tns_ps   hold_ps  drc  util_pct
+    5_route         108.7    0.0      8.2      0    82.2
+    5_eco           7.0      0.0      14.0     0    82.2
+    6_final         7.0      0.0      19.7     0    82.2
+
+    eco: before: setup -1.1 ps, hold 13.6 ps, clock-pin slew at TT 32.61 ps
+    eco: 15 ps setup margin: 3 cells resized
+    eco: 0 router markers
+    eco: after: setup 7.0 ps, hold 14.0 ps, clock-pin slew at TT 34.77 ps
+
+The final stage stopped when it wrote the GDS, since the copy held the partition's views but not its GDS, so
+there is no sign-off of it. This is the narrowest strip that has routed: 16.416 um, die 446.580 x 419.088 um
+(187,156 um2), with +7.0 ps on the flow's extraction against +15.9 ps for the 23.76 um strip's ECO. To sign it off,
+the partition under it (-7.0 ps at its final stage, on ``chain_in_data[223]``) needs its margin back, and the top its
+own sign-off, including the ``vox_`` outputs that the ECO leaves to it.
 
 What the attempt shows: facing the chain inputs to the central channel and aligning the ``proj_data`` pins with them
 takes the samples and the header out of the strip's worst lines, but each of the 283 chain bits still runs along the

@@ -115,8 +115,9 @@ the release run of flow commit 70748f6:
   chain inputs at the north end of its west edge, so that both rows' inputs face the central channel, and each
   `proj_data` pin level with `u_part0`'s input of the same bit: 4,517 edges were left at 11.664 um after 30
   global-route iterations of the placed top; in the full flow at 16.416 um, with the register block back in the
-  strip's south end, the global route closed at -5.0 ps (not routed further), while the partition under it read
-  -7.0 ps at its final stage on a chain input (flow commits fe6885e and 23d7813 and a scratch copy; not kept).
+  strip's south end, the top routed with no router marker and +7.0 ps after its ECO (not signed off), while the
+  partition under it read -7.0 ps at its final stage on a chain input (flow commits fe6885e and 23d7813 and a
+  scratch copy; not kept).
   What limits every attempt is the 256-bit stream, which enters at the west edge and must reach two partition
   edges, 190 um apart with the present pins, and each of its 283 bits runs along the strip between them.
 - The top's timing view written by `make views` gives clock-tree-path arcs for `clk_core` whose maximum lies
@@ -145,6 +146,7 @@ the project's checks and the lane-count workload 23 min. The levels build one af
 with a failing status because one project check fails (the west strip); both sign-offs pass. The same target at
 flow commit ef64629 took 4 h 17 min.
 
-Release 1.0 has not been made: `signoff run --release` applies the release bars, under which an open item
-fails (`signoff run --help`), and one row stands in `signoff/pending` (the west strip, under Open items). No
-release commit or tag exists.
+Release 1.0 has not been made. On the release run's build, `signoff run --release` (the release bars, under
+which an open item fails) ended SIGNOFF PASS at both levels (`runs/release_run.rst`, Release bars), but the
+project's own check on the west strip fails and its row stands in `signoff/pending` (under Open items), so the
+block misses the specification's 12 um channels. No release commit or tag exists.
