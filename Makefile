@@ -37,7 +37,7 @@ clock-gates:
 	tests/clock_gates/fault.sh
 
 # The top's bump source points in the sign-off configuration against the script that generates them for the die
-TOP_DIE_UM ?= 453.924 419.088
+TOP_DIE_UM ?= 446.580 419.088
 check-bumps:
 	$(PYTHON) scripts/bump_sources.py $(TOP_DIE_UM) --check signoff/wfbp_top.toml
 

@@ -76,7 +76,7 @@ reason = "reg_addr is a byte address of word registers, and its bits 1 and 0 are
 # apart. Each bump feeds the M9 strap of its rail under it at three points 6 um apart: the mesh pairs a VSS strap
 # 2 um west of each VDD strap, every 25 um, so a VSS pad's strap runs 2 um west of the pad's centre. At a 50 um
 # pitch on both axes the top read 2.19% on VDD and 2.15% on VSS against 2%.
-# The point lists below are generated for the 453.924 x 419.088 um die by 'scripts/bump_sources.py 453.924 419.088';
+# The point lists below are generated for the 446.580 x 419.088 um die by 'scripts/bump_sources.py 446.580 419.088';
 # 'make check-bumps' compares them with the script's output.
 sources.VDD = [
     ["M9", 7.54, 28.50], ["M9", 7.54, 34.50], ["M9", 7.54, 40.50], ["M9", 57.54, 28.50], ["M9", 57.54, 34.50], ["M9", 57.54, 40.50], ["M9", 107.54, 28.50], ["M9", 107.54, 34.50], ["M9", 107.54, 40.50],

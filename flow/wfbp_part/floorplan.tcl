@@ -128,6 +128,20 @@ if {[llength $macros] != 6 * $lanes} {
 # Fix the macros
 foreach inst $macros { $inst setPlacementStatus FIRM }
 
+# Block placement in the pocket between the west column's top bank and the core's north edge
+# The chain inputs enter on M6 over that bank, and repair put each input's delay cell at its port: legalized into the
+# pocket, the cell sat up to 17 um north of its pin and its register, and the port net ran there and back (29.1 fF on
+# chain_in_data[223], two delay cells of 182 and 114 ps at SS, -7.0 ps at the flow's final stage with flow commit
+# fe6885e's pins). With the pocket blocked, the delay cells legalize beside the bank, on the way to the registers.
+set top_bank {}
+foreach inst [find_banks 0 u_window_bank 4] {
+    if {$top_bank eq {} || [[$inst getBBox] yMax] > [[$top_bank getBBox] yMax]} { set top_bank $inst }
+}
+set pocket [$top_bank getBBox]
+set pocket_ux [expr {[$pocket xMax] + round($setup(macro_halo_um) * $dbu)}]
+odb::dbBlockage_create $block [$pocket xMin] [$pocket yMax] $pocket_ux [expr {round($core_uy * $dbu)}]
+puts "floorplan: placement blocked north of [$top_bank getName] up to x = [expr {$pocket_ux / double($dbu)}] um"
+
 # Sort the ports by edge
 set north [list]
 set west [list]
@@ -172,6 +186,15 @@ foreach name $east {
 if {[llength $unpaired]} {
     error "floorplan: ports without a partner on the other edge: $unpaired"
 }
-set_io_pin_constraint -pin_names $west -region "left:*"
+# The chain inputs take the north end of the west edge, so that in the top both rows' chain inputs face the central
+# channel (the north row is mirrored about x): the distributor in the west strip then reaches both at one height.
+# In the middle of the edge they lay 190 um apart in the top, and the beats to both ran the length of the west strip,
+# which overflowed below a width of 16.4 um (runs/top_strip.rst, attempt 7).
+set chain_in [lsearch -all -inline -regexp $west {^chain_in_}]
+set others [lsearch -all -inline -regexp -not $west {^chain_in_}]
+set chain_span [expr {[llength $chain_in] * 2 * 0.064 + 4.0}]
+set chain_top [expr {$height - 5.0}]
+set_io_pin_constraint -pin_names $chain_in -region "left:[expr {$chain_top - $chain_span}]-$chain_top"
+set_io_pin_constraint -pin_names $others -region "left:*"
 set_io_pin_constraint -mirrored_pins $pairs
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks

@@ -129,16 +129,26 @@ proc fence {module lx ly ux uy} {
     }
     puts "floorplan: $count cells of $module fenced"
 }
-# Stack the west strip from the south: register block, geometry sequencer, distributor
-# The register block sits at the south end near its pins. The geometry sequencer follows it, so that the configuration
-# bus stays short and the header enters the distributor at its south end: with the sequencer at the north end, both
-# buses ran the length of the distributor and the strip overflowed.
+# Place the west strip's blocks by the stream's way through them
+# Both rows' chain inputs face the central channel (the partition puts them at the north end of its west edge, and
+# the north row is mirrored), so the distributor stands in the strip from 60 um below the central channel to 150 um
+# above it, with the proj_ pins level with u_part0's chain inputs: the samples and the beats to u_part0 then cross the
+# strip rather than run along it. The register block takes the strip's south end at its pins on the south edge, and
+# the geometry sequencer the strip from there to the distributor, so that its header enters at the beats' south end
+# and the configuration bus to it stays short. With the chain inputs 190 um apart and the distributor spread over the
+# strip, the beats to both rows and the distributor's own nets ran along the same strip and overflowed it below
+# 16.4 um. With the register block in the south border beside the strip, the clk_reg tree came out 88 to 163 ps long
+# against about 430 ps for clk_core, the shift-mode hold cells on the crossings between them broke the functional
+# max-delay paths (-69.8 ps after the tree), and the configuration bus crowded the strip's south-west corner
+# (runs/top_strip.rst, attempt 7).
 set strip_top [expr {$height - 0.54}]
-set register_top [expr {0.2 * $height}]
-set geometry_top [expr {0.42 * $height}]
+set centre_y [expr {$south_y + $part_height + ($north_y - $south_y - $part_height) / 2}]
+set distributor_bottom [expr {$centre_y - 60}]
+set distributor_top [expr {$centre_y + 150}]
+set register_top 75.0
 fence u_regs 0.54 0.54 $west_strip $register_top
-fence u_geometry 0.54 $register_top $west_strip $geometry_top
-fence u_distributor 0.54 $geometry_top $west_strip $strip_top
+fence u_geometry 0.54 $register_top $west_strip $distributor_bottom
+fence u_distributor 0.54 $distributor_bottom $west_strip $distributor_top
 fence u_collector [expr {$width - $channel}] 0.54 [expr {$width - 0.54}] $strip_top
 
 # Sort the pins by edge
@@ -184,11 +194,29 @@ place_pin -pin_name clk_core -layer M5 -location "$middle 0" -pin_size {0.024 0.
 place_pin -pin_name clk_reg -layer M5 -location "[expr {$middle - 2.4}] 0" -pin_size {0.024 0.48} -force_to_die_boundary
 
 # Place the other pins on their edges
-# The proj_ pins stand at the south end of the distributor, where the samples meet the header. The pins are placed
-# before the cells, so spread over the whole edge they pulled the sample registers along the strip.
-set_io_pin_constraint -pin_names $west -region "left:[expr {$geometry_top + 4}]-[expr {$geometry_top + 84}]"
+# The pins are placed before the cells, so spread over the whole edge they pulled the sample registers along the strip.
+# Each proj_data bit enters level with u_part0's chain input of the same bit, so that a bit's sample register, the
+# beat multiplexer and its chain register line up across the strip; only the north row's chain inputs and the header
+# then run along it. With the pins spread over 80 um the samples and the beats to both rows crossed the same lines
+# (runs/top_strip.rst, attempt 7).
+set first_partition [dict get $partitions 0]
+set aligned {}
+foreach name $west {
+    if {![regexp {^proj_data\[(\d+)\]$} $name -> bit]} continue
+    set iterm [$first_partition findITerm "chain_in_data\[$bit\]"]
+    if {$iterm eq "NULL"} { error "floorplan: u_part0 has no chain_in_data\[$bit\]" }
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $name -layer M6 -location "0 $y" -pin_size {0.069 0.032} -force_to_die_boundary
+    lappend aligned $name
+}
+if {[llength $aligned] != 256} { error "floorplan: [llength $aligned] proj_data pins aligned, 256 expected" }
+puts "floorplan: [llength $aligned] proj_data pins level with u_part0's chain inputs"
+# The tag, valid and ready pins stand level with the central channel
+set west [lmap name $west { expr {$name in $aligned ? [continue] : $name} }]
+set_io_pin_constraint -pin_names $west -region "left:[expr {$centre_y - 40}]-[expr {$centre_y + 40}]"
 set_io_pin_constraint -pin_names $east -region "right:*"
-set_io_pin_constraint -pin_names $register -region "bottom:0-[expr {$west_strip + 40}]"
+set_io_pin_constraint -pin_names $register -region "bottom:0-[expr {$west_strip + 60}]"
 set_io_pin_constraint -pin_names $east_scan -region "bottom:[expr {$width - $channel - 40}]-[expr {$width - 5}]"
 set_io_pin_constraint -pin_names $south -region "bottom:*"
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks

@@ -51,11 +51,13 @@ set setup(scan_keep) {u_reset_core.stage* u_reset_reg.stage*}
 # Floorplan
 # Channels and the other borders stay under the specification's 12 um; 10.8 um keeps them on the row and site grid.
 set setup(channel_um) 10.8
-# The west strip is over the 12 um limit. At 10.8 um its 11,687 cells overflowed 192,936 edges, and at 16.416 um, the
-# narrowest that global routes without overflow, the routed top read -183.2 ps of setup on the chain nets into the
-# north row, which ran through the channels on M2 and M3 (runs/top_strip.rst). 23.76 um is the widest strip on the
-# 0.432 um column grid that keeps the die within the specification's die-area goal (190,234 against 190,400 um2).
-set setup(west_strip_um) 23.76
+# The west strip is over the specification's 12 um. With both rows' chain inputs facing the central channel and the
+# proj_ pins level with u_part0's, global routing of the placed top left 4,517 to 5,717 edges over at 11.664 um and
+# 489 at 14.688 um after 30 extra iterations, and none at 16.416 um (after 24), the narrowest tried that closed
+# (widths on the 0.432 um column grid; runs/top_strip.rst, attempt 7); with the register block in the strip's south
+# end, the full flow at 16.416 um routed without overflow or router marker. The strip was 23.76 um while the chain
+# inputs lay 190 um apart.
+set setup(west_strip_um) 16.416
 set setup(macro_halo_um) 1.08
 set setup(tap_distance_um) 25
 
@@ -81,28 +83,73 @@ set setup(legalize_reach) {60 110}
 # a strip would then have to move to the nearest channel, about 100 um away, which is beyond the legalizer's reach.
 # Input buffers are made on their port, outside the core, so a cell is judged where it would land in the core: the
 # 313 port buffers left out so went to the mouth of the central channel, and their nets took 650 um detours.
+# A cell that lands over a partition joins the nearest fence when no channel is nearer: with the register block
+# in the south border, buffers on the configuration bus lay over u_part0, where the nearest sites outside every fence
+# were 86 um away, and detailed placement stopped with DPL-0036 (runs/top_strip.rst, attempt 7).
 proc join_fences {} {
+    global setup
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
-    set joined 0
+    set boxes {}
     foreach group [$block getGroups] {
         set region [$group getRegion]
         if {$region eq "NULL"} continue
         foreach box [$region getBoundaries] {
-            foreach inst [$block getInsts] {
-                if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-                if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-                set bbox [$inst getBBox]
-                set x [expr {min(max(([$bbox xMin] + [$bbox xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
-                set y [expr {min(max(([$bbox yMin] + [$bbox yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
-                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                    $group addInst $inst
-                    incr joined
-                }
-            }
+            lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    puts "fence: $joined new cells joined their strip's fence"
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set bbox [$inst getBBox]
+            lappend blocks [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        }
+    }
+    lassign $setup(legalize_reach) reach_x reach_y
+    set reach_x [expr {$reach_x * $dbu}]
+    set reach_y [expr {$reach_y * $dbu}]
+    set joined 0
+    set nearest_joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        set bbox [$inst getBBox]
+        set x [expr {min(max(([$bbox xMin] + [$bbox xMax]) / 2, [$core xMin]), [$core xMax] - 1)}]
+        set y [expr {min(max(([$bbox yMin] + [$bbox yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
+        set home NULL
+        foreach box $boxes {
+            lassign $box group lx ly ux uy
+            if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} { set home $group; break }
+        }
+        if {$home eq "NULL"} {
+            # Over a partition, the nearest way out is its nearest edge; a fence no farther takes the cell
+            set exit {}
+            foreach part $blocks {
+                lassign $part lx ly ux uy
+                if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
+                    set exit [expr {min($x - $lx, $ux - $x, $y - $ly, $uy - $y) + $dbu}]
+                    break
+                }
+            }
+            if {![llength $exit]} continue
+            set best {}
+            foreach box $boxes {
+                lassign $box group lx ly ux uy
+                set dx [expr {max($lx - $x, 0, $x - $ux)}]
+                set dy [expr {max($ly - $y, 0, $y - $uy)}]
+                if {$dx > $reach_x || $dy > $reach_y || $dx + $dy > $exit} continue
+                set distance [expr {$dx + $dy}]
+                if {![llength $best] || $distance < [lindex $best 1]} { set best [list $group $distance] }
+            }
+            if {![llength $best]} continue
+            set home [lindex $best 0]
+            incr nearest_joined
+        }
+        $home addInst $inst
+        incr joined
+    }
+    puts "fence: $joined new cells joined a fence, $nearest_joined of them from over a partition"
 }
 
 # Fanout limit for repair
