@@ -128,19 +128,31 @@ if {[llength $macros] != 6 * $lanes} {
 # Fix the macros
 foreach inst $macros { $inst setPlacementStatus FIRM }
 
-# Block placement in the pocket between the west column's top bank and the core's north edge
+# Take the rows out of the pocket between the west column's top bank and the core's north edge
 # The chain inputs enter on M6 over that bank, and repair put each input's delay cell at its port: legalized into the
 # pocket, the cell sat up to 17 um north of its pin and its register, and the port net ran there and back (29.1 fF on
 # chain_in_data[223], two delay cells of 182 and 114 ps at SS, -7.0 ps at the flow's final stage with flow commit
-# fe6885e's pins). With the pocket blocked, the delay cells legalize beside the bank, on the way to the registers.
+# fe6885e's pins). Without rows there, the delay cells legalize beside the bank, on the way to the registers. The
+# rows are cut before the taps, so that their end caps stand at the pocket's east side; a placement blockage left
+# the end caps inside it, which detailed placement's check rejects (DPL-0033).
 set top_bank {}
 foreach inst [find_banks 0 u_window_bank 4] {
     if {$top_bank eq {} || [[$inst getBBox] yMax] > [[$top_bank getBBox] yMax]} { set top_bank $inst }
 }
-set pocket [$top_bank getBBox]
-set pocket_ux [expr {[$pocket xMax] + round($setup(macro_halo_um) * $dbu)}]
-odb::dbBlockage_create $block [$pocket xMin] [$pocket yMax] $pocket_ux [expr {round($core_uy * $dbu)}]
-puts "floorplan: placement blocked north of [$top_bank getName] up to x = [expr {$pocket_ux / double($dbu)}] um"
+set pocket_ly [[$top_bank getBBox] yMax]
+set pocket_ux [expr {round([grid_x [expr {[[$top_bank getBBox] xMax] / double($dbu) + $setup(macro_halo_um)}]] * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $pocket_ly || [$box xMin] >= $pocket_ux} continue
+    lassign [list [$row getName] [$row getSite] [$row getOrient] [$row getSpacing] [$box yMin] [$box xMax]] \
+        name site orient spacing row_y row_ux
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $pocket_ux $row_y $orient HORIZONTAL [expr {($row_ux - $pocket_ux) / $spacing}] $spacing
+    incr cut
+}
+if {$cut == 0} { error "floorplan: no row north of [$top_bank getName]" }
+puts "floorplan: $cut rows north of [$top_bank getName] start at x = [expr {$pocket_ux / double($dbu)}] um"
 
 # Sort the ports by edge
 set north [list]
