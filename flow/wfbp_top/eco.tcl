@@ -556,8 +556,8 @@ proc split_setup_nets {margin_ps min_wire_ps min_length_um cell} {
 
 # Size the cells of paths under the setup margin on extraction
 # Sizing and threshold swaps keep every net, so the extracted parasitics stay valid for the nets that they time;
-# no buffer is added or removed and no gate cloned. The resized cells are legalized alone, and the full route of
-# the stage (eco(full_route)) connects them again.
+# no buffer is added or removed and no gate cloned. The resized cells are legalized alone, and their nets' wires
+# go, so that the route connects them again.
 proc repair_setup_by_sizing {margin_ps} {
     set block [ord::get_db_block]
     set before {}
@@ -579,6 +579,16 @@ proc repair_setup_by_sizing {margin_ps} {
     if {$removed_area != $refilled_area + $growth} {
         error "eco: the fill does not close the rows again after sizing"
     }
+    set destroyed 0
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco: wires of $destroyed nets of resized cells destroyed"
 }
 
 # Clear the router's markers, split the slow long nets and the long wires of paths under the setup margin, once
@@ -630,12 +640,17 @@ proc eco_constraints {} {
 # upsizing, each slow leaf's far pins get a leaf buffer of their own beside them.
 set eco(upsize_clock_leaves) 0
 
-# Route every signal net again from its guides
+# Route the changed nets among the routed wires, with every net's guides kept, and every signal net again from its
+# guides only when that fails
 # With the changed nets' guides alone, the router stopped on DRT-1231 at the scan-enable pin of an untouched flop
 # (u_distributor/centre_plus[2]), and a second detailed route in the same session after it crashed (signal 11,
-# flow commit 83166a5). From the guides, the partition's ECO routed through its first passes without it.
-set eco(full_route) 1
-# Every net keeps its guides for that route.
+# flow commit 83166a5), so the ECO routed every signal net from its guides. On the 16.416 um strip that full route
+# left one M3 spacing marker between a signal (net5045) and the VSS via stack at (2.664, 173.357) um after its 40th
+# and last pass (flow commit 51d5842), where the routed database before the ECO had none there: the full route redraws
+# every wire of the strip, and no step after it clears a marker. The changed nets alone are few (split nets, resized
+# cells and the marker nets of the detailed route), and every guide stays, so that the router can rip up a
+# neighbour that a new wire meets.
+set eco(full_route) 0
 set eco(clear_guides) 0
 # Give that route up to 40 passes
 # With the M7 keep-out at the partitions' pin edges (flow commit 875c1da), the route from the guides came down from
