@@ -3,18 +3,18 @@ wfbp_part,bench_cycles,19997
 wfbp_part,bench_rays_per_cycle,7.816
 wfbp_part,bench_steady_end_ns,17603
 wfbp_part,bench_steady_start_ns,1110
-wfbp_part,cell_area_um2,5248.83
+wfbp_part,cell_area_um2,5231.65
 wfbp_part,core_area_um2,18064.6
 wfbp_part,die_area_um2,18686.3
 wfbp_part,excepted_endpoints,0
 wfbp_part,exceptions,1
-wfbp_part,hold_slack_ns,0.007601
+wfbp_part,hold_slack_ns,0.008911
 wfbp_part,period_ns,1
-wfbp_part,power_mw,33.9302
-wfbp_part,setup_slack_ns,0.021618
+wfbp_part,power_mw,33.6711
+wfbp_part,setup_slack_ns,0.023033
 wfbp_part,synth_cells,27947
-wfbp_part,timed_endpoints,39057
-wfbp_part,wire_length_um,237882
+wfbp_part,timed_endpoints,39000
+wfbp_part,wire_length_um,230377
 wfbp_top,bench_cycles,19997
 wfbp_top,bench_rays_per_cycle,7.816
 wfbp_top,bench_steady_end_ns,17603

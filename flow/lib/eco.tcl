@@ -9,6 +9,8 @@ source $flow_dir/lib/supply.tcl
 #   eco_after_start       own changes, once incremental global routing has started
 #   eco_clock_split CELL  after a slow leaf's far pins got a leaf buffer of their own
 #   eco_before_end        before incremental global routing ends
+#   eco_after_route RPT   markers that a route from the guides left (RPT): returns how many it cleared, and the
+#                         route runs again over the wires in place, twice at most
 #   eco_before_write      before the stage is written
 # Options: eco(hold_margin_ps), eco(clock_slew_limit_ps), eco(upsize_clock_leaves), and eco(clear_guides), which
 # routes with the changed nets' guides alone first (1) or keeps every guide (0), and eco(full_route), which takes every
@@ -461,13 +463,22 @@ proc destroy_signal_wires {} {
 set attempts 0
 set all_guides [expr {!$eco(clear_guides)}]
 set full_route 0
+set cleared_rounds 0
 if {$eco(full_route)} {
     destroy_signal_wires
     set full_route 1
 }
 while {[set message [route_eco]] ne ""} {
     incr attempts
-    if {$full_route} { error "eco: routing from the guides failed: $message" }
+    if {$full_route} {
+        # A level may clear markers that the router can't, such as spacing to a supply's via stack, and the route
+        # then runs again over the wires in place
+        if {[string match "markers *" $message] && [incr cleared_rounds] <= 2} {
+            set cleared [eco_hook eco_after_route $out/reports/eco_drc.rpt]
+            if {[string is integer -strict $cleared] && $cleared > 0} continue
+        }
+        error "eco: routing from the guides failed: $message"
+    }
     if {!$all_guides} {
         # Put every guide back and route again
         puts "eco: route with the changed nets' guides alone failed ($message); every guide goes back"

@@ -640,18 +640,24 @@ proc eco_constraints {} {
 # upsizing, each slow leaf's far pins get a leaf buffer of their own beside them.
 set eco(upsize_clock_leaves) 0
 
-# Route the changed nets among the routed wires, with every net's guides kept, and every signal net again from its
-# guides only when that fails
+# Route every signal net again from its guides
 # With the changed nets' guides alone, the router stopped on DRT-1231 at the scan-enable pin of an untouched flop
 # (u_distributor/centre_plus[2]), and a second detailed route in the same session after it crashed (signal 11,
-# flow commit 83166a5), so the ECO routed every signal net from its guides. On the 16.416 um strip that full route
-# left one M3 spacing marker between a signal (net5045) and the VSS via stack at (2.664, 173.357) um after its 40th
-# and last pass (flow commit 51d5842), where the routed database before the ECO had none there: the full route redraws
-# every wire of the strip, and no step after it clears a marker. The changed nets alone are few (split nets, resized
-# cells and the marker nets of the detailed route), and every guide stays, so that the router can rip up a
-# neighbour that a new wire meets.
-set eco(full_route) 0
+# flow commit 83166a5). From the guides, the partition's ECO routed through its first passes without it. Routing the
+# changed nets alone among the routed wires with every guide kept stopped on DRT-1231 as well on the 16.416 um strip,
+# and after four nets' wires went, left 26 markers (flow commit 00a3424).
+set eco(full_route) 1
+# Every net keeps its guides for that route.
 set eco(clear_guides) 0
+
+# Take the supply via stack out at a marker that the route from the guides leaves, and route again
+# On the 16.416 um strip the route from the guides left one M3 spacing marker between the scan-enable net of the
+# distributor's sample registers (net5045) and the VSS via stack at (2.664, 173.357) um after its 40th and last pass
+# (flow commit 51d5842), where the detailed route before the ECO had none: the router does not move a supply's
+# shapes. As at the start of the ECO, the stack goes where its rail keeps another one.
+proc eco_after_route {report} {
+    return [clear_supply_vias $report $::env(LEVEL_DIR)/reports/eco_drc_left.rpt]
+}
 # Give that route up to 40 passes
 # With the M7 keep-out at the partitions' pin edges (flow commit 875c1da), the route from the guides came down from
 # 16 markers at its 17th pass to 11, 4 and 1 at its 20th, the stage's former last, and stopped with one M3 spacing
