@@ -9,8 +9,8 @@ source $flow_dir/lib/supply.tcl
 #   eco_after_start       own changes, once incremental global routing has started
 #   eco_clock_split CELL  after a slow leaf's far pins got a leaf buffer of their own
 #   eco_before_end        before incremental global routing ends
-#   eco_after_route RPT   markers that a route from the guides left (RPT): returns how many it cleared, and the
-#                         route runs again over the wires in place, twice at most
+#   eco_after_route RPT   markers that a route from the guides left (RPT): returns how many of them it cleared by
+#                         taking out what the router may not move; when that is every one, the route stands
 #   eco_before_write      before the stage is written
 # Options: eco(hold_margin_ps), eco(clock_slew_limit_ps), eco(upsize_clock_leaves), and eco(clear_guides), which
 # routes with the changed nets' guides alone first (1) or keeps every guide (0), and eco(full_route), which takes every
@@ -463,7 +463,6 @@ proc destroy_signal_wires {} {
 set attempts 0
 set all_guides [expr {!$eco(clear_guides)}]
 set full_route 0
-set cleared_rounds 0
 if {$eco(full_route)} {
     destroy_signal_wires
     set full_route 1
@@ -471,11 +470,17 @@ if {$eco(full_route)} {
 while {[set message [route_eco]] ne ""} {
     incr attempts
     if {$full_route} {
-        # A level may clear markers that the router can't, such as spacing to a supply's via stack, and the route
-        # then runs again over the wires in place
-        if {[string match "markers *" $message] && [incr cleared_rounds] <= 2} {
+        # A level may clear markers that the router can't, such as spacing to a supply's via stack. The router keeps
+        # the special wires that it read at its first run in the session, so a second route still met the removed
+        # stack and left the same marker (the top's ECO at flow commit 08b0508); when every marker is cleared, the
+        # route stands as it is, and sign-off's DRC and routing checks judge it.
+        if {[string match "markers *" $message]} {
+            set markers [lindex $message 1]
             set cleared [eco_hook eco_after_route $out/reports/eco_drc.rpt]
-            if {[string is integer -strict $cleared] && $cleared > 0} continue
+            if {[string is integer -strict $cleared] && $cleared == $markers} {
+                puts "eco: all $markers router markers cleared, the route stands"
+                break
+            }
         }
         error "eco: routing from the guides failed: $message"
     }

@@ -390,6 +390,10 @@ proc clear_supply_vias {report left} {
                 puts "eco: the supply via stack of [$net getName] at marker ([format %.3f $x0], [format %.3f $y0]) is its rail's only one, kept"
                 continue
             }
+            if {![llength $remove]} {
+                puts "eco: no supply shape of [$net getName] at marker ([format %.3f $x0], [format %.3f $y0])"
+                continue
+            }
             foreach box $remove {
                 odb::dbSBox_destroy $box
                 incr cleared
@@ -650,11 +654,12 @@ set eco(full_route) 1
 # Every net keeps its guides for that route.
 set eco(clear_guides) 0
 
-# Take the supply via stack out at a marker that the route from the guides leaves, and route again
+# Take the supply via stack out at a marker that the route from the guides leaves
 # On the 16.416 um strip the route from the guides left one M3 spacing marker between the scan-enable net of the
 # distributor's sample registers (net5045) and the VSS via stack at (2.664, 173.357) um after its 40th and last pass
 # (flow commit 51d5842), where the detailed route before the ECO had none: the router does not move a supply's
-# shapes. As at the start of the ECO, the stack goes where its rail keeps another one.
+# shapes. As at the start of the ECO, the stack goes where its rail keeps another one, and the markers cleared so
+# are counted.
 proc eco_after_route {report} {
     return [clear_supply_vias $report $::env(LEVEL_DIR)/reports/eco_drc_left.rpt]
 }
