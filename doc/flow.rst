@@ -111,7 +111,9 @@ Hook                       Called
 ``eco_clock_split CELL``   after a slow leaf's far pins got a leaf buffer of their own
 ``eco_before_end``         before incremental global routing ends
 ``eco_after_route RPT``    when a route from the guides leaves markers (report RPT): returns how many it
-                           cleared, and the route runs again over the wires in place, twice at most
+                           cleared by taking out what the router may not move; when that is every one, the
+                           route stands (a second route in the session would still meet the removed
+                           shapes, which the router read at its first run)
 ``eco_before_write``       before the stage is written
 =========================  ===========================================================================
 
@@ -124,8 +126,8 @@ supply straps or takes the supply via stack out there, splits long nets over the
 wires on paths under the setup margin, sizes cells on paths under 15 ps, splits slow clock leaves without
 upsizing and hangs each split on the leaf's parent net, cut into groups of at most 25 um so that no leaf
 buffer drives loads far apart. It routes every net again from the guides with up to 40 passes, takes
-the supply via stack out at a marker that this route leaves (where the rail keeps another stack) and
-routes again over the wires in place, and after the route swaps the logic cells of paths under 15 ps to SLVT on the new extraction: ASAP7's
+the supply via stack out at a marker that this route leaves (where the rail keeps another stack), and
+after the route swaps the logic cells of paths under 15 ps to SLVT on the new extraction: ASAP7's
 threshold flavours share one footprint and pin layout, so the swap changes no wire (92 cells in the
 top of flow commit 1a8ed51, none in that of 32af604).
 
