@@ -19,16 +19,16 @@ wfbp_top,bench_cycles,19997
 wfbp_top,bench_rays_per_cycle,7.816
 wfbp_top,bench_steady_end_ns,17603
 wfbp_top,bench_steady_start_ns,1110
-wfbp_top,cell_area_um2,3175.25
-wfbp_top,core_area_um2,189271
-wfbp_top,die_area_um2,190234
+wfbp_top,cell_area_um2,3127.28
+wfbp_top,core_area_um2,186201
+wfbp_top,die_area_um2,187156
 wfbp_top,excepted_endpoints,452
 wfbp_top,exceptions,11
-wfbp_top,hold_slack_ns,0.006703
+wfbp_top,hold_slack_ns,0.010763
 wfbp_top,max_delays_ns,1
 wfbp_top,period_ns,1
-wfbp_top,power_mw,278.861
-wfbp_top,setup_slack_ns,0.017597
+wfbp_top,power_mw,276.465
+wfbp_top,setup_slack_ns,0.00566
 wfbp_top,synth_cells,16729
 wfbp_top,timed_endpoints,22219
-wfbp_top,wire_length_um,354759
+wfbp_top,wire_length_um,284114
