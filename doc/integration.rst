@@ -2,16 +2,17 @@
 Integration
 ===========
 
-``wfbp_top`` is one backprojector: a hard block of 453.924 x 419.088 um that takes projections on its
+``wfbp_top`` is one backprojector: a hard block of 446.580 x 419.088 um that takes projections on its
 west edge, sends voxel sums from its east edge and has its register, reset, scan and clock pins on its
 south edge. The reconstruction ASIC carries four of them. This guide gives what you need to place,
 connect, clock, power and test the block. The ports and registers are specified in the interface
 document (*tudela-wfbp interface*). The block signs off (SIGNOFF PASS); misses of the project's
 own checks are listed under Open items.
 
-Figures below come from the release run: ``make signoff SIGNOFF_ARGS=--record`` from an empty
-``build/`` at flow commit 70748f6, which built both levels and ran the full sign-off of each
-(``runs/signoff.csv``), unless a row or paragraph names an earlier sign-off. The
+Figures below come from the build of flow commit f600d09 (``runs/release_run.rst``, Run of flow commit
+f600d09), which signed both levels off with ``--record`` (``runs/signoff.csv``), unless a row or paragraph
+names another run. The port budget table below is that of the release run of flow commit 70748f6 (23.76 um
+west strip) and was not measured again at f600d09; the mean arrivals under it are f600d09's. The
 SRAMs have a typical view only, which sign-off derates by 10%, so every timing figure of the block
 is an estimate to that extent.
 
@@ -63,12 +64,13 @@ registers. In ``shift`` every port counts from the mean arrival of its clock.
      - 134.5 to 135.7 ps
      - 115.8 to 117.0 ps
 
-The mean arrival that the other budgets count from was 360.8, 291.3 and 255.5 ps for ``clk_core``
-and 174.6, 139.1 and 121.0 ps for ``clk_reg`` at SS, TT and FF, and the port registers stood within
-22.7 ps of it at SS (limit 50 ps). Over every flop and SRAM of the flat routed block the insertion
-was 361.3 to 418.8 ps at SS with 57.4 ps of skew (``make check-clock-tree``, same database), against
-the specification's 600 ps and 100 ps. Inside each partition the sinks stand up to 249.0 ps after
-its clock pin, against a budget of 240 ps, and span 48.5 ps (budget 50 ps).
+At f600d09 the mean arrival that the other budgets count from was 366.0, 296.2 and 260.4 ps for
+``clk_core`` and 163.0, 131.0 and 114.9 ps for ``clk_reg`` at SS, TT and FF (360.8, 291.3, 255.5 and
+174.6, 139.1, 121.0 ps at 70748f6), and the port registers stood within 23.2 ps of it at SS (limit 50 ps).
+Over every flop and SRAM of the flat routed block the insertion was 364.3 to 424.1 ps at SS with 59.8 ps
+of skew (``make check-clock-tree``, same database), against the specification's 600 ps and 100 ps.
+Inside each partition the sinks stand up to 254.7 ps after its clock pin, against a budget of 240 ps,
+and span 57.3 ps (budget 50 ps).
 
 Resets
 ======
@@ -99,7 +101,7 @@ output), so a chain of odd length returns its input inverted.
      - Flops per chain
    * - ``8p`` to ``8p + 7`` (partition p, 0 to 7)
      - ``clk_core``
-     - 920, 923, 917, 924, 918, 923, 917, 920, in that order in every partition
+     - 936, 911, 917, 918, 924, 917, 918, 921, in that order in every partition (flow commit f600d09)
    * - 64, 65, 66
      - ``clk_core``
      - 869, 870, 870 (the top's own flops)
@@ -115,7 +117,7 @@ pattern out after exactly its chain's length, with every flop in its listed plac
 To shift, hold ``scan_mode`` at 1 and ``scan_en`` at 1, and drive ``clk_core`` and ``clk_reg`` at
 100 MHz in phase, from one timing set, because the shift constraints time the paths between the two
 clocks as paths of one 10 ns period. ``scan_en`` opens every clock gate. Set ``scan_en`` to 0 for
-capture. The longest chain takes 924 shift cycles. In normal operation hold both ``scan_en`` and
+capture. The longest chain takes 936 shift cycles. In normal operation hold both ``scan_en`` and
 ``scan_mode`` at 0.
 
 Power
@@ -136,15 +138,15 @@ assumed 1.2 mW for each SRAM.
      - Limit
      - Run
    * - ``wfbp_part``
-     - 0.32%
      - 0.30%
+     - 0.27%
      - 1.0%
-     - partition sign-off, flow commit 70748f6
+     - partition sign-off, flow commit f600d09
    * - ``wfbp_top``
-     - 1.55% (``u_part1``)
-     - 1.47% (``u_part3``)
+     - 1.57% (``u_part1``)
+     - 1.42% (``u_part1``)
      - 2.0%
-     - top sign-off, flow commit 70748f6
+     - top sign-off, flow commit f600d09
 
 The top's figures rest on the bumps that ``signoff/wfbp_top.toml`` gives as power sources, so they
 hold only where the chip feeds each block at least as well:
@@ -157,8 +159,9 @@ hold only where the chip feeds each block at least as well:
 With the bumps 50 um apart on both axes the top read 2.19% on VDD and 2.15% on VSS against 2%
 (sign-off at flow commit 1bfe8f7, *Top: clock and route*). The block drew 280.0 mW at TT on the
 testbench's workload in the a6b1d9f sign-off, 272.1 mW of it in the partitions, and 280.7 mW in the
-sign-off of flow commit ef64629 (273.2 mW in the partitions), and 278.9 mW in the release sign-off of
-flow commit 70748f6 (271.4 mW in the partitions).
+sign-off of flow commit ef64629 (273.2 mW in the partitions), 278.9 mW in the release sign-off of
+flow commit 70748f6 (271.4 mW in the partitions), and 276.5 mW in the sign-off of flow commit f600d09
+(269.4 mW in the partitions).
 
 Views
 =====
@@ -193,7 +196,7 @@ Placing four blocks
 ===================
 
 The four blocks are identical, so each gets the same views. Every signal pin is on the die edge
-(``build/wfbp_top/6_final.def`` of flow commit 70748f6, the same floorplan as at 32af604):
+(``build/wfbp_top/6_final.odb`` of flow commit f600d09):
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +209,7 @@ The four blocks are identical, so each gets the same views. Every signal pin is 
    * - ``proj_``
      - west
      - M6
-     - y = 199.376 to 234.320 um
+     - y = 158.992 to 210.640 um, each ``proj_data`` bit level with ``u_part0``'s chain input of that bit
    * - ``vox_``
      - east
      - M6
@@ -214,23 +217,23 @@ The four blocks are identical, so each gets the same views. Every signal pin is 
    * - ``reg_``, ``rst_reg_n``, chains 64 to 67
      - south
      - M5
-     - x = 5.052 to 63.708 um, except ``scan_out[66]`` at x = 403.164 um
+     - x = 5.052 to 76.380 um, except ``scan_out[66]`` at x = 395.868 um
    * - ``scan_en``
      - south
      - M5
-     - x = 72.924 um
+     - x = 65.532 um
    * - ``scan_in``, ``scan_out`` of the partition chains
      - south
      - M5
-     - x = 71.388 to 415.164 um
+     - x = 63.996 to 407.868 um
    * - ``rst_core_n``, ``scan_mode``
      - south
      - M5
-     - x = 226.908 and 227.004 um
+     - x = 223.356 and 223.260 um
    * - ``clk_reg``, ``clk_core``
      - south
      - M5
-     - x = 231.036 and 233.436 um
+     - x = 223.692 and 226.092 um
    * - ``VDD``, ``VSS``
      - top
      - M9
@@ -245,18 +248,21 @@ and sink and each block's clock pin are reached within the budgets above.
 Open items
 ==========
 
-The release run (flow commit 70748f6) ends SIGNOFF PASS at both levels, the top's die area 190,234 um2
-against 190,400 um2, and every project check passes but one, which stands in ``signoff/pending``:
+The build of flow commit f600d09 ends SIGNOFF PASS at both levels, the top's die area 187,156 um2 against
+190,400 um2, and every project check passes but two, which stand in ``signoff/pending``:
 
-- the top's west strip is 23.76 um wide against the 12 um limit; the block is 453.924 um wide, where a
+- the top's west strip is 16.416 um wide against the 12 um limit; the block is 446.580 um wide, where a
   12 um strip would make it about 442 um
+- the partition's estimated M6 capacitance lies 7.9% from extraction against 5% (a flow figure; the
+  block's timing is signed off on extraction)
 
 Weaknesses that bear on integration:
 
-- the top's timing views give ``clk_core`` clock-tree-path arcs whose maximum lies below the minimum
-  (rise at SS 155.9 ps against 325.1 ps), so a tool that reads those arcs for the block's insertion
-  should be checked against the arrivals above
-- the ``vox_`` outputs hold in ``shift`` at FF by +6.7 ps only; the block's ECO reads those ports against
-  a reference register chosen before its own changes and leaves them to sign-off
-- each partition's sinks stand up to 249.0 ps after its clock pin, 9 ps over the clock plan's 240 ps; the
-  flat checks (timing, 600 ps insertion, 100 ps skew) pass
+- the top's timing views of flow commit 70748f6 gave ``clk_core`` clock-tree-path arcs whose maximum lay
+  below the minimum (rise at SS 155.9 ps against 325.1 ps); those of f600d09 give 148.0 and 155.5 ps, and
+  why they changed was not looked into, so a tool that reads those arcs for the block's insertion should be
+  checked against the arrivals above
+- the ``vox_`` outputs hold in ``shift`` at FF by +10.8 ps (``vox_tdata[97]``); the block's ECO reads those
+  ports against a reference register chosen before its own changes and leaves them to sign-off
+- each partition's sinks stand up to 254.7 ps after its clock pin, 14.7 ps over the clock plan's 240 ps, and
+  span 57.3 ps against its 50 ps; the flat checks (timing, 600 ps insertion, 100 ps skew) pass

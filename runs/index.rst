@@ -10,7 +10,7 @@ named in the last column give the cause and the fix of each decision.
 
 The partition's utilization was 50.1% after placement and 52.9% at global route, against 52%, in the
 first runs; at flow commit 2c82e22 it was 50.2% placed and 56.9% after global route (hold cells), and on the
-release run of 70748f6 50.2% placed and 52.76% routed.
+release run of 70748f6 50.2% placed and 52.76% routed; at f600d09 50.1% placed and 52.66% routed.
 
 .. list-table::
    :header-rows: 1
@@ -689,3 +689,24 @@ release run of 70748f6 50.2% placed and 52.76% routed.
      - 0 markers after the ECO; die 187,156 um2
      - 153,066
      - top_strip.rst
+   * - Partition with the chain inputs at the north end of its west edge and the pocket north of the top west
+       bank without rows (flow commit 51d5842; ECO library stage of f600d09, same database)
+     - wfbp_part
+     - sign-off (SIGNOFF PASS)
+     - +23.0 (+14.2 at global route, +6.2 at the tree)
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9,513 (52.66% routed)
+     - top_strip.rst, release_run.rst
+   * - Top, attempt 7 d in the flow, 16.416 um strip (flow commit f600d09)
+     - wfbp_top
+     - sign-off (SIGNOFF PASS)
+     - +5.7 (-6.8 at global route, -23.2 at the tree)
+     - 0
+     - +10.8 (``vox_tdata[97]`` in shift)
+     - 0
+     - 0; die 187,156 um2
+     - 153,072
+     - top_strip.rst, release_run.rst

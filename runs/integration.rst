@@ -12,28 +12,33 @@ OpenSTA and places it with OpenROAD from the top's views alone.
 Run on the signed-off databases
 ===============================
 
-``make views`` ran inside the release run (``make signoff`` from an empty ``build/`` at flow commit
-70748f6), on the final databases of both levels, and ``make integration`` then on those views. Each timing
-view took 27 to 32 s for the partition and 21 to 24 s for the top, in a session of its own on 2 threads. The
-top's sessions report hold slacks of +50.43, +31.80 and +17.06 ps at SS, TT and FF (``func`` without the held
-scan enable, so their setup figure is on ``scan_en``, as before), and 643 drivers without parasitics (drivers
-without loads). The four-block run (``build/integration/timing.log``, ``place.log``)::
+``make views`` ran on the final databases of flow commit f600d09 (both levels SIGNOFF PASS; the partition's
+databases built at 51d5842 and its ECO run again at f600d09 to the same database), and ``make integration``
+then on those views. Each timing view took 20 to 22 s in a session of its own on 2 threads. The top's sessions
+report hold slacks of +48.51, +32.06 and +16.93 ps at SS, TT and FF (``func`` without the held scan enable, so
+their setup figure is on ``scan_en``, as before), and 638 drivers without parasitics (drivers without loads).
+The four-block run (``build/integration/timing.log``, ``place.log``)::
 
     wfbp_top_ss arcs: min clock tree path 2, max clock tree path 2, Reg Clk to Q 238, hold 388, setup 390
-    projection inputs: setup +398.3 ps at SS (u_wfbp0/proj_valid), hold +264.2 ps at FF
-    proj_ready outputs: setup +82.9 ps at SS (proj_ready[0]), hold +290.7 ps at FF
-    vox_tready inputs: setup +172.7 ps at SS, hold +343.9 ps at FF
-    vox_ outputs: setup +49.3 ps at SS (vox_tdata[135]), hold +263.3 ps at FF (vox_tdata[146])
+    projection inputs: setup +426.4 ps at SS (u_wfbp0/proj_valid), hold +246.7 ps at FF (u_wfbp0/proj_data[224])
+    proj_ready outputs: setup +69.7 ps at SS (proj_ready[0]), hold +305.3 ps at FF
+    vox_tready inputs: setup +346.0 ps at SS, hold +314.3 ps at FF
+    vox_ outputs: setup +41.8 ps at SS (vox_tdata[183]), hold +272.4 ps at FF (vox_tdata[225])
     TIMING PASS: every group is constrained, and the pin-budgeted ports of the four blocks meet setup at SS
     and hold at FF
-    wfbp_top abstract 453.924 x 419.088 um, 634 pins; die 1870.776 x 441.768 um, blocks 10.800 um apart
+    wfbp_top abstract 446.580 x 419.088 um, 634 pins; die 1841.400 x 441.768 um, blocks 10.800 um apart
     PLACEMENT PASS: four wfbp_top blocks placed side by side, inside the die and clear of each other's halos
     INTEGRATION PASS: four wfbp_top blocks read back from build/views/wfbp_top, timed and placed
 
-The register, scan and scan-hop groups are reported and not judged, as in the earlier run below (register
-inputs -61.1 ps and scan inputs -187.2 ps of hold at FF here). The clock-tree-path arcs of these views still
-give a maximum below the minimum for ``clk_core`` (rise at SS 155.9 ps against 325.1 ps, TT 128.7 against
-260.5 ps, FF 115.1 against 226.8 ps, read from the three Liberty files). The run of flow commit ef64629 gave
+The register, scan and scan-hop groups are reported and not judged, as in the earlier runs (register inputs
+-61.4 ps and scan inputs -184.1 ps of hold at FF here). The release run of flow commit 70748f6 (23.76 um strip,
+453.924 um wide) gave +398.3 ps and +82.9 ps of setup on the projection inputs and ``proj_ready``, +172.7 ps on
+``vox_tready`` and +49.3 ps on the ``vox_`` outputs, with the same arcs.
+
+The clock-tree-path arcs of these views give ``clk_core`` a rise of 148.0 ps minimum and 155.5 ps maximum at SS
+(fall 157.6 and 166.4 ps), read from ``wfbp_top_ss.lib``; the views of the release run of 70748f6 gave a maximum
+below the minimum there (rise 155.9 ps against 325.1 ps at SS, TT 128.7 against 260.5 ps, FF 115.1 against
+226.8 ps). Why the model changed was not looked into. The run of flow commit ef64629 gave
 the same arcs, +401.3 ps and +89.1 ps of setup on the projection inputs and ``proj_ready``, and +257.2 ps on
 ``vox_tready``. The sections below describe the
 earlier run on the databases of flow commits a6b1d9f and 2c82e22.

@@ -211,6 +211,73 @@ worst input path (``scan_in[29]`` into ``u_part3``) meets setup at SS by 15.7 ps
 partition's sinks now stand up to 249.0 ps after its pin (256.8 ps before). The lane-count workload gave 7.816,
 15.641 and 22.650 rays per cycle at one, two and three lanes.
 
+Run of flow commit f600d09
+==========================
+
+With the west strip at 16.416 um (``runs/top_strip.rst``, The 16.416 um strip in the flow), ``make THREADS=8
+SIGNOFF_ARGS=--record signoff`` began in a work tree at flow commit 7091d21 with ``build/`` empty (the release
+run's folder moved aside), pinned to 8 cores. It stopped in the partition's detailed placement (``DPL-0033``, end
+caps under a placement blockage), and began again from an empty ``build/`` at 51d5842, which cuts the rows instead.
+That run built the technology set-up, the partition from synthesis to its final database and views (02:00 to
+03:09, 69 minutes), and the top from synthesis to its detailed route (03:09 to 03:41); the top's routed ECO then
+failed (one router marker at a VSS via stack), and ``make`` stopped. The ECO was run again, from the routed top,
+at 00a3424 (failed, 27 markers), 08b0508 (failed, the same one marker) and f600d09 (passed: the hook takes out the
+stack and the route stands; 25 minutes), each with ``make -o build/wfbp_part/5_eco.odb`` so that the partition
+was not rebuilt for the ECO library file that changed under it. The partition's ECO was then run at 08b0508 and
+again at f600d09 (``make THREADS=8 build/wfbp_part/5_eco.odb``, 7 cores) and wrote a database equal to the first
+byte for byte (SHA-256 ``a1dd7462...``), so every stage of both levels stands on the files of f600d09. Then, on
+that build: ``make views``; ``signoff run signoff/wfbp_part.toml -j 7 --record`` (SIGNOFF PASS, 28 passed, 14
+minutes, run while the top's ECO was tried again); ``signoff run signoff/wfbp_top.toml -j 8 --record`` (SIGNOFF
+PASS, 29 passed, about 36 minutes); ``make -k checks`` (14 of 16 rows pass, 16 minutes); the lane-count workload; and
+``make manifest``, ``make integration`` and ``make pictures PICTURE_STAGE=6_final``.
+
+Stage figures of both levels are in ``runs/top_strip.rst`` and ``doc/correlation.rst``. Sign-off, slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - wfbp_part, func
+     - +23.0 / +141.5 / +195.0
+     - +26.9 / +17.1 / +8.9
+   * - wfbp_part, shift
+     - +5,136.0 / +5,379.5 / +5,498.6
+     - +26.9 / +17.1 / +8.9
+   * - wfbp_top, func
+     - +5.7 / +107.9 / +158.1
+     - +48.5 / +32.1 / +16.9
+   * - wfbp_top, shift
+     - +1,428.4 / +2,803.6 / +3,470.4
+     - +36.9 / +20.5 / +10.8
+
+Partition: clock skew 45.1 ps, port skew 19.0 ps, clock-pin slew 35.7 ps at TT, IR 0.30% (VDD) and 0.27% (VSS),
+33.7 mW on the workload at TT, 18,686 um2, 0 of 32,511 nets open. Top: port skew 23.2 ps, clock-pin slew 32.6 ps
+at TT, IR 1.57% (VDD) and 1.42% (VSS), both at ``u_part1``, 276.5 mW (269.4 mW of it in the partitions),
+187,156 um2, ``vox_`` output setup +11.2 ps at SS, 0 DRC deck markers on the windows run, 0 shorts and 0 of
+25,445 nets open. ``make checks-summary``::
+
+    scan_shift       wfbp_part   8 chains, 7362 flops, longest 936, 0 failing                  PASS
+    scan_shift       wfbp_top    68 chains, 61977 flops, longest 936, 0 failing                PASS
+    flat_timing      func SS     setup 5.7 ps, hold 26.9 ps                                    PASS
+    flat_timing      func FF     setup 158.1 ps, hold 8.9 ps                                   PASS
+    flat_timing      shift SS    setup 1439.2 ps, hold 26.9 ps                                 PASS
+    flat_timing      shift FF    setup 3474.6 ps, hold 8.1 ps                                  PASS
+    clock_tree       flat        insertion 364.3 to 424.1 ps, skew 59.8 ps, 61285 sinks        PASS
+    slvt_share       wfbp_part   6.3% (2014 of 32135)                                          PASS
+    slvt_share       wfbp_top    4.4% (968 of 22245)                                           PASS
+    slvt_share       flat        6.1% (17080 of 279325)                                        PASS
+    outline          wfbp_part   96.66 x 193.32 um, H/W 2.0000, utilization 52.66%             PASS
+    outline          wfbp_top    widest channel 16.42 um                                       FAIL
+    rc_correlation   wfbp_part   worst R -0.0% (M6), worst C +7.9% (M6), 3479 nets             FAIL
+    rc_correlation   wfbp_top    worst R +0.0% (M6), worst C -4.9% (M3), 3270 nets             PASS
+    grt_correlation  wfbp_part   global route 14.2 ps, sign-off 23.0 ps, difference -8.8 ps    PASS
+    grt_correlation  wfbp_top    global route -6.8 ps, sign-off 5.7 ps, difference -12.5 ps    PASS
+
+Both failing rows stand in ``signoff/pending``. This is not a release run: ``make signoff`` did not go through
+from an empty ``build/`` at one commit, and ``signoff run --release`` was not run on this build.
+
 Earlier run: flow commit ef64629
 ================================
 

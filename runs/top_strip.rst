@@ -5,9 +5,10 @@ Top's west strip width
 The west strip holds the distributor, the geometry sequencer and the register block. The specification
 allows at most 12 um between a partition and the die edge. The first global route at 10.8 um overflowed
 192,936 edges, and the strip stood at 32.4 um (three channel widths) until flow commit 32af604, which
-builds it at 23.76 um, the widest that keeps the die within the die-area goal (last section). The runs below look
-for the cause in the strip's nets and in the congestion map, and try the fixes at 10.8 um and at wider
-strips.
+built it at 23.76 um, the widest that keeps the die within the die-area goal (section The 23.76 um strip).
+Attempt 7 (variant d) then went into the flow at 16.416 um, the narrowest strip that has routed (section The
+16.416 um strip in the flow). The runs below look for the cause in the strip's nets and in the congestion map,
+and try the fixes at 10.8 um and at wider strips.
 
 How the runs were made
 ======================
@@ -685,6 +686,97 @@ strip from one row's pin to the other's, and at 11.664 um those runs fill it. No
 two layers or pin rows so that their span shrinks without filling the M6 tracks; the west group's clock branches
 outside the strip, or without the double-spacing rule there; the ``clk_reg`` tree balanced against the ``clk_core``
 registers of the register block; widths of 15.12 and 15.552 um.
+
+The 16.416 um strip in the flow
+===============================
+
+Flow commit 7091d21 took variant d into the flow: the partition's chain inputs at the north end of its west edge
+(local y 148.1 to 188.3 um), and in the top the ``proj_data`` pins level with ``u_part0``'s chain inputs, the
+register block in the strip's south end (0.54 to 75 um), the geometry sequencer from there to 60 um below the
+central channel and the distributor from there to 150 um above it; strip 16.416 um, die 446.580 x 419.088 um
+(187,156 um2). ``make THREADS=8 SIGNOFF_ARGS=--record signoff`` then ran from an empty ``build/`` on 8 cores.
+
+The partition first stopped in detailed placement (``DPL-0033``): the placement blockage that 7091d21 put over
+the pocket between the top west bank and the core's north edge held the rows' end caps. Flow commit 51d5842 cuts
+those rows before the taps instead, and the run began again from an empty ``build/``. The pocket is why the
+partition of fe6885e read -7.0 ps: repair put each chain input's delay cell at its port, the legalizer moved it
+into the pocket, up to 17 um north of its pin and register, and the port net ran there and back (29.1 fF on
+``chain_in_data[223]``). With the pocket's rows cut the delay cells stand beside the bank at the pin's height
+(x 19 to 23 um), and the partition's stages read (``make wfbp_part-table``)::
+
+    stage           wns_ps   tns_ps   hold_ps  overflow  drc  util_pct
+    3_place         60.2     0.0      -15.5    -         -    50.1
+    4_cts           6.2      0.0      8.3      -         -    52.6
+    5_global_route  14.2     0.0      2.9      0         -    52.6
+    5_route         93.8     0.0      -18.3    -         0    52.6
+    5_eco           23.0     0.0      8.9      -         0    52.7
+    6_final         22.5     0.0      8.9      -         0    52.7
+
+Its sign-off (``signoff run signoff/wfbp_part.toml -j 7 --record``) ended **SIGNOFF PASS**, 28 passed: setup
++23.0 ps at SS, hold +8.9 ps at FF, clock skew 45.1 ps, port skew 26.1 ps, clock-pin slew 35.7 ps at TT, IR 0.30%,
+52.66% routed, 18,686 um2.
+
+The top then built to global route as the scratch copy had (``make wfbp_top-table``)::
+
+    stage           wns_ps   tns_ps    hold_ps  overflow  drc  util_pct
+    3_place         -30.6    -86.0     -9.2     -         -    81.9
+    4_cts           -23.2    -2672.9   9.4      -         -    82.0
+    5_global_route  -6.8     -79.0     18.9     0         -    82.2
+    5_route         108.5    0.0       12.6     -         2    82.2
+    5_eco           5.7      0.0       4.5      -         1    82.2
+    6_final         5.7      0.0       16.9     -         1    82.2
+
+Its routed ECO failed twice before it passed, each time on the route of every net from the guides, which the
+scratch copy had run without a marker on a different partition:
+
+- at 51d5842 the route ended with one M3 spacing marker between ``net5045`` (the scan enable of the
+  distributor's sample registers, 19 pins at x 0.8 to 7.7 um) and the VSS via stack under the west strip's first
+  M7 strap at (2.664, 173.357) um after its 40th and last pass, and the stage stopped;
+- at 00a3424, routing the changed nets alone among the routed wires with every guide kept, the router stopped
+  on ``DRT-1231`` (four nets), left 26 markers after their wires went, and the route of every net from the
+  guides that followed left 27, clustered where the ECO had taken out the detailed route's two supply via stacks;
+- at 08b0508 the route from the guides again ended with the one marker of the first try (the runs repeat at 8
+  threads); the new hook took out that via stack (the rail keeps its stack at the strip's other VSS strap), but
+  a second route in the same session still reported it, since the router keeps the special wires it read first.
+
+Flow commit f600d09 lets the route stand when the level's hook has cleared every marker, and the ECO then read::
+
+    eco: before: setup -37.9 ps, hold 3.6 ps, clock-pin slew at TT 32.51 ps
+    eco: 14 supply shapes taken out at 2 markers
+    eco: 4 long nets split (u_collector: 79.6, 34.1 and 66.8 ps of wire; net9940 43.9 ps), 2 cells resized
+    eco: 1 router markers
+    eco: supply via stack of VSS taken out at marker (2.664, 173.357), 1 other stacks on its rail
+    eco: all 1 router markers cleared, the route stands
+    eco: after: setup -16.0 ps, hold 4.5 ps, clock-pin slew at TT 32.6 ps
+    eco: 89 cells swapped to SLVT; setup 5.7 ps, hold 4.5 ps
+
+The run table's ``drc`` of 1 at 5_eco and 6_final is that marker's line in the ECO's router report, whose shapes
+the ECO took out afterwards; sign-off's DRC and routing checks judge the layout. The partition's ECO was run again
+with f600d09's library stage, and wrote a database equal to the first byte for byte (SHA-256 a1dd7462...).
+
+``signoff run signoff/wfbp_top.toml -j 8 --record`` on that final database and the partition's
+views and GDS ended **SIGNOFF PASS**, 29 passed. From ``build/signoff/wfbp_top/report.json``::
+
+    setup   func   SS +5.7 ps, TT +107.9, FF +158.1; vox_ outputs +11.2 ps at SS (vox_tdata[68])
+    hold    func   SS +48.5   TT +32.1   FF +16.9 ps
+    hold    shift  FF +10.8 ps at vox_tdata[97] (output); setup shift SS +1,428.4 ps
+    clocks  clock-pin slew 32.6 ps at TT (at most 60); port skew 23.2 ps at SS (at most 50)
+    ir      VDD 1.57% and VSS 1.42% at u_part1 (at most 2%)
+    drc     258 rules run, no marker; GDS and database agree
+    lvs     0 shorts, 0 of 25,445 nets open
+    goals   die 446.580 x 419.088 um, 187,156 um2 (at most 190,400); 7.816 rays per cycle (at least 7.6)
+    power   276.5 mW at TT on the workload
+
+Global route read -6.8 ps and sign-off +5.7 ps, 12.5 ps apart against 15 (``make check-grt-correlation``; the
+partition -8.8 ps). The project's checks on this build (``make -k checks``): scan shift passes at both levels
+(68 chains, 61,977 flops), flat timing passes (worst setup +5.7 ps in ``func`` at SS, worst hold +8.1 ps in
+``shift`` at FF), the flat tree passes (latest insertion 424.1 ps, skew 59.8 ps), SLVT share 6.3% partition,
+4.4% top and 6.1% flat, the top's RC correlation passes (within 4.9%); the strip fails (16.42 um at ``u_part0``
+and ``u_part4``), and the partition's RC correlation fails on M6 capacitance (+7.9% against 5%: its chain inputs'
+port nets now run side by side on M6), both in ``signoff/pending``. The routed layout is ``wfbp_top_6_final.png``.
+
+So 16.416 um is the narrowest strip that has routed and signed off; 11.664 um still left 4,517 edges over at
+global route (variant b) and 14.688 um 489.
 
 The 23.76 um strip
 ==================

@@ -10,26 +10,27 @@ six SRAM macros.
 
 ![Routed top: eight partitions in two rows, the top's own logic in the west and east strips](runs/wfbp_top_6_final.png)
 
-The routed top of the release run, flow commit 70748f6 (`runs/wfbp_top_6_final.png`, from
-`make pictures PICTURE_STAGE=6_final`): eight partitions in two rows of four, the register block, geometry
-sequencer and distributor in the west strip, the collector in the east strip. The routed partition's
-picture is `runs/wfbp_part_6_final.png`.
+The routed top of flow commit f600d09 (`runs/wfbp_top_6_final.png`, from `make pictures PICTURE_STAGE=6_final`):
+eight partitions in two rows of four, the register block, geometry sequencer and distributor in the 16.416 um west
+strip, the collector in the east strip. The routed partition's picture is `runs/wfbp_part_6_final.png`.
 
-**Status: both levels sign off (SIGNOFF PASS) in one run of `make signoff` from an empty `build/` at flow
-commit 70748f6 (`runs/release_run.rst`), and every project check passes but one: the top's west strip is
-23.76 um against 12 um. That row stands in `signoff/pending`, so release 1.0 has not been made.**
+**Status: both levels sign off (SIGNOFF PASS) at flow commit f600d09, with the top's west strip at 16.416 um
+(`runs/top_strip.rst`, The 16.416 um strip in the flow). Two project checks fail and stand in `signoff/pending`:
+the strip (16.416 um against 12 um) and the partition's estimated M6 capacitance (+7.9% against 5%). Release 1.0
+has not been made.**
 
-- Partition (`wfbp_part`): full `signoff run --record` ends SIGNOFF PASS (setup +21.6 ps at SS, hold
-  +7.6 ps at FF, clock skew 33.2 ps, clock-pin slew 39.6 ps at TT, IR 0.32%, 18,686 um2 against 18,870 um2,
-  routed utilization 52.76% against 52 +-1%).
-- Top (`wfbp_top`), built in the same run on that partition's views and GDS: full `signoff run --record` ends
-  SIGNOFF PASS (setup +17.6 ps at SS, hold +17.1 ps at FF, `vox_` output hold +6.7 ps in shift at FF,
-  clock-pin slew 37.4 ps at TT, DRC, LVS, IR 1.55%, die area 190,234 um2 against 190,400 um2 with a 23.76 um
-  west strip).
-- The project's own checks (`make checks`) in that run pass for scan shift, flat timing (worst `func` setup
-  +15.7 ps at SS, worst `shift` hold +2.3 ps at FF), the flat clock tree (insertion 361.3 to 418.8 ps, skew
-  57.4 ps), SLVT share, the partition's outline, RC correlation and global-route correlation at both levels,
-  and fail for the top's west strip (23.76 um).
+- Partition (`wfbp_part`): full `signoff run --record` ends SIGNOFF PASS (setup +23.0 ps at SS, hold
+  +8.9 ps at FF, clock skew 45.1 ps, clock-pin slew 35.7 ps at TT, IR 0.30%, 18,686 um2 against 18,870 um2,
+  routed utilization 52.66% against 52 +-1%).
+- Top (`wfbp_top`), built on that partition's views and GDS: full `signoff run --record` ends SIGNOFF PASS
+  (setup +5.7 ps at SS, hold +16.9 ps at FF, `vox_` output hold +10.8 ps in shift at FF, clock-pin slew 32.6 ps
+  at TT, DRC, LVS, IR 1.57%, die area 187,156 um2 against 190,400 um2 with a 16.416 um west strip).
+- The project's own checks (`make checks`) on that build pass for scan shift, flat timing (worst `func` setup
+  +5.7 ps at SS, worst `shift` hold +8.1 ps at FF), the flat clock tree (insertion 364.3 to 424.1 ps, skew
+  59.8 ps), SLVT share, the partition's outline, the top's RC correlation and global-route correlation at both
+  levels, and fail for the top's west strip (16.42 um) and the partition's M6 capacitance.
+- The flow of flow commit 70748f6 (23.76 um strip) was the last to run `make signoff` from an empty `build/`
+  in one go, with both levels at SIGNOFF PASS and the release bars passed (`runs/release_run.rst`).
 
 ## Targets and results
 
@@ -39,21 +40,21 @@ setup and FF for hold, with 5% OCV, 10% on the SRAMs, and 30 ps setup and 10 ps 
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Function | bit-exact against the reference model | partition sign-off: 15 of 15 bench items, gate-level runs 24 of 24, coverage 98.9% of lines and 97.6% of branches, mutants 28 of 30 and 19 of 20 (control); top sign-off: 16 of 16 bench items, coverage 99.0% and 97.6%, mutants 29 of 30 and 17 of 20 (control) | both sign-offs, release run, `runs/bench.rst` | 70748f6 |
-| Throughput | one ray per lane per cycle: 8 at one lane per partition (48 SRAM macros), at least 7.6 sustained | 7.816 (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload (top sign-off's goals), `make test-lanes`, release run | 70748f6 |
-| Partition size | about 27,000 cells | 27,947 cells at synthesis (one lane); 32,294 instances after routing and the ECO | partition sign-off, release run | 70748f6 |
-| Top size | about 12,000 cells of its own | 16,729 cells at synthesis (partitions as black boxes, one tie cell per constant pin); 21,899 instances routed (the flow's count, fill taken out) | top sign-off, release run | 70748f6 |
-| clk_core, partition | 1.0 GHz at SS, 0.63 V, 100 C | func: setup +21.6 / +141.1 / +201.0 ps at SS / TT / FF, hold +27.9 / +16.1 / +7.6 ps; shift: hold +7.6 ps at FF; clock-pin slew 39.6 ps at TT; SIGNOFF PASS | partition sign-off, release run | 70748f6 |
-| clk_core, top | 1.0 GHz at SS | func: setup +17.6 / +115.7 / +165.8 ps at SS / TT / FF, `vox_` output setup +19.3 ps at SS; hold +50.4 / +31.8 / +17.1 ps; shift: setup +1,949.4 ps at SS, hold +17.1 ps at FF on registers, `vox_` output hold +6.7 ps at FF; port skew 22.7 ps at SS; clock-pin slew 37.4 ps at TT; SIGNOFF PASS; flat timing: setup +15.7 ps at SS, hold +2.3 ps at FF | top sign-off, `make check-flat-timing`, release run | 70748f6 |
-| Insertion delay, skew | at most 600 ps, 100 ps | partition: sign-off's clock skew 33.2 ps, port skew 17.7 ps; top flat, routed: insertion 361.3 to 418.8 ps, skew 57.4 ps (inside each partition 48.5 ps, its latest sink 249.0 ps after its pin against a 240 ps budget); top sign-off's port skew 22.7 ps | `make check-clock-tree`, both sign-offs, release run | 70748f6 |
-| SLVT share | at most 32% of instances | 6.4% partition, 4.3% top, 6.3% flat | `make check-slvt-share`, release run | 70748f6 |
-| Partition outline | 1:2 at 52% utilization | 96.66 x 193.32 um; 50.2% placed, 52.76% routed (52 +-1%) | `make check-outline`, release run | 70748f6 |
-| Top channels | at most 12 um | channels 10.908 um; the west strip 23.76 um (pending); die 453.924 x 419.088 um, 190,234 um2 against the die-area goal of 190,400 um2 | `make check-outline`, top sign-off, release run | 70748f6 |
-| Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | no net above M6 in the partition, above M7 in the top, no supply above M9 (sign-off routing) | both sign-offs, release run | 70748f6 |
-| IR drop | 3% in total (1.0% partition, 2.0% top) | partition 0.32% VDD, 0.30% VSS; top 1.55% VDD, 1.47% VSS, with bumps on a staggered 25 um grid | sign-off ir, release run | 70748f6 |
-| RC correlation | within 5% per layer | partition: R within 0.01%, C within 3.5% on M2 to M6 (3,819 nets over 20 um); top: R within 0.01%, C within 4.4% on M2 to M7 (3,924 nets), the top with its own M5 and M6 C (`flow/wfbp_top/rc.tcl`) | `make check-rc-correlation`, release run | 70748f6 |
-| Global-route WNS | within 15 ps of sign-off | partition +15.1 ps against +21.6 ps (6.5 ps); top +15.4 ps against +17.6 ps (2.2 ps) | `make check-grt-correlation`, `doc/correlation.rst`, release run | 70748f6 |
-| DRC, LVS | clean | both levels: 0 deck markers on the windows that sign-off ran, 0 shorts, 0 opens, 0 router markers | both sign-offs, release run | 70748f6 |
+| Function | bit-exact against the reference model | partition sign-off: 15 of 15 bench items, gate-level runs 24 of 24, coverage 98.9% of lines and 97.6% of branches, mutants 28 of 30 and 19 of 20 (control); top sign-off: 16 of 16 bench items, coverage 99.0% and 97.6%, mutants 29 of 30 and 17 of 20 (control) | both sign-offs, `runs/top_strip.rst`, `runs/bench.rst` | f600d09 |
+| Throughput | one ray per lane per cycle: 8 at one lane per partition (48 SRAM macros), at least 7.6 sustained | 7.816 (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload (top sign-off's goals), `make test-lanes` | f600d09 (lanes: 70748f6) |
+| Partition size | about 27,000 cells | 27,947 cells at synthesis (one lane); 32,135 instances after routing and the ECO | partition sign-off | f600d09 |
+| Top size | about 12,000 cells of its own | 16,729 cells at synthesis (partitions as black boxes, one tie cell per constant pin); 21,914 instances routed (the flow's count, fill taken out) | top sign-off | f600d09 |
+| clk_core, partition | 1.0 GHz at SS, 0.63 V, 100 C | func: setup +23.0 / +141.5 / +195.0 ps at SS / TT / FF, hold +26.9 / +17.1 / +8.9 ps; shift: hold +8.9 ps at FF; clock-pin slew 35.7 ps at TT; SIGNOFF PASS | partition sign-off | f600d09 |
+| clk_core, top | 1.0 GHz at SS | func: setup +5.7 / +107.9 / +158.1 ps at SS / TT / FF, `vox_` output setup +11.2 ps at SS; hold +48.5 / +32.1 / +16.9 ps; shift: setup +1,428.4 ps at SS, hold +10.8 ps at FF on `vox_tdata[97]`; port skew 23.2 ps at SS; clock-pin slew 32.6 ps at TT; SIGNOFF PASS; flat timing: setup +5.7 ps at SS, hold +8.1 ps at FF | top sign-off, `make check-flat-timing` | f600d09 |
+| Insertion delay, skew | at most 600 ps, 100 ps | partition: sign-off's clock skew 45.1 ps, port skew 19.0 ps; top flat, routed: insertion 364.3 to 424.1 ps, skew 59.8 ps (inside each partition 57.3 ps, its latest sink 254.7 ps after its pin against a 240 ps budget); top sign-off's port skew 23.2 ps | `make check-clock-tree`, both sign-offs | f600d09 |
+| SLVT share | at most 32% of instances | 6.3% partition, 4.4% top, 6.1% flat | `make check-slvt-share` | f600d09 |
+| Partition outline | 1:2 at 52% utilization | 96.66 x 193.32 um; 50.1% placed, 52.66% routed (52 +-1%) | `make check-outline` | f600d09 |
+| Top channels | at most 12 um | channels 10.908 um; the west strip 16.416 um (pending); die 446.580 x 419.088 um, 187,156 um2 against the die-area goal of 190,400 um2 | `make check-outline`, top sign-off | f600d09 |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 for power | no net above M6 in the partition, above M7 in the top, no supply above M9 (sign-off routing) | both sign-offs | f600d09 |
+| IR drop | 3% in total (1.0% partition, 2.0% top) | partition 0.30% VDD, 0.27% VSS; top 1.57% VDD, 1.42% VSS, with bumps on a staggered 25 um grid | sign-off ir | f600d09 |
+| RC correlation | within 5% per layer | partition: R within 0.01%, C within 3.4% on M2 to M5 and +7.9% on M6 (pending; 3,479 nets over 20 um); top: R within 0.01%, C within 4.9% on M2 to M7 (3,270 nets), the top with its own M5 and M6 C (`flow/wfbp_top/rc.tcl`) | `make check-rc-correlation` | f600d09 |
+| Global-route WNS | within 15 ps of sign-off | partition +14.2 ps against +23.0 ps (8.8 ps); top -6.8 ps against +5.7 ps (12.5 ps) | `make check-grt-correlation`, `doc/correlation.rst` | f600d09 |
+| DRC, LVS | clean | both levels: 0 deck markers on the windows that sign-off ran, 0 shorts, 0 opens (0 of 32,511 and 0 of 25,445 nets), 0 router markers in sign-off | both sign-offs | f600d09 |
 
 RTL freeze: the RTL is frozen at commit a7f010d (*tudela-wfbp specification*, RTL freeze). After it,
 an RTL change needs a reason from a report, a review or a failing test.
@@ -103,36 +104,37 @@ is written by `signoff run signoff/wfbp_part.toml --record`.
 
 Items that are not met stand in `signoff/pending` with their figures; the rows whose key has no colon
 are the project's own checks (`make checks`, which writes `build/checks/summary.txt`). At this commit, from
-the release run of flow commit 70748f6:
+the run of flow commit f600d09:
 
-- The west strip is 23.76 um against 12 um, the widest strip that keeps the die within the die-area goal.
-  Seven attempts at a narrower strip are recorded (`runs/top_strip.rst`): at 10.8 um the strip overflowed,
-  the narrowest that global-routes, 16.416 um, missed setup by 183.2 ps once routed on the distributor's
-  chain outputs into the north-row partitions; with the shared chain registers cloned for each row it
-  left overflow at 16.416 um and read -337.4 ps at global route at 17.28 um; with the distributor moved out
-  of the strip into the first vertical channel (11.664 um strip), 29,196 edges overflowed after 50 global-route
-  iterations on the ways from that channel to the west partitions' pins. A seventh attempt put the partition's
-  chain inputs at the north end of its west edge, so that both rows' inputs face the central channel, and each
-  `proj_data` pin level with `u_part0`'s input of the same bit: 4,517 edges were left at 11.664 um after 30
-  global-route iterations of the placed top; in the full flow at 16.416 um, with the register block back in the
-  strip's south end, the top routed with no router marker and +7.0 ps after its ECO (not signed off), while the
-  partition under it read -7.0 ps at its final stage on a chain input (flow commits fe6885e and 23d7813 and a
-  scratch copy; not kept).
-  What limits every attempt is the 256-bit stream, which enters at the west edge and must reach two partition
-  edges, 190 um apart with the present pins, and each of its 283 bits runs along the strip between them.
-- The top's timing view written by `make views` gives clock-tree-path arcs for `clk_core` whose maximum lies
-  below the minimum (rise at SS: minimum 325.1 ps, maximum 155.9 ps in `build/views/wfbp_top/wfbp_top_ss.lib`;
-  TT and FF alike), and the model changed when a timing report ran before it was written
-  (`runs/integration.rst`, flow commit a6b1d9f). The four-block read-back timed and placed the views with
-  INTEGRATION PASS.
+- The west strip is 16.416 um against 12 um, the narrowest strip that has routed and signed off (the flow of
+  70748f6 built it at 23.76 um). Seven attempts at a narrower strip are recorded (`runs/top_strip.rst`): at
+  10.8 um the strip overflowed; with fences by data flow and chain turns between the strips, 60,791 edges were
+  left; with the shared chain registers cloned for each row, 16.416 um left overflow and 17.28 um read -337.4 ps
+  at global route; with the distributor in the first vertical channel (11.664 um), 29,196 edges overflowed after
+  50 iterations. The seventh put the partition's chain inputs at the north end of its west edge, so that both
+  rows' inputs face the central channel, each `proj_data` pin level with `u_part0`'s input of the same bit, and
+  the register block, geometry sequencer and distributor along the strip by the stream's way: 4,517 edges were
+  left at 11.664 um and 489 at 14.688 um after 30 global-route iterations of the placed top, and 16.416 um
+  closed, routed and signed off. What limits it is the 256-bit stream: each of its 283 chain bits runs along
+  the strip between `u_part0`'s input and `u_part4`'s, 21 to 101 um apart, and at 11.664 um those runs and the
+  M6 tracks at the pins fill the strip.
+- The partition's estimated M6 capacitance lies 7.9% from extraction (5% allowed; M2 to M5 within 3.4%). The
+  shared table was calibrated while the partition's chain inputs were spread over its west edge; packed two
+  M6 tracks apart at its north end, their port nets run side by side on M6. Calibrating again
+  (`scripts/calibrate_rc.py`) changes the technology set-up and so rebuilds both levels, which has not been run.
+- The top's timing views of the release run of 70748f6 gave clock-tree-path arcs for `clk_core` whose maximum
+  lay below the minimum (rise at SS: minimum 325.1 ps, maximum 155.9 ps), and the model changed when a timing
+  report ran before it was written (`runs/integration.rst`, flow commit a6b1d9f). The views of f600d09 give
+  148.0 and 155.5 ps; why the arcs changed was not looked into. The four-block read-back timed and placed the
+  views with INTEGRATION PASS.
 - The top's ECO reads the `vox_` port budgets against a reference register chosen before its own changes,
   so it can leave less hold margin on those ports than it reports: it read -1.5 ps on `vox_tdata[18]` and
-  left it to sign-off, which read +6.7 ps there in this run (+10.5 ps on the earlier run).
-- Each partition's sinks stand up to 249.0 ps after its clock pin inside the top, against the 240 ps of the
-  specification's insertion budget for a partition; the specification's limits on the whole tree (600 ps, 100 ps)
-  are met (`make check-clock-tree`).
+  left it to sign-off, which read +10.8 ps on `vox_tdata[97]` at flow commit f600d09 (+6.7 ps at 70748f6).
+- Each partition's sinks stand up to 254.7 ps after its clock pin inside the top and span 57.3 ps, against the
+  240 ps and 50 ps of the clock plan's budgets for a partition; the specification's limits on the whole tree
+  (600 ps, 100 ps) are met (`make check-clock-tree`).
 - One RC table holds both levels within 5% on every layer except M5 and M6 capacitance, where the top keeps
-  its own values (`flow/wfbp_top/rc.tcl`).
+  its own values (`flow/wfbp_top/rc.tcl`); at flow commit f600d09 the partition's M6 misses too (above).
 - The clock-gate check (`make clock-gates`) stands outside the sign-off bench, which may not look inside the
   design; survivors 107 and 11 hold a gate open and are caught there, not in the mutant run
   (`runs/bench.rst`).
@@ -142,11 +144,14 @@ the release run of flow commit 70748f6:
 `make THREADS=8 SIGNOFF_ARGS=--record signoff` in a work tree at flow commit 70748f6 with no local changes and
 an empty `build/` took 4 h 2 min on this 15-core machine, held to 8 of its cores (`runs/release_run.rst`): the
 partition 96 min to its views, the top 68 min to its final database, the views and both full sign-offs 55 min,
-the project's checks and the lane-count workload 23 min. The levels build one after the other. The target ends
-with a failing status because one project check fails (the west strip); both sign-offs pass. The same target at
-flow commit ef64629 took 4 h 17 min.
+the project's checks and the lane-count workload 23 min. The levels build one after the other.
 
-Release 1.0 has not been made. On the release run's build, `signoff run --release` (the release bars, under
-which an open item fails) ended SIGNOFF PASS at both levels (`runs/release_run.rst`, Release bars), but the
-project's own check on the west strip fails and its row stands in `signoff/pending` (under Open items), so the
-block misses the specification's 12 um channels. No release commit or tag exists.
+The build of flow commit f600d09 also began with `make signoff` from an empty `build/` (at 51d5842, whose
+partition and top files are those of f600d09 but for the ECO stage), and stopped at the top's routed ECO; the
+ECO was run again from the routed top at f600d09, then the views, both sign-offs and the checks
+(`runs/release_run.rst`, Run of flow commit f600d09). The partition took 69 min from synthesis to its final
+database, and its ECO, run again with f600d09's library stage, wrote the same database byte for byte.
+
+Release 1.0 has not been made: no run of `make signoff` from an empty `build/` has gone through at flow commit
+f600d09, and its two pending rows stand. On the build of 70748f6, `signoff run --release` ended SIGNOFF PASS at
+both levels (`runs/release_run.rst`, Release bars). No release commit or tag exists.
