@@ -228,7 +228,8 @@ again at f600d09 (``make THREADS=8 build/wfbp_part/5_eco.odb``, 7 cores) and wro
 byte for byte (SHA-256 ``a1dd7462...``), so every stage of both levels stands on the files of f600d09. Then, on
 that build: ``make views``; ``signoff run signoff/wfbp_part.toml -j 7 --record`` (SIGNOFF PASS, 28 passed, 14
 minutes, run while the top's ECO was tried again); ``signoff run signoff/wfbp_top.toml -j 8 --record`` (SIGNOFF
-PASS, 29 passed, about 36 minutes); ``make -k checks`` (14 of 16 rows pass, 16 minutes); the lane-count workload; and
+PASS, 29 passed, about 36 minutes); ``make -k checks`` (14 of 16 rows pass, 16 minutes); the lane-count workload (7.816, 15.641 and 22.65 rays
+per cycle at one, two and three lanes, as before); and
 ``make manifest``, ``make integration`` and ``make pictures PICTURE_STAGE=6_final``.
 
 Stage figures of both levels are in ``runs/top_strip.rst`` and ``doc/correlation.rst``. Sign-off, slack in ps:
@@ -274,6 +275,12 @@ at TT, IR 1.57% (VDD) and 1.42% (VSS), both at ``u_part1``, 276.5 mW (269.4 mW o
     rc_correlation   wfbp_top    worst R +0.0% (M6), worst C -4.9% (M3), 3270 nets             PASS
     grt_correlation  wfbp_part   global route 14.2 ps, sign-off 23.0 ps, difference -8.8 ps    PASS
     grt_correlation  wfbp_top    global route -6.8 ps, sign-off 5.7 ps, difference -12.5 ps    PASS
+
+Afterwards ``make wfbp_part-views wfbp_top-final`` ran the partition's final stage again, since the ECO's second
+run had left ``5_eco.odb`` newer than ``6_final.odb`` (``make`` orders the databases by date; the stamps compare
+the scripts and inputs by content), and was stopped in the views stage. The database it wrote was the same; the
+GDS and SPEF differed only in their dates (888 bytes of time stamps, one line), and the signed-off copies were put
+back from the hand-off views. The partition's views stage was then run again, to the same LEF that the top read.
 
 Both failing rows stand in ``signoff/pending``. This is not a release run: ``make signoff`` did not go through
 from an empty ``build/`` at one commit, and ``signoff run --release`` was not run on this build.
