@@ -108,7 +108,7 @@ the run of flow commit f600d09:
 
 - The west strip is 16.416 um against 12 um, the narrowest strip that has routed and signed off (the flow of
   70748f6 built it at 23.76 um). Seven attempts at a narrower strip are recorded (`runs/top_strip.rst`): at
-  10.8 um the strip overflowed; with fences by data flow and chain turns between the strips, 60,791 edges were
+  10.8 um the strip overflowed; with fences by data flow and chain turns between the strips (10.8 um), 60,791 edges were
   left; with the shared chain registers cloned for each row, 16.416 um left overflow and 17.28 um read -337.4 ps
   at global route; with the distributor in the first vertical channel (11.664 um), 29,196 edges overflowed after
   50 iterations. The seventh put the partition's chain inputs at the north end of its west edge, so that both
