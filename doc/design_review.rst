@@ -78,7 +78,7 @@ First round
      - At 45 degrees a tile with a pitch ratio of 1.63 needed 74 channels and aliased onto other
        words. A corner voxel beyond the detector still counted a ray.
      - Serious
-     - The fit bound (ratio up to 1.28) is stated, the distributor checks every crop and sets a sticky
+     - The fit bound (ratio up to 1.25) is stated, the distributor checks every crop and sets a sticky
        error bit, and a ray counts only on the detector and inside the window.
      - Bench runs ``crop_error`` and ``edges``
    * - L7

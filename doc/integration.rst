@@ -11,7 +11,7 @@ own checks are listed under Open items.
 
 Figures below come from the build of flow commit f600d09 (``runs/release_run.rst``, Run of flow commit
 f600d09), which signed both levels off with ``--record`` (``runs/signoff.csv``), unless a row or paragraph
-names another run. The port budget table below is that of the release run of flow commit 70748f6 (23.76 um
+names another run. The arrival table under Clock is that of the release run of flow commit 70748f6 (23.76 um
 west strip) and was not measured again at f600d09; the mean arrivals under it are f600d09's. The
 SRAMs have a typical view only, which sign-off derates by 10%, so every timing figure of the block
 is an estimate to that extent.
@@ -33,6 +33,99 @@ registers. In ``shift`` every port counts from the mean arrival of its clock.
      - Clock
      - ``func``: max / min, from
      - ``shift``: max / min
+   * - ``proj_valid``, ``proj_data``, ``proj_tag``
+     - in
+     - ``clk_core``
+     - 450 / 450 ps, clock pin
+     - 4 / 0 ns
+   * - ``proj_ready``
+     - out
+     - ``clk_core``
+     - 450 / 0 ps, clock pin
+     - 4 / 0 ns
+   * - ``vox_tready``
+     - in
+     - ``clk_core``
+     - 500 / 500 ps, clock pin
+     - 4 / 0 ns
+   * - ``vox_tvalid``, ``vox_tlast``, ``vox_tdata``, ``vox_tid``, ``vox_tuser``
+     - out
+     - ``clk_core``
+     - 500 / 0 ps, clock pin
+     - 4 / 0 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - in
+     - ``clk_reg``
+     - 4 / 0 ns, mean arrival
+     - 4 / 0 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - ``clk_reg``
+     - 4 / 0 ns, mean arrival
+     - 4 / 0 ns
+   * - ``scan_in[66:0]``, ``scan_out[66:0]``
+     - in, out
+     - ``clk_core``
+     - 400 / 0 ps, mean arrival
+     - 4 / 0 ns
+   * - ``scan_in[67]``, ``scan_out[67]``
+     - in, out
+     - ``clk_reg``
+     - 4 / 0 ns, mean arrival
+     - 4 / 0 ns
+   * - ``scan_en``
+     - in
+     - both
+     - held at 0
+     - 4 / 0 ns on each clock
+   * - ``scan_mode``
+     - in
+     -
+     - held at 0
+     - held at 1
+   * - ``rst_core_n``, ``rst_reg_n``
+     - in
+     - none
+     - at most 1 ns to the synchronizer, no hold check
+     - 4 / 0 ns, each on its own clock
+
+The block's timing rests on two conditions:
+
+- your source must change ``proj_valid``, ``proj_data``, ``proj_tag`` and ``vox_tready`` no earlier
+  than 450 ps (projections) and 500 ps (``vox_tready``) after the ``clk_core`` edge at the block's clock
+  pin, because those inputs are timed with a minimum delay equal to the maximum
+- the ``clk_core`` edge must reach the block's clock pin at the same time as the registers of the
+  filter block and the DMA that face it, because the stream budgets count from that pin
+
+The output delays leave your receiver 450 ps (``proj_ready``) and 500 ps (``vox_``) before the next
+edge, so the block drives these outputs valid by 550 and 500 ps after the edge. In the sign-off of
+flow commit f600d09 the ``vox_`` outputs kept +11.2 ps of setup at SS, and the worst hold was +10.8 ps
+at FF in ``shift``, on ``vox_tdata[97]``. The SDC of each mode is delivered with the views.
+
+Clock
+=====
+
+``clk_core`` (1.0 GHz) and ``clk_reg`` (100 MHz, asynchronous to ``clk_core`` in ``func``) enter at
+the south edge on M5 (see Placing four blocks). The block shares its clock root with the filter
+block, which drives ``proj_``, and with the output DMA, which takes ``vox_``, and none of the three
+adjusts its skew to the others.
+
+Clock arrivals at the port registers
+------------------------------------
+
+Inside the block the port registers are clocked at these arrivals after the pin edge (sign-off's
+arrival at each register's clock pin, the middle of its early and late latency, taken over the
+registers that each group's ports start or end at in the routed netlist of flow commit f600d09):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 20 19 19
+
+   * - Port group
+     - Registers
+     - SS min to max
+     - TT
+     - FF
    * - ``proj_valid``, ``proj_data``, ``proj_tag``
      - 276
      - 359.7 to 371.0 ps
@@ -79,7 +172,7 @@ Resets
 to their own clock through a reset synchronizer each. The interface gives what each does alone and
 both together, and asks for no order between them. Each must stay asserted for at least 4
 ``clk_reg`` cycles (40 ns, which is 40 ``clk_core`` cycles) with both clocks running, which covers the
-synchronizers, the two-stage reset pipeline to the partitions, the clock gates that open during reset
+synchronizers, the core reset pipeline (two stages to the top's units, three to the partitions), the clock gates that open during reset
 and the synchronizer through which the other domain sees the reset. A port may be used in the first
 cycle of its clock after the release (*tudela-wfbp interface*, Resets). In ``shift``, ``scan_mode``
 takes the synchronizers out of the path, and the reset pins drive the synchronous resets directly as

@@ -79,8 +79,9 @@ Register port
 
 A transfer takes place in a cycle of ``clk_reg`` where ``reg_req`` and ``reg_ack`` are both high. The
 block raises ``reg_ack`` for one cycle, one cycle after it sees ``reg_req``, and never in two
-consecutive cycles. Hold ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is high.
-If you keep ``reg_req`` high after a transfer, the block takes the next request two cycles later.
+consecutive cycles. Hold ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable from the first cycle of a
+request until its transfer. If you keep ``reg_req`` high, the cycle after a transfer starts the next
+request, with the values then on the port.
 ``reg_ack`` stays low while the register domain is in reset. A read of an address not listed returns
 zero, and a write there has no effect.
 
@@ -99,7 +100,7 @@ Offset   Name         Access  Fields
 0x014    ANGLE        RW      [15:0] START, [31:16] STEP, units of 2π / 65536
 0x018    SCALE        RW      [13:0] RATIO r, [29:16] DEPTH d, unsigned Q2.12
 0x01C    ORIGIN       RW      [9:0] X0, [25:16] Y0, signed voxels
-0x020    DETECTOR     RW      [23:0] CENTRE (unsigned Q12.12 channels), [31:24] G (channel groups)
+0x020    DETECTOR     RW      [23:0] CENTRE (unsigned Q12.12 channels), [31:24] G (channel groups); G is 1 to 128
 0x024    ROW_STEP     RW      [15:0] signed Q4.12 rows per view
 0x030    ROW0         RW      [15:0] row coordinate of half-turn 0 at view 0, signed Q4.12
 0x034    ROW1         RW      as ROW0 for half-turn 1
@@ -115,7 +116,8 @@ Bits    Name             Access  Meaning
 [0]     CMD_PENDING      RO      a command has been issued and the core has not yet taken it
 [1]     BUSY             RO      the core runs a pass or a flush
 [2]     HELD             RO      a pass result is held in the lanes
-[3]     CROP_ERROR       RO      a crop of the current or last pass did not fit
+[3]     CROP_ERROR       RO      a crop of the current or last pass did not fit; cleared when a START is taken;
+                                 a flush keeps it
 [4]     CMD_OVERRUN      W1C     a command was written while CMD_PENDING was 1, and was dropped
 [5]     CMD_ABORTED      W1C     a core reset abandoned a pending command
 [6]     CORE_RESET       RO      the core domain is in reset
@@ -140,6 +142,7 @@ registers with it and opens a request/acknowledge handshake to the core. The cor
 only when it is idle, copies the snapshot, and counts it in CMD_COUNT. The running pass therefore
 never sees a configuration change, and a write to a configuration register after a START applies to
 the next START.
+How soon CMD_PENDING clears is free; poll it before you issue the next command.
 
 Where requests meet one resource:
 
@@ -157,7 +160,8 @@ vox_tready low during a drain          the draining view waits; no sum is lost
 Beat with start of pass in mid-pass    treated as a start of view
 =====================================  ==========================================================
 
-A flush sends every lane's 1,024 sums as if a result were held, writes zeros, and clears HELD.
+A flush sends every lane's 1,024 sums as if a result were held, writes zeros, and clears HELD. With
+no result held, those sums are undefined, or zeros after a flush.
 
 Resets
 ======
@@ -174,7 +178,8 @@ Reset                    Effect
                          configuration. A command that was pending, or that the core had
                          taken before its acknowledge reached the register block, is abandoned:
                          CMD_PENDING clears and CMD_ABORTED is set, so you issue it again. A command that the
-                         core had taken is lost with the pass. CMD_COUNT restarts at zero.
+                         core had taken is lost with the pass. CMD_COUNT restarts at zero. A command
+                         written while CORE_RESET reads 1 stays pending and is taken after the release.
 ``rst_reg_n`` alone      Every register-domain register returns to its reset value and ``reg_ack``
                          is low. The core keeps running. A pending command that the core has not
                          taken is withdrawn and never runs. A command that the core has taken runs
@@ -183,9 +188,12 @@ Both                     Both of the above. The block is idle, with no result he
 =======================  ==========================================================================
 
 Each reset must stay asserted for at least 4 ``clk_reg`` cycles (40 ns, which is 40 ``clk_core``
-cycles), with both clocks running. That covers the reset synchronizers (two cycles), the two-stage
-reset pipeline to the partitions, the clock gates, which open while the reset is asserted, and the
-two-stage synchronizer through which the other domain sees the reset. After a reset ends, the first
+cycles), with both clocks running. That covers the reset synchronizers (two cycles), the core reset
+pipeline (two stages to the top's units and three to the partitions, which register it once more at
+their port), the clock gates, which open while the reset is asserted, and the two-stage synchronizer
+through which the other domain sees the reset. Either clock may run below its rated frequency, at any
+ratio and phase to the other; each reset then lasts at least 4 ``clk_reg`` cycles and 40 ``clk_core``
+cycles. ``clk_reg`` may stop between register accesses outside a reset. After a reset ends, the first
 cycle of its clock in which the port may be used is the first cycle after the release:
 a register access then starts at once, and ``proj_ready`` rises once a START has been taken.
 A request raised in the first cycle after ``rst_reg_n`` rises is acknowledged one cycle later than

@@ -14,7 +14,9 @@ The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). 
 was set from the first synthesis to bring the partition nearest the planned 27,000 cells: two lanes
 gave 46,424 cells and one lane about 26,000 (see the run record *First synthesis and lane count*).
 This implementation therefore has ``LANES`` = 1, eight lanes, 48 SRAM macros, and retires 8 rays per
-cycle. Everything below holds for any lane count unless a number says otherwise.
+cycle. On the testbench's workload the block sustains at least 7.6 rays per cycle at one lane, 15.6 at
+two and 22.6 at three. The floor holds for the workload as a whole; a single view can be slower, about
+93% of the peak for one-ray views near 90 degrees at one lane. Everything below holds for any lane count unless a number says otherwise.
 
 The ports and registers are specified in the interface document (*tudela-wfbp interface*). This
 document gives the function, the arithmetic, the structure, the floorplan, the clocking and the
@@ -49,20 +51,25 @@ row pairs p = 0 to 3) of ``G`` channel groups of 8 channels. The rows are the 8 
 the slice's projection, chosen by the source; their position within the window is described by the
 row coordinates below. One beat holds 8 channels of 2 rows:
 
-============================  ============================================================
-Beat field                    Content
-============================  ============================================================
-``proj_data[16*(8*j+i) +: 16]``  sample of channel 8g + i, row 2p + j (i = 0 to 7, j = 0, 1), signed
-``proj_tag[6:0]``             channel group g (0 to G - 1)
-``proj_tag[10:9]``            row pair p
-``proj_tag[12:11]``           half-turn k
-``proj_tag[13]``              end of view: the last beat of the view
-``proj_tag[14]``              start of view: the first beat of the view
-``proj_tag[15]``              start of pass: set with start of view on the first view after each start command
-============================  ============================================================
+================================  ============================================================
+Beat field                        Content
+================================  ============================================================
+``proj_data[16*(8*j+i) +: 16]``   sample of channel 8g + i, row 2p + j (i = 0 to 7, j = 0, 1), signed
+``proj_tag[6:0]``                 channel group g (0 to G - 1)
+``proj_tag[8:7]``                 unused, ignored
+``proj_tag[10:9]``                row pair p
+``proj_tag[12:11]``               half-turn k
+``proj_tag[13]``                  end of view: the last beat of the view
+``proj_tag[14]``                  start of view: the first beat of the view
+``proj_tag[15]``                  start of pass: set with start of view on the first view after each start command
+================================  ============================================================
 
-The order of beats inside a view is free. A view ends with the beat that has end of view set, and
-every group that a lane's window holds must be sent before it.
+The order of beats inside a view is free. The beats with start of view and end of view carry samples
+like every other beat. A view ends with the beat that has end of view set, and every group that a
+lane's window holds must be sent by then, the end-of-view beat included. A view may leave out a group
+that no lane's window holds for that half-turn's parity; of every other group it sends all four row
+pairs of each half-turn of that parity. A view has at least one beat, and one beat may carry both
+start and end of view.
 
 Geometry
 --------
@@ -158,7 +165,7 @@ Voxel sums
 ----------
 
 Each voxel's sum is 32 bits, two's complement, and wraps. In the first view of a pass the sum
-becomes R. In every later view of the pass it becomes the old sum plus R. Because |R| <= 32768 and a
+becomes R. In every later view of the pass it becomes the old sum plus R. Because the magnitude of R is at most 32768 and a
 pass has at most 32767 views, a pass never overflows.
 
 Walk order
@@ -206,12 +213,12 @@ Each lane holds its view window, 64 channels x 8 rows x 4 half-turns x 2 view sl
 samples, in four ``fakeram_256x64`` banks behind ``wfbp_sram_256x64``. A 64-bit word holds four
 consecutive channels; channel c lies in word ``floor(c / 4)`` at bits ``[16 * (c mod 4) +: 16]``.
 
-=======================  ==============================================================
-Item                     Value
-=======================  ==============================================================
-Bank of (row r, channel c)   ``2 * (r mod 2) + (floor(c / 4) mod 2)``
-Address                  ``{slot, k[1:0], floor(r / 2)[1:0], floor(c / 8)[2:0]}``
-=======================  ==============================================================
+==========================  ==============================================================
+Item                        Value
+==========================  ==============================================================
+Bank of (row r, channel c)  ``2 * (r mod 2) + (floor(c / 4) mod 2)``
+Address                     ``{slot, k[1:0], floor(r / 2)[1:0], floor(c / 8)[2:0]}``
+==========================  ==============================================================
 
 A 2 x 2 neighborhood (channels w and w + 1, rows iq and iq + 1) needs one word from each of at most
 four banks, so it reads in one cycle. When w mod 4 is not 3 it lies in one word per row and uses
@@ -388,8 +395,8 @@ A lane's crop for each parity of k is computed from the tile's corners:
 
 A crop that does not fit sets the sticky crop error (``STATUS.CROP_ERROR``). The pass goes on, and
 rays outside the window simply do not count. A 32 x 32 tile at 45 degrees spans 43.8 channel
-pitches times r, plus one for interpolation and up to seven for the alignment of the crop, so every
-crop fits for r up to 1.28.
+pitches times r, plus one for interpolation and just under eight for the alignment of the crop, so
+every crop fits for r up to 1.25.
 
 Reset and clocking of the partitions
 ------------------------------------
@@ -401,8 +408,9 @@ and no chain beat has reached the partition in the last three cycles, and the no
 whenever no divide is offered or in flight. Every gate is therefore closed once a pass or flush has
 ended (``STATUS.BUSY`` falls) and stays closed until the next command or core reset.
 
-The core reset reaches every partition as a synchronous input through a register pipeline of the
-same depth (two stages) for all eight, and the top's own logic uses the same depth. Every register
+The core reset reaches the top's own units through a register pipeline of two stages and every
+partition through the same two stages and a third register at the partition's port, so the
+partitions leave reset one cycle after the top's units, all eight in the same cycle. Every register
 resets synchronously except the reset synchronizers. Every architectural clock gate opens while its
 domain's reset is asserted and while ``scan_en`` is high, so the synchronous reset reaches every
 register behind it.
@@ -450,15 +458,15 @@ arrival at the port registers, for hold as well, and every port register stands 
 that mean. The east strip's registers are therefore clocked about 45 ps later than that first
 figure, which leaves the ``vox_`` outputs about 10 to 20 ps of setup at SS.
 
-===========================================  ============
-Budget                                       Value
-===========================================  ============
-Insertion, top pin to partition pins         200 ps
-Insertion inside a partition (SRAMs too)     240 ps
-Skew inside a partition                      50 ps, at most 20 ps of it the macros' lead
-Skew across partition pins and top registers 30 ps
-Reserve                                      20 ps
-===========================================  ============
+============================================  ============
+Budget                                        Value
+============================================  ============
+Insertion, top pin to partition pins          200 ps
+Insertion inside a partition (SRAMs too)      240 ps
+Skew inside a partition                       50 ps, at most 20 ps of it the macros' lead
+Skew across partition pins and top registers  30 ps
+Reserve                                       20 ps
+============================================  ============
 
 The macro lead helps the SRAMs' input hold (50 ps) and the SRAM read path. The clock routes on M5
 and M6 inside a partition and up to M7 at the top, with double spacing at the minimum width: the

@@ -41,7 +41,7 @@ setup and FF for hold, with 5% OCV, 10% on the SRAMs, and 30 ps setup and 10 ps 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Function | bit-exact against the reference model | partition sign-off: 15 of 15 bench items, gate-level runs 24 of 24, coverage 98.9% of lines and 97.6% of branches, mutants 28 of 30 and 19 of 20 (control); top sign-off: 16 of 16 bench items, coverage 99.0% and 97.6%, mutants 29 of 30 and 17 of 20 (control) | both sign-offs, `runs/top_strip.rst`, `runs/bench.rst` | f600d09 |
-| Throughput | one ray per lane per cycle: 8 at one lane per partition (48 SRAM macros), at least 7.6 sustained | 7.816 (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload (top sign-off's goals), `make test-lanes` | f600d09 |
+| Throughput | one ray per lane per cycle: 8 at one lane per partition (48 SRAM macros), at least 7.6 sustained at one lane, 15.6 at two and 22.6 at three | 7.816 (97.7% of 8); 15.641 at two lanes, 22.650 at three | bench workload (top sign-off's goals), `make test-lanes` | f600d09 |
 | Partition size | about 27,000 cells | 27,947 cells at synthesis (one lane); 32,135 instances after routing and the ECO | partition sign-off | f600d09 |
 | Top size | about 12,000 cells of its own | 16,729 cells at synthesis (partitions as black boxes, one tie cell per constant pin); 21,914 instances routed (the flow's count, fill taken out) | top sign-off | f600d09 |
 | clk_core, partition | 1.0 GHz at SS, 0.63 V, 100 C | func: setup +23.0 / +141.5 / +195.0 ps at SS / TT / FF, hold +26.9 / +17.1 / +8.9 ps; shift: hold +8.9 ps at FF; clock-pin slew 35.7 ps at TT; SIGNOFF PASS | partition sign-off | f600d09 |
