@@ -411,7 +411,8 @@ ended (``STATUS.BUSY`` falls) and stays closed until the next command or core re
 The core reset reaches the top's own units through a register pipeline of two stages and every
 partition through the same two stages and a third register at the partition's port, so the
 partitions leave reset one cycle after the top's units, all eight in the same cycle. Every register
-resets synchronously except the reset synchronizers. Every architectural clock gate opens while its
+resets synchronously except the reset synchronizers and the register block's synchronizers of core
+state, which have no reset because a register reset leaves the core as it is. Every architectural clock gate opens while its
 domain's reset is asserted and while ``scan_en`` is high, so the synchronous reset reaches every
 register behind it.
 

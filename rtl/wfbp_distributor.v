@@ -5,6 +5,7 @@ module wfbp_distributor #(
 ) (
     input  wire                 clk,
     input  wire                 rst,
+    input  wire                 port_reset,
     input  wire                 start,
     input  wire                 flush,
     output reg                  busy,
@@ -14,7 +15,7 @@ module wfbp_distributor #(
     input  wire [255:0]         header,
     output wire                 consume,
     input  wire                 proj_valid,
-    output reg                  proj_ready,
+    output wire                 proj_ready,
     input  wire [255:0]         proj_data,
     input  wire [15:0]          proj_tag,
     output reg                  chain_a_valid,
@@ -54,6 +55,7 @@ module wfbp_distributor #(
     localparam [2:0] STATE_FINISH      = 3'd7;
 
     reg [2:0] state;
+    reg       ready;
     reg       pass;
     reg       flush_pending;
     reg       last_view;
@@ -81,6 +83,10 @@ module wfbp_distributor #(
     reg  [8*TOTAL_LANES-1:0] next_crop_even;
     reg  [8*TOTAL_LANES-1:0] next_crop_odd;
     reg                      next_valid;
+
+    // The port's reset comes straight from the reset synchronizer, so that the port refuses beats from the
+    // assertion on, three edges before the pipelined reset clears the distributor.
+    assign proj_ready = ready & ~port_reset;
 
     // keep the beats of the view, drop the others
     wire accept = proj_valid & proj_ready;
@@ -340,7 +346,7 @@ module wfbp_distributor #(
                     end else if (flush) begin
                         busy          <= 1'b1;
                         flush_pending <= 1'b1;
-                        state         <= STATE_FINISH;
+                        state         <= STATE_LANE_NUMBER;
                     end
                 end
 
@@ -364,8 +370,9 @@ module wfbp_distributor #(
                     state <= STATE_LANE_NUMBER;
                 end
 
+                // A flush sends the lane numbers too, since a lane has none before its first view.
                 STATE_LANE_NUMBER: begin
-                    state <= STATE_STREAM;
+                    state <= flush_pending ? STATE_FINISH : STATE_STREAM;
                 end
 
                 STATE_STREAM: begin
@@ -408,7 +415,7 @@ module wfbp_distributor #(
 
     always @(posedge clk) begin
         if (rst) begin
-            proj_ready   <= 1'b0;
+            ready        <= 1'b0;
             seek_pass    <= 1'b0;
             in_view      <= 1'b0;
             sample_valid <= 1'b0;
@@ -417,9 +424,9 @@ module wfbp_distributor #(
         end else begin
             // open the port after the lane data, close it after the end of view
             if (state == STATE_LANE_ODD) begin
-                proj_ready <= 1'b1;
+                ready <= 1'b1;
             end else if (keep & proj_tag[13]) begin
-                proj_ready <= 1'b0;
+                ready <= 1'b0;
             end
 
             if ((state == STATE_IDLE) & start) begin

@@ -9,7 +9,7 @@ module wfbp_regs (
     input  wire        reg_we,
     input  wire [11:0] reg_addr,
     input  wire [31:0] reg_wdata,
-    output reg         reg_ack,
+    output wire        reg_ack,
     output reg  [31:0] reg_rdata,
     output wire        start,
     output wire        flush,
@@ -66,6 +66,7 @@ module wfbp_regs (
     reg [15:0] row3;
 
     // command state
+    reg                    acknowledged;
     reg                    command_pending;
     reg                    command_overrun;
     reg                    command_aborted;
@@ -82,6 +83,10 @@ module wfbp_regs (
     wire       core_reset_seen;
     wire [6:0] core_status;
     wire [6:0] core_status_seen;
+
+    // The reset synchronizer asserts at once, so gating the acknowledge with it ends a transfer at the
+    // assertion of the reset rather than at the next edge.
+    assign reg_ack = acknowledged & ~rst_reg;
 
     // decode the port
     wire [9:0] word_address = reg_addr[11:2];
@@ -125,11 +130,11 @@ module wfbp_regs (
     // acknowledge one cycle after the request
     always @(posedge clk_reg) begin
         if (rst_reg) begin
-            reg_ack   <= 1'b0;
-            reg_rdata <= 32'd0;
+            acknowledged <= 1'b0;
+            reg_rdata    <= 32'd0;
         end else begin
-            reg_ack   <= access;
-            reg_rdata <= (access & ~reg_we) ? read_value : 32'd0;
+            acknowledged <= access;
+            reg_rdata    <= (access & ~reg_we) ? read_value : 32'd0;
         end
     end
 
@@ -249,15 +254,15 @@ module wfbp_regs (
     // mark the register reset for the core
     always @(posedge clk_reg) begin
         register_reset       <= rst_reg;
-        core_reset_seen_last <= rst_reg ? 1'b0 : core_reset_seen;
+        core_reset_seen_last <= core_reset_seen;
     end
 
-    // synchronize the core side
+    // The synchronizers carry core state, which a register reset leaves as it is, so they have no reset.
     wfbp_sync #(
         .WIDTH (1)
     ) u_acknowledge_sync (
         .clk (clk_reg),
-        .rst (rst_reg),
+        .rst (1'b0),
         .d   (acknowledge),
         .q   (acknowledge_seen)
     );
@@ -266,7 +271,7 @@ module wfbp_regs (
         .WIDTH (1)
     ) u_core_reset_sync (
         .clk (clk_reg),
-        .rst (rst_reg),
+        .rst (1'b0),
         .d   (core_reset),
         .q   (core_reset_seen)
     );
@@ -275,7 +280,7 @@ module wfbp_regs (
         .WIDTH (7)
     ) u_status_sync (
         .clk (clk_reg),
-        .rst (rst_reg),
+        .rst (1'b0),
         .d   (core_status),
         .q   (core_status_seen)
     );

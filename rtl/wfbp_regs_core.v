@@ -24,12 +24,16 @@ module wfbp_regs_core #(
     wire register_reset_seen;
 
     reg       armed;
-    reg       taken;
+    reg [3:0] taken;
+    reg [1:0] busy_tail;
+    reg       status_reset;
     reg       status_busy;
     reg       status_held;
     reg       status_crop_error;
     reg [3:0] command_count;
     reg [3:0] command_count_gray;
+    reg [3:0] count_delayed;
+    reg [3:0] status_count;
 
     // take a command only when idle and after the request was seen low
     wire idle = ~busy & ~status_busy;
@@ -58,18 +62,18 @@ module wfbp_regs_core #(
         end
     end
 
-    // Acknowledge one cycle after the take, so that BUSY and CMD_COUNT reach their
-    // synchronizers before the acknowledge does.
+    // Acknowledge four cycles after the take, two after CMD_COUNT changes, so that the register side
+    // sees the count before CMD_PENDING clears.
     always @(posedge clk) begin
         if (rst) begin
-            taken       <= 1'b0;
+            taken       <= 4'd0;
             acknowledge <= 1'b0;
         end else begin
-            taken <= take;
+            taken <= {taken[2:0], take};
 
             if (~request_seen | register_reset_seen) begin
                 acknowledge <= 1'b0;
-            end else if (taken) begin
+            end else if (taken[3]) begin
                 acknowledge <= 1'b1;
             end
         end
@@ -106,20 +110,41 @@ module wfbp_regs_core #(
         end
     end
 
+    // Each status bit crosses through its own synchronizer, and a crossing path may take up to one core
+    // period, so fields whose combination has a meaning change at least two cycles apart. BUSY rises and a
+    // START clears CROP_ERROR at the take, CMD_COUNT follows two cycles later, BUSY falls two cycles after
+    // HELD rises, and the fields clear two cycles after CORE_RESET rises.
+    always @(posedge clk) begin
+        status_reset <= rst;
+    end
+
+    // delay the count and the fall of BUSY
+    always @(posedge clk) begin
+        if (status_reset) begin
+            busy_tail     <= 2'd0;
+            count_delayed <= 4'd0;
+            status_count  <= 4'd0;
+        end else begin
+            busy_tail     <= {busy_tail[0], busy};
+            count_delayed <= command_count_gray;
+            status_count  <= count_delayed;
+        end
+    end
+
     // register status for the crossing
     always @(posedge clk) begin
-        if (rst) begin
+        if (status_reset) begin
             status_busy       <= 1'b0;
             status_held       <= 1'b0;
             status_crop_error <= 1'b0;
         end else begin
-            status_busy       <= take | start | flush | busy;
+            status_busy       <= take | start | flush | busy | (|busy_tail);
             status_held       <= held;
-            status_crop_error <= crop_error;
+            status_crop_error <= crop_error & ~(take & snapshot_start) & ~start;
         end
     end
 
-    assign status     = {command_count_gray, status_crop_error, status_held, status_busy};
+    assign status     = {status_count, status_crop_error, status_held, status_busy};
     assign core_reset = rst;
 
 endmodule

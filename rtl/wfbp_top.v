@@ -49,8 +49,9 @@ module wfbp_top (
         .rst       (rst_reg)
     );
 
-    // Pipeline the core reset in two stages to every partition and to every unit of the
-    // top, so that all of them leave reset in the same cycle.
+    // Pipeline the core reset in two stages to the top's units and to the partition ports.
+    // Each partition registers it once more, so the partitions leave reset one cycle after
+    // the top's units.
     reg       core_reset_stage;
     reg [7:0] part_reset_n;
     reg       distributor_reset;
@@ -166,6 +167,7 @@ module wfbp_top (
     ) u_distributor (
         .clk           (clk_core),
         .rst           (distributor_reset),
+        .port_reset    (rst_core),
         .start         (start),
         .flush         (flush),
         .busy          (busy),

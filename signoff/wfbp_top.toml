@@ -53,7 +53,7 @@ reason = "asynchronous reset pins, each released through its own reset synchroni
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.snapshot*"]
-reason = "the configuration snapshot and its start bit stay fixed in clk_reg from the command until the handshake closes; wfbp_regs_core copies them into configuration only when take is high, which follows request_seen out of u_regs.u_core.u_request_sync"
+reason = "the configuration snapshot and its start bit stay fixed in clk_reg from the command until the handshake closes; wfbp_regs_core reads them only while take is high (the configuration copy, the start pulse and the clear of the status crop error), and take follows request_seen out of u_regs.u_core.u_request_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -63,7 +63,7 @@ reason = "the core-side reset of the register block, a level that clk_reg reads 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.*"]
-reason = "single-bit request, acknowledge, reset and status levels, each through wfbp_sync"
+reason = "request, acknowledge and core-reset levels and the seven status bits, each bit through its own wfbp_sync; the command count is Gray coded, so one of its bits changes per command, and wfbp_regs_core changes any two status fields whose combination has a meaning (BUSY and CMD_COUNT at a take, HELD and BUSY at the end of a pass, CROP_ERROR and CMD_COUNT at a START, CORE_RESET and the other fields at a core reset) and the acknowledge at least two core cycles apart, more than the 1 ns bound of a crossing path"
 
 [[allow]]
 what = "unread_input"
