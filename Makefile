@@ -11,12 +11,12 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
 
-.PHONY: all test cases model-test four-state clock-gates check-bumps check-bumps-fault bench early test-lanes signoff pictures
+.PHONY: all test cases model-test four-state clock-gates crossing-order check-bumps check-bumps-fault bench early test-lanes signoff pictures
 
 all: wfbp_top-final
 
 # What CI runs
-test: model-test four-state clock-gates check-tech check-tech-fault check-bumps check-bumps-fault bench ci-flow check-floorplan check-floorplan-fault early
+test: model-test four-state clock-gates crossing-order check-tech check-tech-fault check-bumps check-bumps-fault bench ci-flow check-floorplan check-floorplan-fault early
 	@echo "test: every step passed"
 
 # Reference model and its cases
@@ -30,6 +30,12 @@ model-test:
 four-state:
 	tests/four_state/run.sh
 	tests/four_state/fault.sh
+
+# STATUS fields that cross together read in an order that keeps their meaning, with every crossing path
+# at either end of its bound, and the check fails on a planted fault
+crossing-order:
+	tests/crossing_order/run.sh
+	tests/crossing_order/fault.sh
 
 # Architectural clock gates close while their units are idle, and the check fails on two planted faults
 clock-gates:

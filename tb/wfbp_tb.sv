@@ -20,9 +20,8 @@ module wfbp_tb;
     // errors printed in full
     localparam integer ERRORS_SHOWN = 12;
 
-    // Ports must be quiet from this many clock edges after a reset is asserted
-    localparam integer CORE_QUIET_EDGES     = 3;
-    localparam integer REGISTER_QUIET_EDGES = 2;
+    // vox_tvalid may take this many core edges to fall after rst_core_n falls
+    localparam integer CORE_QUIET_EDGES = 3;
 
     // register offsets
     localparam [11:0] ID_ADDRESS       = 12'h000;
@@ -62,6 +61,7 @@ module wfbp_tb;
     localparam integer RECEIVE_CHECK = 1;
     localparam integer RECEIVE_ZERO  = 2;
     localparam integer RECEIVE_SAME  = 3;
+    localparam integer RECEIVE_ANY   = 4;
 
     // vox_tready patterns
     localparam integer READY_ALWAYS  = 0;
@@ -338,7 +338,7 @@ module wfbp_tb;
     always @(negedge clk_reg) begin
         if (monitors_on) begin
             if (!rst_reg_n || register_reset_edges > 0) begin
-                if (register_reset_edges >= REGISTER_QUIET_EDGES && reg_ack) begin
+                if (reg_ack) begin
                     fail("reg_ack high while the register domain is in reset");
                 end
                 request_age = 0;
@@ -371,6 +371,20 @@ module wfbp_tb;
                 end
                 ack_before = reg_ack;
             end
+        end
+    end
+
+    // Check that reg_ack falls with rst_reg_n itself, before the edge that would complete a transfer
+    always @(negedge rst_reg_n) begin
+        #(0.001);
+        if (monitors_on && !rst_reg_n && reg_ack) begin
+            fail("reg_ack high 1 ps after rst_reg_n fell");
+        end
+    end
+
+    always @(posedge clk_reg) begin
+        if (monitors_on && !rst_reg_n && reg_ack) begin
+            fail("reg_ack high at a clk_reg edge during the register reset");
         end
     end
 
@@ -462,6 +476,34 @@ module wfbp_tb;
         end
     endtask
 
+    // Hold reg_req from the current cycle over back-to-back STATUS reads, each of which must read expected
+    task automatic expect_status_held(input [31:0] expected, input integer reads, input string what);
+        integer transfers;
+        integer waited;
+
+        reg_req   = 1'b1;
+        reg_we    = 1'b0;
+        reg_addr  = STATUS_ADDRESS;
+        transfers = 0;
+        waited    = 0;
+        while (transfers < reads && waited < 3 * reads + 3) begin
+            @(negedge clk_reg);
+            waited = waited + 1;
+            if (reg_ack) begin
+                if (reg_rdata !== expected) begin
+                    fail($sformatf("%s: STATUS read %0d reads %h, expected %h", what, transfers, reg_rdata, expected));
+                end
+                transfers = transfers + 1;
+                register_edge();
+            end
+        end
+        if (transfers < reads) begin
+            fail($sformatf("%s: %0d of %0d STATUS reads acknowledged", what, transfers, reads));
+            register_edge();
+        end
+        reg_req = 1'b0;
+    endtask
+
     // RW registers and their fields
     function automatic [11:0] config_address(input integer index);
         case (index)
@@ -490,6 +532,13 @@ module wfbp_tb;
     endfunction
 
     localparam integer CONFIG_REGISTERS = 10;
+
+    // STATUS with CMD_COUNT at count
+    function automatic [31:0] count_field(input integer count);
+        reg [3:0] binary;
+        binary = count % 16;
+        count_field = {20'b0, binary ^ (binary >> 1), 8'b0};
+    endfunction
 
     function automatic integer gray_count(input [31:0] status);
         reg [3:0] binary;
@@ -599,6 +648,28 @@ module wfbp_tb;
     task automatic pulse_core_reset(input integer register_cycles);
         @(posedge clk_core);
         #(0.3 * period_ns);
+        rst_core_n = 1'b0;
+        repeat (core_edges(register_cycles) - 1) @(posedge clk_core);
+        core_edge();
+        rst_core_n = 1'b1;
+    endtask
+
+    // Assert the core reset between edges while a beat is offered and proj_ready is high, so that the next
+    // edge would take it
+    task automatic pulse_core_reset_in_transfer(input integer register_cycles);
+        integer waited;
+        waited = 0;
+        @(posedge clk_core);
+        #(0.3 * period_ns);
+        while (!(proj_valid && proj_ready) && waited < 2000) begin
+            @(posedge clk_core);
+            #(0.3 * period_ns);
+            waited = waited + 1;
+        end
+        if (!(proj_valid && proj_ready)) begin
+            fail("no beat offered with proj_ready high to assert the core reset on");
+        end
+        phase($sformatf("core reset asserted with beat %0d offered and proj_ready high", source_position));
         rst_core_n = 1'b0;
         repeat (core_edges(register_cycles) - 1) @(posedge clk_core);
         core_edge();
@@ -849,12 +920,20 @@ module wfbp_tb;
 
     task automatic wait_drain(input integer count, input integer limit_cycles);
         integer start;
+        integer lane;
         start = core_cycle;
         while (drains_done < count && core_cycle - start < limit_cycles) begin
             @(posedge clk_core);
         end
         if (drains_done < count) begin
             fail_stuck($sformatf("drain incomplete: %0d of %0d packets", packets_done, lanes_total));
+        end
+
+        // check one packet per lane
+        for (lane = 0; lane < lanes_total; lane = lane + 1) begin
+            if (!lane_done[lane]) begin
+                fail($sformatf("lane %0d sent no packet in the drain", lane));
+            end
         end
     endtask
 
@@ -903,7 +982,7 @@ module wfbp_tb;
             end else if (receive_mode == RECEIVE_SAME) begin
                 expected = {4{receive_sum}};
             end
-            if (receive_mode != RECEIVE_NONE && vox_tdata !== expected) begin
+            if (receive_mode != RECEIVE_ANY && vox_tdata !== expected) begin
                 fail($sformatf("lane %0d beat %0d: expected %h got %h", lane, beat, expected, vox_tdata));
             end
 
@@ -927,13 +1006,11 @@ module wfbp_tb;
         if (monitors_on) begin
 
             // check quiet ports in core reset
-            if (core_reset_edges >= CORE_QUIET_EDGES) begin
-                if (proj_ready) begin
-                    fail("proj_ready high during core reset");
-                end
-                if (vox_tvalid) begin
-                    fail("vox_tvalid high during core reset");
-                end
+            if ((!rst_core_n || core_reset_edges > 0) && proj_ready) begin
+                fail("proj_ready high during core reset");
+            end
+            if (core_reset_edges >= CORE_QUIET_EDGES && vox_tvalid) begin
+                fail("vox_tvalid high during core reset");
             end
 
             // cut open packets and abandon the pass once the reset has acted
@@ -968,6 +1045,20 @@ module wfbp_tb;
             stalled_id   = vox_tid;
             stalled_user = vox_tuser;
             stalled_last = vox_tlast;
+        end
+    end
+
+    // Check that proj_ready falls with rst_core_n itself, before the edge that would take a beat
+    always @(negedge rst_core_n) begin
+        #(0.001);
+        if (monitors_on && !rst_core_n && proj_ready) begin
+            fail("proj_ready high 1 ps after rst_core_n fell");
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (monitors_on && !rst_core_n && proj_ready) begin
+            fail($sformatf("proj_ready high at a clk_core edge during core reset (proj_valid %b)", proj_valid));
         end
     end
 
@@ -1446,8 +1537,9 @@ module wfbp_tb;
         command(FLUSH);
         expect_status(PENDING, PENDING, 1, "FLUSH pending before the reset");
         fork
-            pulse_core_reset(4);
+            pulse_core_reset_in_transfer(4);
             begin
+                @(negedge rst_core_n);
                 repeat (CORE_QUIET_EDGES + 3) @(posedge clk_core);
                 restart_stream_mid_pass(0);
             end
@@ -1498,6 +1590,46 @@ module wfbp_tb;
         run_flush(RECEIVE_CHECK, 0);
     endtask
 
+    // Hold reg_req over back-to-back transfers and assert the register reset in the middle of a cycle in
+    // which reg_ack is high; the acknowledged access is a write when write_last is set
+    task automatic reset_register_in_acknowledge(input reg write_last);
+        integer transfers;
+        integer waited;
+
+        register_edge();
+        reg_req   = 1'b1;
+        reg_we    = 1'b0;
+        reg_addr  = ID_ADDRESS;
+        reg_wdata = 32'h00001234;
+        transfers = 0;
+        waited    = 0;
+        while (transfers < 3 && waited < 20) begin
+            @(negedge clk_reg);
+            waited = waited + 1;
+            if (reg_ack) begin
+                transfers = transfers + 1;
+                if (transfers < 3) begin
+                    register_edge();
+                    reg_we   = write_last && transfers == 2;
+                    reg_addr = (transfers == 2) ? VIEWS_ADDRESS : STATUS_ADDRESS;
+                end
+            end
+        end
+        if (transfers < 3) begin
+            fail("held reg_req: transfers missing before the register reset");
+        end
+
+        // assert between edges with reg_ack high
+        #(1.0);
+        rst_reg_n = 1'b0;
+        register_edge();
+        reg_req = 1'b0;
+        reg_we  = 1'b0;
+        repeat (4) @(posedge clk_reg);
+        register_edge();
+        rst_reg_n = 1'b1;
+    endtask
+
     // Register reset alone during a pass, a register access and command handshakes
     task automatic test_reset_reg();
         reg [31:0] value;
@@ -1511,7 +1643,12 @@ module wfbp_tb;
         real       delay;
 
         load_case("edges");
-        watchdog_cycles = 35000;
+        watchdog_cycles = 45000;
+
+        phase("register reset in an acknowledged read, then in an acknowledged write, reg_req held");
+        reset_register_in_acknowledge(1'b0);
+        reset_register_in_acknowledge(1'b1);
+        expect_register(VIEWS_ADDRESS, 32'b0, "VIEWS after a register reset in its write");
 
         phase("register reset during a pass, a pending START and a register read");
         configure(0);
@@ -1542,12 +1679,8 @@ module wfbp_tb;
         end
         passes_started = passes_started - 1;
 
-        // Read in the first cycle after the release; synchronized fields may still lag
-        register_access(1'b0, STATUS_ADDRESS, 32'b0, 1'b0, status, done);
-        if (!done || (status & (PENDING | OVERRUN | ABORTED)) != 32'b0) begin
-            fail($sformatf("STATUS %h in the first read after the register reset", status));
-        end
-        repeat (4) @(posedge clk_reg);
+        // Read from the first cycle after the release; the core's fields read as they were, the START is withdrawn
+        expect_status_held(BUSY | count_field(1), 4, "register reset with a pass running");
         expect_status(PENDING | BUSY | OVERRUN | ABORTED, BUSY, 1, "after the register reset");
         for (index = 0; index < CONFIG_REGISTERS; index = index + 1) begin
             expect_register(config_address(index), 32'b0, "after the register reset");
@@ -1565,6 +1698,30 @@ module wfbp_tb;
             fail("a beat was accepted after the withdrawn START");
         end
         expect_status(PENDING | BUSY | HELD, HELD, 1, "after the pass");
+        source_enable = 1'b0;
+        run_flush(RECEIVE_CHECK, 0);
+
+        // Take four commands, so that two bits of the Gray-coded count are set
+        phase("register reset with four commands taken and a pass waiting for its stream");
+        run_flush(RECEIVE_ZERO, 0);
+        configure(0);
+        stream_clear();
+        stream_add_pass(0, 0, case_beat_count[0], 1'b1);
+        expect_drain(RECEIVE_NONE, 0);
+        command(START);
+        commands_taken = commands_taken + 1;
+        wait_taken(commands_taken, 2000);
+        expect_status(32'hFFFFFFFF, BUSY, commands_taken, "pass waiting for its stream");
+        pulse_register_reset(4);
+        expect_status_held(BUSY | count_field(commands_taken), 6, "register reset with a pass running");
+
+        phase("register reset with a result held");
+        source_restart();
+        wait_source_done(pass_limit(0));
+        wait_idle(commands_taken, pass_limit(0));
+        expect_status(32'hFFFFFFFF, HELD, commands_taken, "result held");
+        pulse_register_reset(4);
+        expect_status_held(HELD | count_field(commands_taken), 6, "register reset with a result held");
         source_enable = 1'b0;
         run_flush(RECEIVE_CHECK, 0);
 
@@ -1657,6 +1814,19 @@ module wfbp_tb;
         source_enable = 1'b0;
         ready_mode = READY_ALWAYS;
 
+        phase("register reset while the core is held in reset");
+        @(posedge clk_core);
+        #(0.3 * period_ns);
+        rst_core_n = 1'b0;
+        repeat (6) @(posedge clk_reg);
+        expect_status(32'hFFFFFFFF, CORE_RESET, 0, "core held in reset");
+        pulse_register_reset(4);
+        expect_status_held(CORE_RESET, 6, "register reset with the core in reset");
+        core_edge();
+        rst_core_n = 1'b1;
+        repeat (6) @(posedge clk_reg);
+        expect_status(32'hFFFFFFFF, 32'b0, 0, "after the core reset");
+
         // Release the core reset before, with and after the register reset, and START at once
         phase("release swept over the START crossing");
         taken   = 0;
@@ -1692,6 +1862,11 @@ module wfbp_tb;
         load_case("edges");
         watchdog_cycles = 90000;
 
+        // The sums are undefined after a reset alone, so only the framing is checked
+        phase("flush before the first pass: one packet per lane");
+        run_flush(RECEIVE_ANY, 0);
+        run_flush(RECEIVE_ZERO, 0);
+
         // Start with the three-view pass, so that the flush does not follow a first view's slot
         run_pass(1, RECEIVE_NONE, 0, 1'b0);
         run_flush(RECEIVE_CHECK, 1);
@@ -1726,6 +1901,11 @@ module wfbp_tb;
         run_pass(0, RECEIVE_NONE, 0, 1'b0);
         run_pass(1, RECEIVE_CHECK, 0, 1'b0);
         run_flush(RECEIVE_CHECK, 1);
+
+        phase("core reset alone, then a flush before any START");
+        pulse_core_reset(4);
+        commands_taken = 0;
+        run_flush(RECEIVE_ANY, 0);
     endtask
 
     // ------------------------------------------------------------------
