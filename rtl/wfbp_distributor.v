@@ -15,7 +15,7 @@ module wfbp_distributor #(
     input  wire [255:0]         header,
     output wire                 consume,
     input  wire                 proj_valid,
-    output wire                 proj_ready,
+    output reg                  proj_ready,
     input  wire [255:0]         proj_data,
     input  wire [15:0]          proj_tag,
     output reg                  chain_a_valid,
@@ -55,7 +55,6 @@ module wfbp_distributor #(
     localparam [2:0] STATE_FINISH      = 3'd7;
 
     reg [2:0] state;
-    reg       ready;
     reg       pass;
     reg       flush_pending;
     reg       last_view;
@@ -83,10 +82,6 @@ module wfbp_distributor #(
     reg  [8*TOTAL_LANES-1:0] next_crop_even;
     reg  [8*TOTAL_LANES-1:0] next_crop_odd;
     reg                      next_valid;
-
-    // The port's reset comes straight from the reset synchronizer, so that the port refuses beats from the
-    // assertion on, three edges before the pipelined reset clears the distributor.
-    assign proj_ready = ready & ~port_reset;
 
     // keep the beats of the view, drop the others
     wire accept = proj_valid & proj_ready;
@@ -413,22 +408,27 @@ module wfbp_distributor #(
 
     // Projection port
 
+    // The ready register clears asynchronously on the reset synchronizer's output, so that the port refuses
+    // beats from the assertion of the reset on, three edges before the pipelined reset reaches the distributor.
+    // The synchronizer releases two edges ahead of that reset, while the state machine still holds the port shut.
+    always @(posedge clk or posedge port_reset) begin
+        if (port_reset) begin
+            proj_ready <= 1'b0;
+        end else if (state == STATE_LANE_ODD) begin
+            proj_ready <= 1'b1;
+        end else if (keep & proj_tag[13]) begin
+            proj_ready <= 1'b0;
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
-            ready        <= 1'b0;
             seek_pass    <= 1'b0;
             in_view      <= 1'b0;
             sample_valid <= 1'b0;
             sample_tag   <= 16'd0;
             sample_data  <= 256'd0;
         end else begin
-            // open the port after the lane data, close it after the end of view
-            if (state == STATE_LANE_ODD) begin
-                ready <= 1'b1;
-            end else if (keep & proj_tag[13]) begin
-                ready <= 1'b0;
-            end
-
             if ((state == STATE_IDLE) & start) begin
                 seek_pass <= 1'b1;
             end else if (keep) begin

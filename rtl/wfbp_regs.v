@@ -9,7 +9,7 @@ module wfbp_regs (
     input  wire        reg_we,
     input  wire [11:0] reg_addr,
     input  wire [31:0] reg_wdata,
-    output wire        reg_ack,
+    output reg         reg_ack,
     output reg  [31:0] reg_rdata,
     output wire        start,
     output wire        flush,
@@ -66,7 +66,6 @@ module wfbp_regs (
     reg [15:0] row3;
 
     // command state
-    reg                    acknowledged;
     reg                    command_pending;
     reg                    command_overrun;
     reg                    command_aborted;
@@ -83,10 +82,6 @@ module wfbp_regs (
     wire       core_reset_seen;
     wire [6:0] core_status;
     wire [6:0] core_status_seen;
-
-    // The reset synchronizer asserts at once, so gating the acknowledge with it ends a transfer at the
-    // assertion of the reset rather than at the next edge.
-    assign reg_ack = acknowledged & ~rst_reg;
 
     // decode the port
     wire [9:0] word_address = reg_addr[11:2];
@@ -127,14 +122,23 @@ module wfbp_regs (
         endcase
     end
 
-    // acknowledge one cycle after the request
+    // Acknowledge one cycle after the request
+    // The acknowledge clears asynchronously on the reset synchronizer's output, so that no transfer completes
+    // after the assertion of the register reset.
+    always @(posedge clk_reg or posedge rst_reg) begin
+        if (rst_reg) begin
+            reg_ack <= 1'b0;
+        end else begin
+            reg_ack <= access;
+        end
+    end
+
+    // return the read data
     always @(posedge clk_reg) begin
         if (rst_reg) begin
-            acknowledged <= 1'b0;
-            reg_rdata    <= 32'd0;
+            reg_rdata <= 32'd0;
         end else begin
-            acknowledged <= access;
-            reg_rdata    <= (access & ~reg_we) ? read_value : 32'd0;
+            reg_rdata <= (access & ~reg_we) ? read_value : 32'd0;
         end
     end
 

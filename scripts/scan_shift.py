@@ -289,7 +289,7 @@ def main():
         inversions[chain] = count % 2
 
     # Count the level's own flops that are on no chain
-    # Only flops without a scan twin, the reset synchronizers' asynchronous ones, may stay off the chains.
+    # Only flops without a scan twin, those with an asynchronous set or clear, may stay off the chains.
     listed = {flop for flops in chains.values() for flop in flops}
     own = {instance: cell for instance, cell in modules.get(level, {}).items() if re.match(r"(SDF|DFF)", cell)}
     unlisted = [instance for instance in own if instance not in listed]

@@ -6,7 +6,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Swap every plain flop for the scan flop of the same edge and drive
 # Synthesis maps to DFFHQN, and the kit's SDFH has the same QN-only output, so D, CLK and QN carry over. Flops that
-# setup(scan_keep) names stay plain: the reset synchronizers' flops have an asynchronous set, which no scan flop has.
+# setup(scan_keep) names stay plain: flops with an asynchronous set or clear, which no scan flop has.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

@@ -16,10 +16,10 @@ set synth(clock_gate_min) 4
 # reset synchronizers' D pins) at up to 37.5 ns of slew in sign-off's electrical check.
 set synth(tie_per_pin) 1
 
-# Allow the flop with an asynchronous set for the reset synchronizers
-# The technology setup bars it because no scan flop has an asynchronous set. The partitions take their reset
-# synchronously, but the top's two synchronizers assert at once, so the top lifts the bar on the LVT cell alone, and
-# scan leaves those four flops plain.
+# Allow the flop with an asynchronous set or clear for the reset synchronizers and the port registers
+# The technology setup bars it because no scan flop has an asynchronous set or clear. The partitions take their reset
+# synchronously, but the top's two synchronizers assert at once, and proj_ready and reg_ack clear with them, so the
+# top lifts the bar on the LVT cell alone, and scan leaves those six flops plain.
 set tech(dont_use) [lsearch -all -inline -not -exact $tech(dont_use) DFFASRHQNx1_ASAP7_75t_L]
 
 # Partition views from its finished database, or its placed abstract until they exist
@@ -42,11 +42,11 @@ if {[file exists $partition_dir/views/wfbp_part.lef]} {
 # Scan
 # The partitions' chains pass straight through on scan_in[63:0]. The top's own flops form three chains of clk_core
 # from scan_in[64] and one of clk_reg on scan_in[67], so that no chain crosses a clock domain. The flops of the two
-# reset synchronizers stay plain.
+# reset synchronizers and the proj_ready and reg_ack registers stay plain.
 set setup(scan_chains) 4
 set setup(scan_first_chain) 64
 set setup(scan_max_length) 1500
-set setup(scan_keep) {u_reset_core.stage* u_reset_reg.stage*}
+set setup(scan_keep) {u_reset_core.stage* u_reset_reg.stage* u_distributor/proj_ready* u_regs/reg_ack*}
 
 # Floorplan
 # Channels and the other borders stay under the specification's 12 um; 10.8 um keeps them on the row and site grid.
