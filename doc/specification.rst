@@ -476,7 +476,8 @@ kit's width tables allow no double width on M5 to M7.
 Scan
 ====
 
-Every register is a scan flop except the two stages of each reset synchronizer. The flow swaps the
+Every register is a scan flop except the two stages of each reset synchronizer and the ``proj_ready`` and
+``reg_ack`` registers, which clear asynchronously with their domain's reset. The flow swaps the
 flops and stitches the chains by location after placement. A partition has eight chains on
 ``scan_in[7:0]`` and ``scan_out[7:0]`` (7,362 flops, at most 921 to a chain), and the top passes
 them to ``scan_in[8p + 7:8p]`` of partition p. The top's own registers form four chains on

@@ -710,3 +710,33 @@ release run of 70748f6 50.2% placed and 52.76% routed; at f600d09 50.1% placed a
      - 0; die 187,156 um2
      - 153,072
      - top_strip.rst, release_run.rst
+   * - Top with proj_ready and reg_ack gated by the reset synchronizers (flow commit 4449328)
+     - wfbp_top
+     - global route (stopped)
+     - -284.4 at the tree (``proj_ready``; +2.5 placed)
+     - -2,231.0
+     - -12.8
+     - -
+     - -
+     - 152,743
+     - reset_ports.rst
+   * - Top with proj_ready and reg_ack cleared asynchronously (flow commit 9355605)
+     - wfbp_top
+     - sign-off timing checks alone (FAIL)
+     - -28.8 (``centre_plus[27]``; ``proj_ready`` -27.7; -25.2 at global route, -23.8 at the tree)
+     - -130.1 (register endpoints)
+     - +5.8
+     - 0
+     - 0
+     - 153,051 at global route
+     - reset_ports.rst
+   * - Top of 9355605 with the ECO's clock skew (flow commit 8ad9720)
+     - wfbp_top
+     - sign-off (SIGNOFF PASS)
+     - +14.4 (-25.2 at global route, -23.8 at the tree)
+     - 0
+     - +5.4 (``vox_tid[0]`` in shift)
+     - 0
+     - 0; die 187,156 um2
+     - 153,063
+     - reset_ports.rst

@@ -1,7 +1,7 @@
 name,figure,value
-wfbp_part,bench_cycles,19997
-wfbp_part,bench_rays_per_cycle,7.816
-wfbp_part,bench_steady_end_ns,17603
+wfbp_part,bench_cycles,20007
+wfbp_part,bench_rays_per_cycle,7.814
+wfbp_part,bench_steady_end_ns,17606
 wfbp_part,bench_steady_start_ns,1110
 wfbp_part,cell_area_um2,5231.65
 wfbp_part,core_area_um2,18064.6
@@ -10,25 +10,25 @@ wfbp_part,excepted_endpoints,0
 wfbp_part,exceptions,1
 wfbp_part,hold_slack_ns,0.008911
 wfbp_part,period_ns,1
-wfbp_part,power_mw,33.6711
+wfbp_part,power_mw,33.6597
 wfbp_part,setup_slack_ns,0.023033
 wfbp_part,synth_cells,27947
 wfbp_part,timed_endpoints,39000
 wfbp_part,wire_length_um,230377
-wfbp_top,bench_cycles,19997
-wfbp_top,bench_rays_per_cycle,7.816
-wfbp_top,bench_steady_end_ns,17603
+wfbp_top,bench_cycles,20007
+wfbp_top,bench_rays_per_cycle,7.814
+wfbp_top,bench_steady_end_ns,17606
 wfbp_top,bench_steady_start_ns,1110
-wfbp_top,cell_area_um2,3127.28
+wfbp_top,cell_area_um2,3118.4
 wfbp_top,core_area_um2,186201
 wfbp_top,die_area_um2,187156
-wfbp_top,excepted_endpoints,452
+wfbp_top,excepted_endpoints,454
 wfbp_top,exceptions,11
-wfbp_top,hold_slack_ns,0.010763
+wfbp_top,hold_slack_ns,0.005418
 wfbp_top,max_delays_ns,1
 wfbp_top,period_ns,1
-wfbp_top,power_mw,276.465
-wfbp_top,setup_slack_ns,0.00566
-wfbp_top,synth_cells,16729
-wfbp_top,timed_endpoints,22219
-wfbp_top,wire_length_um,284114
+wfbp_top,power_mw,276.559
+wfbp_top,setup_slack_ns,0.014175
+wfbp_top,synth_cells,17014
+wfbp_top,timed_endpoints,22287
+wfbp_top,wire_length_um,287505
