@@ -229,7 +229,7 @@ Estimation RC                     R and C of every layer M1 to M9, vias V1 to V8
 
 Tie, tap and fill cells are named too, fill in both flavors. One per-block file loosens the set-up:
 the top's ``setup.tcl`` takes ``DFFASRHQNx1_ASAP7_75t_L`` off the don't-use list for its two reset
-synchronizers, which scan leaves plain.
+synchronizers and its ``proj_ready`` and ``reg_ack`` registers, which scan leaves plain.
 
 The per-layer R and C come from one calibrated table. ``scripts/calibrate_rc.py`` reads the RC
 correlation tables of both routed levels (``runs/rc/``) and writes ``flow/tech/rc_table.tcl``, with

@@ -411,8 +411,11 @@ ended (``STATUS.BUSY`` falls) and stays closed until the next command or core re
 The core reset reaches the top's own units through a register pipeline of two stages and every
 partition through the same two stages and a third register at the partition's port, so the
 partitions leave reset one cycle after the top's units, all eight in the same cycle. Every register
-resets synchronously except the reset synchronizers and the register block's synchronizers of core
-state, which have no reset because a register reset leaves the core as it is. Every architectural clock gate opens while its
+resets synchronously except the reset synchronizers, the two ``proj_ready`` registers (the
+distributor's own and the port's, which holds the complement) and the ``reg_ack`` register, which
+take their reset value asynchronously from their domain's reset synchronizer, and the register
+block's synchronizers of core state, which have no reset because a register reset leaves the core as
+it is. Every architectural clock gate opens while its
 domain's reset is asserted and while ``scan_en`` is high, so the synchronous reset reaches every
 register behind it.
 
@@ -476,8 +479,9 @@ kit's width tables allow no double width on M5 to M7.
 Scan
 ====
 
-Every register is a scan flop except the two stages of each reset synchronizer and the ``proj_ready`` and
-``reg_ack`` registers, which clear asynchronously with their domain's reset. The flow swaps the
+Every register is a scan flop except the two stages of each reset synchronizer, the two ``proj_ready``
+registers and the ``reg_ack`` register, which take their reset value asynchronously from their
+domain's reset. The flow swaps the
 flops and stitches the chains by location after placement. A partition has eight chains on
 ``scan_in[7:0]`` and ``scan_out[7:0]`` (7,362 flops, at most 921 to a chain), and the top passes
 them to ``scan_in[8p + 7:8p]`` of partition p. The top's own registers form four chains on

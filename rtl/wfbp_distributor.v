@@ -15,7 +15,7 @@ module wfbp_distributor #(
     input  wire [255:0]         header,
     output wire                 consume,
     input  wire                 proj_valid,
-    output reg                  proj_ready,
+    output wire                 proj_ready,
     input  wire [255:0]         proj_data,
     input  wire [15:0]          proj_tag,
     output reg                  chain_a_valid,
@@ -84,7 +84,8 @@ module wfbp_distributor #(
     reg                      next_valid;
 
     // keep the beats of the view, drop the others
-    wire accept = proj_valid & proj_ready;
+    reg  proj_ready_q;
+    wire accept = proj_valid & proj_ready_q;
     wire keep   = accept & (in_view | (proj_tag[14] & (proj_tag[15] | ~seek_pass)));
 
     // admit a view
@@ -408,18 +409,36 @@ module wfbp_distributor #(
 
     // Projection port
 
-    // The ready register clears asynchronously on the reset synchronizer's output, so that the port refuses
-    // beats from the assertion of the reset on, three edges before the pipelined reset reaches the distributor.
-    // The synchronizer releases two edges ahead of that reset, while the state machine still holds the port shut.
+    // The ready registers take their reset value asynchronously from the reset synchronizer's output, so that the
+    // port refuses beats from the assertion of the reset on, three edges before the pipelined reset reaches the
+    // distributor. The synchronizer releases two edges ahead of that reset, while the state machine still holds
+    // the port shut. proj_ready_q serves the distributor's own logic. The port has a register of its own that
+    // holds the complement, so that the flop's inverted output drives the port with no load of the distributor.
+    wire ready_open  = (state == STATE_LANE_ODD);
+    wire ready_close = keep & proj_tag[13];
+    reg  proj_ready_n;
+
     always @(posedge clk or posedge port_reset) begin
         if (port_reset) begin
-            proj_ready <= 1'b0;
-        end else if (state == STATE_LANE_ODD) begin
-            proj_ready <= 1'b1;
-        end else if (keep & proj_tag[13]) begin
-            proj_ready <= 1'b0;
+            proj_ready_q <= 1'b0;
+        end else if (ready_open) begin
+            proj_ready_q <= 1'b1;
+        end else if (ready_close) begin
+            proj_ready_q <= 1'b0;
         end
     end
+
+    always @(posedge clk or posedge port_reset) begin
+        if (port_reset) begin
+            proj_ready_n <= 1'b1;
+        end else if (ready_open) begin
+            proj_ready_n <= 1'b0;
+        end else if (ready_close) begin
+            proj_ready_n <= 1'b1;
+        end
+    end
+
+    assign proj_ready = ~proj_ready_n;
 
     always @(posedge clk) begin
         if (rst) begin
