@@ -62,7 +62,17 @@ puts $constr "set_driving_cell BUFx4_ASAP7_75t_L"
 puts $constr "set_load 3.9"
 close $constr
 # Keep the hold buffers out of ABC, which takes them for its smallest buffer.
-abc {*}$liberty_args {*}$dont_use -dont_use HB*_ASAP7_75t_L -D [expr {int($synth(abc_period_ps))}] -constr $out/abc.constr
+set abc_args [list {*}$liberty_args {*}$dont_use -dont_use HB*_ASAP7_75t_L -D [expr {int($synth(abc_period_ps))}] \
+    -constr $out/abc.constr]
+# A level that sets synth(abc_script) maps with that ABC script in place of Yosys's, with {D} in it standing for
+# the target. Yosys reads the cells and the constraints ahead of it.
+if {[info exists synth(abc_script)]} {
+    set script [open $out/abc.script w]
+    puts $script [string map [list {{D}} [expr {int($synth(abc_period_ps))}]] $synth(abc_script)]
+    close $script
+    lappend abc_args -script $out/abc.script
+}
+abc {*}$abc_args
 splitnets
 opt_clean -purge
 

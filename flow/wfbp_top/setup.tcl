@@ -11,6 +11,12 @@ set synth(keep) {wfbp_distributor wfbp_geometry wfbp_collector wfbp_regs}
 # ABC maps the top for 60% of the period. At 85% it built the geometry sequencer's 32-bit multiply-accumulate as a
 # chain of 30 majority gates, which its wireless model put under the target and which missed by 428 ps placed.
 set synth(abc_period_ps) [expr {0.6 * $setup(period_ps)}]
+# ABC maps the top with Yosys's script for a delay target less its AIG rewriting step (dc2). That step rebuilt the
+# Brent-Kung carry trees of the distributor's 30-bit crop adders as ripples of majority gates, which no mapping
+# choice undid: with it, ABC's own delay of the distributor was 1,020 ps against the 600 ps target, and the carry
+# chain from the detector centre to centre_plus[24] was 23 MAJx2 gates long after layout; without it, 486 ps (the
+# geometry sequencer 634 ps against 766), for 3.8% more logic area.
+set synth(abc_script) {strash; &get -n; &fraig -x; &put; scorr; dretime; retime -o -D {D}; strash; &get -n; &dch -f; &nf -D {D}; &put; buffer; upsize -D {D}; dnsize -D {D}; stime -p}
 set synth(clock_gate_min) 4
 # A tie cell for each constant pin: with one, a TIELOx1 drove 275 pins (partition inputs and two
 # reset synchronizers' D pins) at up to 37.5 ns of slew in sign-off's electrical check.
@@ -18,8 +24,9 @@ set synth(tie_per_pin) 1
 
 # Allow the flop with an asynchronous set or clear for the reset synchronizers and the port registers
 # The technology setup bars it because no scan flop has an asynchronous set or clear. The partitions take their reset
-# synchronously, but the top's two synchronizers assert at once, and proj_ready and reg_ack clear with them, so the
-# top lifts the bar on the LVT cell alone, and scan leaves those six flops plain.
+# synchronously, but the top's two synchronizers assert at once, and the registers of proj_ready (two: the
+# distributor's own and the port's) and reg_ack take their reset value with them, so the top lifts the bar on the LVT
+# cell alone, and scan leaves those seven flops plain.
 set tech(dont_use) [lsearch -all -inline -not -exact $tech(dont_use) DFFASRHQNx1_ASAP7_75t_L]
 
 # Partition views from its finished database, or its placed abstract until they exist
