@@ -595,6 +595,70 @@ proc repair_setup_by_sizing {margin_ps} {
     puts "eco: wires of $destroyed nets of resized cells destroyed"
 }
 
+# Put the register behind a port's output buffer beside that buffer
+# proj_ready leaves from a register of its own, the kit's one flop with an asynchronous set or clear (DFFASRHQNx1,
+# with QN alone), through the port's output buffer. Global placement put the register 12 um from the buffer among
+# the distributor's logic, with the inverter of its hold feedback between them (flow commit 729c837): its QN net read
+# 4.5 fF on extraction and 96.6 ps from clock to output, and the port missed setup by 13.1 ps at SS. The register
+# and the other cells on its QN net move to the nearest places of fill or free sites to the buffer, inside their
+# fence, and are legalized alone; their nets lose their wires, and global routing gives them new guides.
+proc place_port_registers {ports} {
+    set block [ord::get_db_block]
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} { error "eco: no port $port" }
+        set buffer ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+        }
+        if {$buffer eq ""} { error "eco: no cell drives port $port" }
+        set register ""
+        set net ""
+        foreach iterm [$buffer getITerms] {
+            if {![$iterm isInputSignal]} continue
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal] && [[[$other getInst] getMaster] isSequential]} {
+                    set register [$other getInst]
+                    set net [$iterm getNet]
+                }
+            }
+        }
+        if {$register eq ""} { error "eco: no register drives [$buffer getName], the buffer of port $port" }
+        set cells [list $register]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst ne $buffer && $inst ni $cells} { lappend cells $inst }
+        }
+        set spread 0
+        foreach inst $cells {
+            set box [$inst getBBox]
+            set spread [expr {max($spread, abs([$box xMin] - [[$buffer getBBox] xMin]) + abs([$box yMin] - [[$buffer getBBox] yMin]))}]
+        }
+        set destroyed 0
+        foreach inst $cells {
+            foreach iterm [$inst getITerms] {
+                set cell_net [$iterm getNet]
+                if {$cell_net eq "NULL" || [$cell_net isSpecial] || [$cell_net getWire] eq "NULL"} continue
+                odb::dbWire_destroy [$cell_net getWire]
+                incr destroyed
+            }
+        }
+        lassign [$buffer getLocation] x y
+        foreach inst $cells {
+            $inst setLocation $x $y
+        }
+        place_new_cells $cells ECO_PORT_FILL_
+        set reach 0
+        foreach inst $cells {
+            set box [$inst getBBox]
+            set reach [expr {max($reach, abs([$box xMin] - [[$buffer getBBox] xMin]) + abs([$box yMin] - [[$buffer getBBox] yMin]))}]
+        }
+        puts "eco: $port: [join [lmap inst $cells { $inst getName }] {, }] moved beside [$buffer getName],\
+            within [format %.3f [expr {$reach / 1000.0}]] um of it against [format %.3f [expr {$spread / 1000.0}]] um;\
+            wires of $destroyed nets destroyed"
+    }
+}
+
 # Clear the router's markers, split the slow long nets and the long wires of paths under the setup margin, once
 # incremental global routing has started
 # Markers whose stack stays, and those without a supply net, move their cell instead. Sign-off's slew limit is
@@ -604,6 +668,7 @@ proc repair_setup_by_sizing {margin_ps} {
 proc eco_after_start {} {
     clear_supply_vias $::env(LEVEL_DIR)/reports/route_drc.rpt $::env(LEVEL_DIR)/reports/route_drc_left.rpt
     move_marker_cells $::env(LEVEL_DIR)/reports/route_drc_left.rpt
+    place_port_registers proj_ready
     repair_slow_nets 290 40 BUFx16f_ASAP7_75t_L
     split_setup_nets 10 30 40 BUFx16f_ASAP7_75t_L
     repair_setup_by_sizing 15
