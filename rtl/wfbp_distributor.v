@@ -413,28 +413,26 @@ module wfbp_distributor #(
     // port refuses beats from the assertion of the reset on, three edges before the pipelined reset reaches the
     // distributor. The synchronizer releases two edges ahead of that reset, while the state machine still holds
     // the port shut. proj_ready_q serves the distributor's own logic. The port has a register of its own that
-    // holds the complement, so that the flop's inverted output drives the port with no load of the distributor.
+    // holds the complement, loaded from the same next state, so that the flop's inverted output drives the port
+    // and nothing else.
     wire ready_open  = (state == STATE_LANE_ODD);
     wire ready_close = keep & proj_tag[13];
+    wire ready_next  = ready_open | (proj_ready_q & ~ready_close);
     reg  proj_ready_n;
 
     always @(posedge clk or posedge port_reset) begin
         if (port_reset) begin
             proj_ready_q <= 1'b0;
-        end else if (ready_open) begin
-            proj_ready_q <= 1'b1;
-        end else if (ready_close) begin
-            proj_ready_q <= 1'b0;
+        end else begin
+            proj_ready_q <= ready_next;
         end
     end
 
     always @(posedge clk or posedge port_reset) begin
         if (port_reset) begin
             proj_ready_n <= 1'b1;
-        end else if (ready_open) begin
-            proj_ready_n <= 1'b0;
-        end else if (ready_close) begin
-            proj_ready_n <= 1'b1;
+        end else begin
+            proj_ready_n <= ~ready_next;
         end
     end
 

@@ -9,7 +9,7 @@ cp -r rtl "$copy"
 
 # Plant the fault
 echo "four-state fault: dropping the reset value of proj_ready's port register in a copy of the RTL"
-sed -i '/if (port_reset) begin/,/end else if/{/proj_ready_n *<= 1.b1;/d}' "$copy/wfbp_distributor.v"
+sed -i '/if (port_reset) begin/,/end else/{/proj_ready_n *<= 1.b1;/d}' "$copy/wfbp_distributor.v"
 if cmp -s rtl/wfbp_distributor.v "$copy/wfbp_distributor.v"; then
     echo "FOUR-STATE FAULT FAIL: the fault could not be planted"
     exit 1
