@@ -1,6 +1,7 @@
 #!/bin/bash
 # Four-state check on a planted fault
-# The copy drops the reset value of proj_ready's port register, so the check must fail on it.
+# The copy drops the reset of proj_ready_q, whose hold term then carries an unknown into proj_ready's port register,
+# so the check must fail on it.
 set -uo pipefail
 
 copy=build/four_state_fault
@@ -8,8 +9,8 @@ rm -rf "$copy"
 cp -r rtl "$copy"
 
 # Plant the fault
-echo "four-state fault: dropping the reset value of proj_ready's port register in a copy of the RTL"
-sed -i '/if (port_reset) begin/,/end else/{/proj_ready_n *<= 1.b1;/d}' "$copy/wfbp_distributor.v"
+echo "four-state fault: dropping the reset of proj_ready_q in a copy of the RTL"
+sed -i '/if (port_reset) begin/,/end else/{/proj_ready_q *<= 1.b0;/d}' "$copy/wfbp_distributor.v"
 if cmp -s rtl/wfbp_distributor.v "$copy/wfbp_distributor.v"; then
     echo "FOUR-STATE FAULT FAIL: the fault could not be planted"
     exit 1
