@@ -857,10 +857,37 @@ proc swap_setup_paths_to_slvt {margin_ps rounds} {
         hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
 
+# Give a net that bears a port's name without being that port's net a name of its own
+# The output buffer that the floorplan puts at a port takes the port onto a new net and leaves the old one, named
+# after the port, on the driver. Where synthesis drove the port straight from a register, as it does proj_ready from
+# its port register, the written netlist then gave that register's net the port's own name: the routed top of flow
+# commit aca5bd1 read 'BUFx6f_ASAP7_75t_SL output_proj_ready (.A(proj_ready), .Y(output_proj_ready_net))' with
+# 'assign proj_ready = output_proj_ready_net', a loop through the buffer, and sign-off's gate-level bench did not
+# build ('Wire inputs its own output'). Each such net takes the port's name with '_driver'.
+proc rename_port_named_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+        set base "[string map {[ _ ] _} $name]_driver"
+        set new $base
+        set k 0
+        while {[$block findNet $new] ne "NULL"} { set new "${base}_[incr k]" }
+        $net rename $new
+        puts "eco: net $name, not the net of port $name, renamed $new"
+        incr renamed
+    }
+    puts "eco: $renamed nets renamed off port names"
+}
+
+
 # Swap the setup paths' logic to SLVT, then report slew over the limit in each mode on the final extraction,
 # before the stage is written
 proc eco_before_write {} {
     swap_setup_paths_to_slvt 15 3
+    rename_port_named_nets
     in_each_mode {
         puts "eco: slew in [sta::cmd_mode_name] on the routed extraction"
         report_check_types -max_slew -violators
