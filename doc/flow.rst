@@ -35,7 +35,8 @@ session that reads the database of the stage before it and writes its own:
      - ``synth.tcl``
      - ``-synth``
      - Reads the RTL with ``read_slang``, keeps the units in ``synth(keep)`` whole, gates enabled
-       registers and maps for ``synth(abc_period_ps)`` (``synth.v``, ``synth_stat.txt``)
+       registers and maps for ``synth(abc_period_ps)``, with the level's ABC script
+       ``synth(abc_script)`` where it sets one (``synth.v``, ``synth_stat.txt``)
    * - ``2_floorplan``
      - ``floorplan.tcl``
      -
@@ -123,7 +124,8 @@ stopped on DRT-1231 at untouched flops and then left about 1,300 markers beside 
 later passes did not clear), and lists the cells that the ECO added. The
 top's reads both modes at three corners, moves the cells at the detailed route's markers off the
 supply straps or takes the supply via stack out there, splits long nets over the slew limit and long
-wires on paths under the setup margin, sizes cells on paths under 15 ps, splits slow clock leaves without
+wires on paths under the setup margin, moves ``proj_ready``'s port register beside the port's output
+buffer, sizes cells on paths under 15 ps, splits slow clock leaves without
 upsizing and hangs each split on the leaf's parent net, cut into groups of at most 25 um so that no leaf
 buffer drives loads far apart. It routes every net again from the guides with up to 40 passes, takes
 the supply via stack out at a marker that this route leaves (where the rail keeps another stack), and
@@ -237,9 +239,13 @@ one value per layer M2 to M7 that lies within 4% of each level's extraction wher
 exists. ``make_tech.tcl`` puts the table into ``build/tech/rc.tcl``, with the kit's figures on M1 and
 the extraction rules' resistance on M8 and M9. Where no value lies within 4% of both levels, the
 table keeps the partition's, and the top gets its own in ``flow/wfbp_top/rc.tcl``, which its
-global-route stage reads over the table. At present that holds the top's C on M5 and M6, from the
-partition at flow commit 3205a6b and the top at 32af604. The release run (flow commit 70748f6) read
-both levels within 4.4% of extraction on every layer with this table (``doc/correlation.rst``; 3.6% at ef64629).
+global-route stage reads over the table. With ``--keep-shared`` the script leaves the table, and so
+the set-up of both levels, as it is, and gives only the levels named their own value on each layer
+where the table lies outside 4% of their extraction. The table is from the partition at flow commit
+3205a6b and the top at 32af604; the top's own file holds its C on M2, M5 and M6 from the top at
+8ad9720 (``--keep-shared``), since the table's M2 stood 6.0% above the top's extraction there. The
+release run (flow commit 70748f6) read both levels within 4.4% of extraction on every layer with the
+table (``doc/correlation.rst``; 3.6% at ef64629).
 
 ``make check-tech`` holds ``build/tech`` to the kit. It fails unless every routing layer that the
 set-up names is a routing layer of the kit within the level's limit in ``signoff/LEVEL.limits.toml``
@@ -267,7 +273,10 @@ values and reasons stand in ``setup.tcl`` of each level and in the library stage
      - 85% of the period
      - 60%
      - Placement, the tree and the scan multiplexers add delay that ABC does not see. At 85% the top's
-       geometry multiply-accumulate came out as a chain of majority gates that missed by 428 ps placed
+       geometry multiply-accumulate came out as a chain of majority gates that missed by 428 ps placed.
+       The top also maps with Yosys's delay script less its rewriting step ``dc2``, which rebuilt the
+       distributor's 30-bit carry trees as majority ripples (ABC's delay of the distributor 1,019.6 ps
+       with it, 486.1 ps without, ``runs/top_no_skew.rst``)
    * - Placement
      - 60 ps
      - 40 ps

@@ -9,10 +9,10 @@ connect, clock, power and test the block. The ports and registers are specified 
 document (*tudela-wfbp interface*). The block signs off (SIGNOFF PASS); misses of the project's
 own checks are listed under Open items.
 
-Figures below come from the build of flow commit 8ad9720 (``runs/reset_ports.rst``), which signed both
+Figures below come from the build of flow commit aca5bd1 (``runs/top_no_skew.rst``), which signed both
 levels off with ``--record`` (``runs/signoff.csv``), unless a row or paragraph names another run. The arrival
 table under Clock is that of the release run of flow commit 70748f6 (23.76 um west strip) and was not measured
-again; the mean arrivals under it are f600d09's. The
+again; the mean arrivals under it are aca5bd1's. The
 SRAMs have a typical view only, which sign-off derates by 10%, so every timing figure of the block
 is an estimate to that extent.
 
@@ -99,8 +99,8 @@ The block's timing rests on two conditions:
 
 The output delays leave your receiver 450 ps (``proj_ready``) and 500 ps (``vox_``) before the next
 edge, so the block drives these outputs valid by 550 and 500 ps after the edge. In the sign-off of
-flow commit 8ad9720 the ``vox_`` outputs kept +14.2 ps of setup at SS, and the worst hold was +5.4 ps
-at FF in ``shift``, on ``vox_tid[0]``. The SDC of each mode is delivered with the views.
+flow commit aca5bd1 the ``vox_`` outputs kept +3.4 ps of setup at SS (``vox_tvalid``) and ``proj_ready``
++6.5 ps, and the worst hold was +9.4 ps at FF in ``shift``, on ``vox_tdata[0]``. The SDC of each mode is delivered with the views.
 
 Clock
 =====
@@ -157,14 +157,12 @@ registers that each group's ports start or end at in the routed netlist of flow 
      - 134.5 to 135.7 ps
      - 115.8 to 117.0 ps
 
-At f600d09 the mean arrival that the other budgets count from was 366.0, 296.2 and 260.4 ps for
-``clk_core`` and 163.0, 131.0 and 114.9 ps for ``clk_reg`` at SS, TT and FF (360.8, 291.3, 255.5 and
-174.6, 139.1, 121.0 ps at 70748f6), and the port registers stood within 23.2 ps of it at SS (limit 50 ps).
-At 8ad9720 the routed ECO clocks ``proj_ready``'s register early and the crop adders' capture registers late,
-so the port registers stand within 48.1 ps of the mean at SS, ``proj_ready``'s at 320.6 ps against 368.7 ps.
-Over every flop and SRAM of the flat routed block the insertion was 342.1 to 459.4 ps at SS with 117.2 ps
-of skew (``make check-clock-tree``, same database), against the specification's 600 ps and 100 ps.
-Inside each partition the sinks stand up to 254.7 ps after its clock pin, against a budget of 240 ps,
+At aca5bd1 the mean arrival that the other budgets count from was 369.4, 299.6 and 263.5 ps for
+``clk_core`` and 148.1, 118.5 and 103.5 ps for ``clk_reg`` at SS, TT and FF (366.0, 296.2, 260.4 and
+163.0, 131.0, 114.9 ps at f600d09), and the port registers stood within 19.0 ps of it at SS in ``func``
+(limit 50 ps). Over every flop and SRAM of the flat routed block the insertion was 359.9 to 423.1 ps at SS
+with 63.2 ps of skew (``make check-clock-tree``, same database), against the specification's 600 ps and
+100 ps. Inside each partition the sinks stand up to 254.8 ps after its clock pin, against a budget of 240 ps,
 and span 57.3 ps (budget 50 ps).
 
 Resets
@@ -183,8 +181,9 @@ inputs at the shift rate.
 Scan
 ====
 
-The block has 68 chains with 61,989 scan flops in all. Only six flops are left off: the four of the two
-reset synchronizers and the ``proj_ready`` and ``reg_ack`` registers, which clear asynchronously. Every stage of a chain inverts (the kit's scan flop has only an inverted
+The block has 68 chains with 61,989 scan flops in all. Only seven flops are left off: the four of the two
+reset synchronizers, the two ``proj_ready`` registers and the ``reg_ack`` register, which take their reset
+value asynchronously. Every stage of a chain inverts (the kit's scan flop has only an inverted
 output), so a chain of odd length returns its input inverted.
 
 .. list-table::
@@ -196,7 +195,7 @@ output), so a chain of odd length returns its input inverted.
      - Flops per chain
    * - ``8p`` to ``8p + 7`` (partition p, 0 to 7)
      - ``clk_core``
-     - 936, 911, 917, 918, 924, 917, 918, 921, in that order in every partition (flow commit 8ad9720)
+     - 936, 911, 917, 918, 924, 917, 918, 921, in that order in every partition (flow commit aca5bd1)
    * - 64, 65, 66
      - ``clk_core``
      - 874, 874, 874 (the top's own flops)
@@ -236,12 +235,12 @@ assumed 1.2 mW for each SRAM.
      - 0.30%
      - 0.27%
      - 1.0%
-     - partition sign-off, flow commit 8ad9720
+     - partition sign-off, flow commit aca5bd1
    * - ``wfbp_top``
      - 1.57% (``u_part1``)
      - 1.42% (``u_part1``)
      - 2.0%
-     - top sign-off, flow commit 8ad9720
+     - top sign-off, flow commit aca5bd1
 
 The top's figures rest on the bumps that ``signoff/wfbp_top.toml`` gives as power sources, so they
 hold only where the chip feeds each block at least as well:
@@ -256,7 +255,8 @@ With the bumps 50 um apart on both axes the top read 2.19% on VDD and 2.15% on V
 testbench's workload in the a6b1d9f sign-off, 272.1 mW of it in the partitions, and 280.7 mW in the
 sign-off of flow commit ef64629 (273.2 mW in the partitions), 278.9 mW in the release sign-off of
 flow commit 70748f6 (271.4 mW in the partitions), 276.5 mW in the sign-off of flow commit f600d09
-(269.4 mW in the partitions), and 276.6 mW in the sign-off of flow commit 8ad9720.
+(269.4 mW in the partitions), 276.6 mW in the sign-off of flow commit 8ad9720, and 276.2 mW in that of
+flow commit aca5bd1 (269.3 mW in the partitions).
 
 Views
 =====
@@ -343,15 +343,13 @@ and sink and each block's clock pin are reached within the budgets above.
 Open items
 ==========
 
-The build of flow commit 8ad9720 ends SIGNOFF PASS at both levels, the top's die area 187,156 um2 against
-190,400 um2, and five project checks fail, which stand in ``signoff/pending``:
+The build of flow commit aca5bd1 ends SIGNOFF PASS at both levels, the top's die area 187,156 um2 against
+190,400 um2, and two project checks fail, which stand in ``signoff/pending``:
 
 - the top's west strip is 16.416 um wide against the 12 um limit; the block is 446.580 um wide, where a
   12 um strip would make it about 442 um
-- the flat clock tree's skew is 117.2 ps against 100 ps, from the routed ECO's skew above
-- the estimated capacitance lies 7.9% from extraction on the partition's M6 and 6.0% on the top's M2, against
-  5%, and the top's global route 39.4 ps from sign-off against 15 ps (flow figures; the block's timing is
-  signed off on extraction)
+- the estimated capacitance lies 7.9% from extraction on the partition's M6 against 5% (a flow figure; the
+  block's timing is signed off on extraction)
 
 Weaknesses that bear on integration:
 
@@ -359,7 +357,8 @@ Weaknesses that bear on integration:
   below the minimum (rise at SS 155.9 ps against 325.1 ps); those of f600d09 give 148.0 and 155.5 ps, and
   why they changed was not looked into, so a tool that reads those arcs for the block's insertion should be
   checked against the arrivals above
-- the ``vox_`` outputs hold in ``shift`` at FF by +5.4 ps (``vox_tid[0]``); the block's ECO reads those
-  ports against a reference register chosen before its own changes and leaves them to sign-off
-- each partition's sinks stand up to 254.7 ps after its clock pin, 14.7 ps over the clock plan's 240 ps, and
-  span 57.3 ps against its 50 ps; flat timing and the 600 ps insertion limit pass
+- the ``vox_`` outputs hold in ``shift`` at FF by +9.4 ps (``vox_tdata[0]``) and keep +3.4 ps of setup at SS
+  (``vox_tvalid``), ``proj_ready`` +6.5 ps; the block's ECO reads those ports against a reference register
+  chosen before its own changes and leaves them to sign-off
+- each partition's sinks stand up to 254.8 ps after its clock pin, 14.8 ps over the clock plan's 240 ps, and
+  span 57.3 ps against its 50 ps; flat timing, the 600 ps insertion limit and the 100 ps skew limit pass

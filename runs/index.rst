@@ -740,3 +740,33 @@ release run of 70748f6 50.2% placed and 52.76% routed; at f600d09 50.1% placed a
      - 0; die 187,156 um2
      - 153,063
      - reset_ports.rst
+   * - Top synthesized without ABC's dc2, proj_ready from a port register with a hold feedback (flow commit 729c837)
+     - wfbp_top
+     - routed ECO
+     - -13.1 (``proj_ready``; +9.2 at global route, -44.5 at the tree, +47.4 placed)
+     - -13.1
+     - +9.4
+     - 0
+     - 0
+     - 153,089
+     - top_no_skew.rst
+   * - Same top, ECO with the port register beside the port's buffer (flow commit 2284eba)
+     - wfbp_top
+     - routed ECO
+     - -0.1 (``proj_ready``)
+     - -0.1
+     - +9.2
+     - 0
+     - 0
+     - 153,086
+     - top_no_skew.rst
+   * - Top with the port register loading the next state's complement (flow commit aca5bd1, ECO of 653b27f)
+     - wfbp_top
+     - sign-off (SIGNOFF PASS)
+     - +3.4 (``vox_tvalid``; +4.7 at global route, -45.8 at the tree)
+     - 0
+     - +9.4 (``vox_tdata[0]`` in shift)
+     - 0
+     - 0; die 187,156 um2
+     - 153,091
+     - top_no_skew.rst

@@ -19,16 +19,16 @@ wfbp_top,bench_cycles,20007
 wfbp_top,bench_rays_per_cycle,7.814
 wfbp_top,bench_steady_end_ns,17606
 wfbp_top,bench_steady_start_ns,1110
-wfbp_top,cell_area_um2,3118.4
+wfbp_top,cell_area_um2,3146.38
 wfbp_top,core_area_um2,186201
 wfbp_top,die_area_um2,187156
 wfbp_top,excepted_endpoints,454
 wfbp_top,exceptions,11
-wfbp_top,hold_slack_ns,0.005418
+wfbp_top,hold_slack_ns,0.009435
 wfbp_top,max_delays_ns,1
 wfbp_top,period_ns,1
-wfbp_top,power_mw,276.559
-wfbp_top,setup_slack_ns,0.014175
-wfbp_top,synth_cells,17014
-wfbp_top,timed_endpoints,22287
-wfbp_top,wire_length_um,287505
+wfbp_top,power_mw,276.234
+wfbp_top,setup_slack_ns,0.00336
+wfbp_top,synth_cells,18184
+wfbp_top,timed_endpoints,22291
+wfbp_top,wire_length_um,280903

@@ -216,7 +216,7 @@ def main():
     lines.append("The stage figures come from each level's stage reports, at the stage's corners and on its own "
                  "parasitics, as the worst over its corners, and the sign-off figures from the sign-off report. The "
                  "per-layer figures come from the RC correlation check on the final database. The detailed-route "
-                 "stage (5_route) estimates no parasitics after routing, so its slack counts no wire and reads high; "
+                 "stage (5_route) estimates no parasitics after routing, so its slack is not that of the routed wires; "
                  "the routed figures are those of the ECO (5_eco), on the extraction of the routed database.")
     lines.append("")
     lines += sections
